@@ -1,0 +1,397 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Ports, registers and transfer rules of clos_im
+.. ----------------------------------------------------------------------------
+
+=====================================
+Wynyard-IM input module: interface
+=====================================
+
+1. Overview
+===========
+
+``clos_im`` is one input module of the payload's three-stage Clos cell switch.
+It accepts 64-byte cells on four ingress ports, holds them in four shared
+buffers of 32 cells (one buffer per ingress port), and sends them on four
+links, one to each central module, in the slots that the central modules
+grant. Everything in this document is visible at the block's pins and is
+sufficient to verify the block. All signals are active high unless the name
+ends in ``_n``.
+
+Cycle numbers count rising edges of ``clk_core``. A signal "in cycle n" is
+driven after edge n and sampled at edge n + 1. Every output is driven
+directly by a register, and every input is registered at the pins before it
+is used.
+
+2. Ports
+========
+
+The block has the following ports. The interface letter is used in section 3.
+
+======================  =====  =====  ==========  ==============================================
+Port                    Dir    Width  Clock       Function
+======================  =====  =====  ==========  ==============================================
+``clk_core``            in     1                  core clock, 75 MHz
+``rst_core_n``          in     1      async       core reset
+``clk_reg``             in     1                  register clock, 20 MHz
+``rst_reg_n``           in     1      async       register-port reset
+``ing<p>_valid``        in     1      clk_core    ingress word valid, p = 0 to 3
+``ing<p>_sop``          in     1      clk_core    start of cell (word 0)
+``ing<p>_data``         in     32     clk_core    ingress word
+``ing<p>_ready``        out    1      clk_core    ingress port accepts a word
+``lnk<k>_valid``        out    1      clk_core    link word valid, k = 0 to 3
+``lnk<k>_sop``          out    1      clk_core    start of cell on the link
+``lnk<k>_data``         out    32     clk_core    link word
+``gnt_slot``            in     1      clk_core    first cycle of a 16-cycle slot
+``gnt<k>_valid``        in     1      clk_core    grant for link k in this slot
+``gnt<k>_dest``         in     3      clk_core    granted destination output module
+``gnt<k>_class``        in     1      clk_core    granted class
+``req_valid``           out    1      clk_core    request entry valid
+``req_index``           out    4      clk_core    entry index ``{destination, class}``
+``req_count``           out    8      clk_core    cells queued and not yet matched
+``req_buffers``         out    3      clk_core    buffers holding one or more such cells
+``reg_req``             in     1      clk_reg     register access request
+``reg_we``              in     1      clk_reg     1 for a write
+``reg_addr``            in     12     clk_reg     register address
+``reg_wdata``           in     32     clk_reg     write data
+``reg_ack``             out    1      clk_reg     access complete
+``reg_rdata``           out    32     clk_reg     read data, valid with ``reg_ack``
+``scan_en``             in     1      static      scan shift enable
+``test_mode``           in     1      static      test mode
+``scan_in``             in     8      see 7       scan chain inputs
+``scan_out``            out    8      see 7       scan chain outputs
+======================  =====  =====  ==========  ==============================================
+
+The timing budgets at the pins are as follows, counted from the mean clock
+arrival at the registers of the block.
+
+==============================  ==========  ===========  ============
+Ports                           Clock       Input delay  Output delay
+==============================  ==========  ===========  ============
+``ing*`` data, valid, sop       clk_core    5.3 ns
+``ing<p>_ready``                clk_core                 7.3 ns
+``gnt*``                        clk_core    7.3 ns
+``lnk*``                        clk_core                 7.3 ns
+``req_*``                       clk_core                 6.7 ns
+``reg_*``                       clk_reg     20 ns        20 ns
+``scan_in`` (shift mode)        see 7       10 ns
+``scan_out`` (shift mode)       see 7                    10 ns
+==============================  ==========  ===========  ============
+
+3. Cell format
+==============
+
+A cell is sixteen 32-bit words, word 0 first. Words 1 to 14 are payload and
+pass through the block unchanged. Word 0 is the header and word 15 the
+CRC-32. The header has the following fields.
+
+=======  ====================  ==========================================
+Bits     At ingress            On a link
+=======  ====================  ==========================================
+31:20    label                 outgoing label
+19:17    ignored               destination output module
+16       ignored               class
+15:8     flow field            flow field, unchanged
+7:0      HEC                   HEC
+=======  ====================  ==========================================
+
+The HEC is a CRC-8 with polynomial x^8 + x^2 + x + 1, initial value 0x00, no
+final inversion, computed over header bits 31 down to 8 in that order (bit 31
+first). A received HEC is checked over all 24 bits, the ignored ones
+included.
+
+The CRC-32 uses the IEEE 802.3 polynomial 0x04C11DB7, initial value
+0xFFFFFFFF, words taken in order and each word from bit 31 down to bit 0, no
+bit reflection, and a final inversion of all 32 bits. At ingress word 15
+holds the CRC-32 of words 1 to 14. On a link word 15 holds the CRC-32 of
+words 0 to 14 as sent, inverted once more (so that it is the plain register
+value) when the cell failed a stored check (section 5.4).
+
+Reference values for tests: the CRC-8 of 0x123456 is 0x7C, the CRC-32 of
+the single word 0x12345678 is 0x207575D4, and the CRC-32 of the fourteen
+words 1, 2, ... 14 is 0x188C189E.
+
+4. Ingress ports
+================
+
+4.1 Transfers
+-------------
+
+A word is transferred in a cycle where ``ing<p>_valid`` and
+``ing<p>_ready`` are both high. A cell is sixteen transfers, the first with
+``ing<p>_sop`` high. ``ing<p>_ready`` is driven by a register. It is low:
+
+* while the core is in reset and until the port holds a free buffer slot;
+* for exactly one cycle after the cycle that transfers word 15 of a cell;
+* between cells while the port's buffer has no free slot.
+
+It is never low between word 0 and word 15 of a cell. With
+``ing<p>_valid`` held high the port therefore accepts one cell every 17
+cycles.
+
+4.2 Checks and drops
+--------------------
+
+Each accepted cell is checked in this order, and a cell that fails a check
+is dropped and counted once, in the counter of the first check it failed:
+
+#. HEC of word 0;
+#. label lookup: a label at or above the number of label entries
+   (``LABEL_ENTRIES``, 64 in this release), or an entry whose valid bit is
+   clear, is a label miss;
+#. CRC-32 of words 1 to 14 against word 15.
+
+A cell that passes all three is counted as accepted and queued for its
+destination and class, which the label entry gives. The entry is read once,
+during words 1 to 3 of the cell. The stored header carries the entry's
+outgoing label, destination and class, the received flow field and a
+fresh HEC.
+
+4.3 Framing
+-----------
+
+The port frames on ``ing<p>_sop``. The following cases are framing errors,
+and each adds one to the port's framing-error counter:
+
+* a word with ``sop`` high after word 0 and before word 15 of a cell. The
+  cut cell is discarded (not counted otherwise), and the word starts a new
+  cell that takes the cut cell's buffer slot;
+* a word with ``sop`` low where a cell should begin. The word is discarded.
+  Each such word counts once.
+
+A discarded word is still a transfer: ``ing<p>_ready`` is high for it.
+
+4.4 Capacity
+------------
+
+The buffer of port p holds exactly 32 cells. A cell takes a slot from its
+word 0 until it is dropped or until its last word has been read for a link.
+With no grants the port accepts 32 cells and then holds ``ready`` low. A
+cell that has been accepted is never lost for lack of space.
+
+5. Links, grants and requests
+=============================
+
+5.1 Slots and grants
+--------------------
+
+``gnt_slot`` marks cycle 0 of a slot. A slot is 16 cycles. The grants
+``gnt<k>_valid``, ``gnt<k>_dest`` and ``gnt<k>_class`` are sampled only in a
+cycle where ``gnt_slot`` is high, and ignored in every other cycle. A
+``gnt_slot`` pulse is honoured only if at least 16 cycles have passed since
+the last honoured one, or if it is the first since the core reset ended. A
+pulse that is not honoured is ignored together with its grants.
+
+For each valid grant, the block picks one of the four buffers whose queue for
+the granted destination and class is not empty. Links are served in order 0
+to 3 in the same cycle, each link taking buffers round-robin, starting after
+the buffer it took last (buffer 0 first after the core reset), and never a
+buffer already taken by a lower link in the same slot. A buffer is read for at most one link in a slot. A grant that
+finds no eligible buffer is counted in the link's counter of grants that
+found no cell, and the link sends nothing in that slot. Section 6.2 gives
+the cycle from which a newly queued cell is eligible.
+
+5.2 Link output
+---------------
+
+For a grant in a slot whose ``gnt_slot`` is in cycle 0, word 0 of the cell is
+at the link pins in cycle 6 with ``lnk<k>_sop`` high, and words 1 to 15 in
+cycles 7 to 21, all with ``lnk<k>_valid`` high. When link k is granted in
+consecutive slots, its words follow without a gap. In every other cycle
+``lnk<k>_valid`` and ``lnk<k>_sop`` are low and ``lnk<k>_data`` is 0. The
+grant-to-first-word latency is therefore 6 cycles, and each link moves one
+cell every 16 cycles.
+
+Each buffer's queues are first in, first out: a link granted destination d
+and class c from buffer b sends the oldest cell of that queue.
+
+5.3 Link header
+---------------
+
+The block writes the grant's destination and class into bits 19:17 and 16 of
+word 0, keeps the stored outgoing label and flow field, and recomputes the
+HEC. Word 15 is the CRC-32 of words 0 to 14 as sent.
+
+5.4 Stored checks
+-----------------
+
+As a cell is read, the block checks the stored HEC of word 0 and the stored
+CRC-32 of words 1 to 14 against the stored word 15. A cell that fails either
+is still sent in full, with word 15 inverted against the correct value, and
+counted in the link's stored-check counter. It is also counted as sent.
+
+5.5 Requests
+------------
+
+After each honoured ``gnt_slot`` in cycle 0, the block sends 16 request
+entries in cycles 3 to 18, one a cycle with ``req_valid`` high, entry i in
+cycle 3 + i with ``req_index`` = i. Index i is ``{destination, class}``
+(destination in bits 3:1). Each entry gives, at that cycle:
+
+* ``req_count``: the cells of that destination and class held in the four
+  buffers, less those already matched to a link in this slot or an earlier
+  one (the cells of a matched queue are counted down in cycle 3, and the
+  match of the current slot is subtracted from the entry of cycle 3);
+* ``req_buffers``: how many of the four buffers hold one or more such cells
+  on the same reckoning.
+
+A newly queued cell is counted from the cycle given in 6.2. Cycles 16 to 18 of
+one slot are cycles 0 to 2 of the next: a slot's entries 13 to 15 overlap the
+next slot's ``gnt_slot``. Because honoured pulses are at least 16 cycles
+apart, a sequence always ends before the next one starts. Outside these
+cycles ``req_valid`` is low and the other request outputs are 0.
+
+6. Cycle-level rules
+====================
+
+6.1 Latency figures
+-------------------
+
+The block meets these figures, which the testbench measures.
+
+================================  ===================================  ======
+Figure                            Condition                            Value
+================================  ===================================  ======
+ingress cycles per cell           all four ports saturated              17
+link cycles per cell              link granted every slot               16
+grant latency                     ``gnt_slot`` to ``lnk<k>_sop``        6
+buffer capacity                   no grants, cells per input            32
+================================  ===================================  ======
+
+6.2 Enqueue timing
+------------------
+
+Let word 15 of a cell be transferred at the ingress pins in cycle t. The
+cell is queued (or dropped, and its slot freed) at edge t + 3, and counted in
+the ingress counter in cycle t + 3. A queued cell is eligible for a grant whose
+``gnt_slot`` is in cycle t + 2 or later, and is counted in every request entry
+from cycle t + 4 on.
+
+6.3 Requests that meet
+----------------------
+
+Where two requests can meet on one address or resource, the outcome is as
+follows.
+
+=================================================  =========================================================
+Case                                               Outcome
+=================================================  =========================================================
+label write and a lookup of that entry, same cycle  the lookup returns the old entry, later lookups the new
+counter write and an increment, same cycle          the write wins, the increment is lost
+cell queued and the last cell of that queue         both happen: the queue then holds the new cell only
+dequeued, same edge
+a dropped cell's slot freed, a read's slot freed    both slots return to the free mask, and the allocation
+and a slot allocated, same cycle                    takes neither of them
+two links granted the same destination and class    each takes a different buffer, lower link first (5.1)
+grant without ``gnt_slot``                          ignored
+``gnt_slot`` less than 16 cycles after the last     ignored with its grants
+honoured one
+register access during a core reset                 waits, and completes after the core reset ends
+two register accesses                               impossible: ``reg_req`` waits for ``reg_ack``
+=================================================  =========================================================
+
+7. Register port
+================
+
+7.1 Protocol
+------------
+
+The register port runs on ``clk_reg``. The requester raises ``reg_req``
+with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and holds all four until it
+samples ``reg_ack`` high. ``reg_ack`` is high for exactly one ``clk_reg``
+cycle, and for a read ``reg_rdata`` holds the data in that cycle. The
+requester must drop ``reg_req`` in the cycle after it samples ``reg_ack``.
+A new access may start in the cycle after that. Outside the ``reg_ack``
+cycle ``reg_rdata`` is 0. An access takes at most 12 ``clk_reg`` cycles
+while the core runs.
+
+Every address is acknowledged. An address that holds no register reads 0 and
+ignores writes.
+
+7.2 Register map
+----------------
+
+Addresses are word addresses. The map is as follows.
+
+===============  ======  =================================================
+Address          Access  Register
+===============  ======  =================================================
+0x000 to 0x07F   RW      label entries 0 to 127 of ingress port 0
+0x080 to 0x0FF   RW      label entries of ingress port 1
+0x100 to 0x17F   RW      label entries of ingress port 2
+0x180 to 0x1FF   RW      label entries of ingress port 3
+0x400 + 8p + i   RW      counter i of ingress port p (table below)
+0x420 + 8k + i   RW      counter i of link k (table below)
+===============  ======  =================================================
+
+Entries at or above ``LABEL_ENTRIES`` read 0 and ignore writes. A label entry
+has the following fields. Other bits read 0.
+
+=======  ========================
+Bits     Field
+=======  ========================
+31       valid
+15       class
+14:12    destination
+11:0     outgoing label
+=======  ========================
+
+The counters are 32 bits, wrap modulo 2^32, and can be written.
+
+===  ==========================  =========================================
+i    Ingress port counter        Link counter
+===  ==========================  =========================================
+0    cells accepted              cells sent
+1    HEC errors                  grants that found no cell
+2    label misses                stored-check failures
+3    CRC-32 errors
+4    framing errors
+===  ==========================  =========================================
+
+A cell is counted as sent in the cycle its word 15 is at the link pins, and
+an ingress counter counts in the cycle the cell is queued or dropped.
+
+8. Resets
+=========
+
+The two resets are asserted asynchronously and released synchronously to
+their own clock, two cycles after the pin rises.
+
+================  =============================================================
+Reset             Clears
+================  =============================================================
+``rst_core_n``    every buffer, queue and cell in progress, the label entries'
+                  valid bits, all counters, the slot and request state, and the
+                  core side of the register port
+``rst_reg_n``     the register-clock side of the register port
+================  =============================================================
+
+While ``rst_core_n`` is low or not yet released, ``ing<p>_ready``,
+``lnk<k>_valid``, ``lnk<k>_sop`` and ``req_valid`` are low, and
+``gnt_slot`` and the grants are ignored. Label entries other than the valid
+bit keep their values. A cell in progress at an ingress port is lost, and its
+remaining words are discarded as framing errors once the reset ends. A
+register access started while only the core is in reset waits and completes
+after the release. An access that a core reset interrupts after its write has
+taken effect is repeated once after the release, so writes are performed at
+least once.
+
+While ``rst_reg_n`` is low or not yet released, ``reg_ack`` is low and
+``reg_req`` is ignored. An access that it interrupts is abandoned, and a
+write may or may not have taken effect. The core continues to switch cells.
+
+The first access after either reset ends may start in the first cycle after
+the release.
+
+9. Test mode
+============
+
+``test_mode`` and ``scan_en`` are low in functional operation. In test mode
+the reset synchronizers pass the pin resets straight through, the SRAM chip
+selects are held inactive, and with ``scan_en`` high every register shifts
+along eight scan chains from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6
+are clocked by ``clk_core`` and chain 7 by ``clk_reg``, both at 20 MHz in
+shift mode. In functional operation ``scan_out`` carries chain data that has
+no meaning.
+
+To leave test mode, both pin resets must be low before ``test_mode`` falls
+and must stay low for at least four cycles of their own clock after it.

@@ -1,0 +1,221 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst  Specification of the Wynyard-IM input module
+.. ----------------------------------------------------------------------------
+
+==========================================
+Wynyard-IM input module: specification
+==========================================
+
+1. Design
+=========
+
+Wynyard-IM is one of the eight input modules of the payload's 32-port cell
+switch, a three-stage Clos network of eight input modules, four central
+modules and eight output modules on one die. The module, ``clos_im``, has
+four ingress ports and four links, one link to each central module. It checks
+each incoming cell, holds it in the buffer of its ingress port, reports the
+buffered cells to the central modules every slot, and sends a cell on a link
+when the link's central module grants one for a destination and class. The
+central modules' match decides what each link carries. The input module only
+chooses the buffer that serves each grant.
+
+The block is one level, laid out flat in sky130hd at 75 MHz, and is placed
+on the die as one hardened macro. Its ports and registers are specified in
+the interface document (Wynyard-IM input module: interface), which this
+specification does not repeat.
+
+The main figures are as follows.
+
+==============================  ==========================================
+Item                            Value
+==============================  ==========================================
+Core clock                      75 MHz (13.333 ns), ss 1.60 V 100 C
+Register clock                  20 MHz, asynchronous to the core clock
+Cell                            16 words of 32 bits
+Ingress rate                    one cell every 17 cycles per port
+Link rate                       one cell every 16 cycles per link
+Buffer                          32 cells per ingress port, 2 x 256 x 32 SRAM
+Grant to first link word        6 cycles (limit 7)
+Label entries per port          ``LABEL_ENTRIES`` = 64 (32 to 128 accepted)
+Planned size                    about 36,000 placed cells, 8 SRAM macros
+==============================  ==========================================
+
+At 75 MHz one word a cycle is 2.4 Gb/s per port. A link moves 16 words in the
+17 cycles that an ingress port takes for a cell, a speedup of 17/16 = 1.06.
+
+2. Units
+========
+
+Each unit is one module in one file of ``rtl/``. The block contains the
+following units.
+
+==================  ======  ====================================================
+Module              Copies  Function
+==================  ======  ====================================================
+``clos_im``         1       top level: units, reset synchronizers, scan ports
+``ingress_port``    4       framing, HEC and CRC-32 checks, buffer writes,
+                            enqueue or drop
+``label_table``     4       ``LABEL_ENTRIES`` entries, lookup and register access
+``queue_manager``   4       free mask, 16 linked-list queues, counts, read
+                            sequencer of one buffer
+``sram_bank``       8       SRAM macro, chip selects, read capture register
+``request_grant``   1       grant registers, slot timing, request entries
+``match_arbiter``   1       one-cycle match of four grants to four buffers
+``read_crossbar``   1       bank select, 4 x 4 crossbar, select registers
+``egress_port``     4       header rewrite, stored checks, CRC-32, link registers
+``stats_counters``  1       32 counters of 32 bits
+``reg_port``        1       register-clock side of the register port
+``reg_bridge``      1       core side of the register port, address decode
+``clock_gate``              wrapper of ``sky130_fd_sc_hd__sdlclkp``
+``sync_cell``               two-stage synchronizer
+``reset_sync``              reset synchronizer with test-mode bypass
+``clos_im_pkg``             sizes, CRC functions
+==================  ======  ====================================================
+
+3. Pipeline
+===========
+
+3.1 Write path
+--------------
+
+Every ingress input is registered at the pins. Let a word be transferred at
+the pins in cycle c. It is in the port's input register in cycle c + 1. Words
+1 to 15 are loaded into the port's write registers (enable, address
+``{slot, word}``, data) at edge c + 2, and the bank writes them at edge c + 3.
+Word 0 is held. Its label is looked up in cycles c + 1 and c + 2, and the
+header is rebuilt from the entry while the payload arrives.
+
+The write registers are free in exactly one cycle per cell: the one after
+word 15 is loaded. Let word 15 be transferred in cycle t. The rebuilt word 0
+is loaded into the write registers at edge t + 3 and written at edge t + 4.
+The checks finish in cycle t + 1, and the ingress port asserts either its
+enqueue or its drop strobe from a register loaded at edge t + 2. The queue
+manager links or frees the slot at edge t + 3. The slot is read at edge t + 5
+at the earliest, after word 0 is in the bank.
+
+The ingress port holds one free slot in hand, taken from the queue manager's
+offer ahead of the next cell, so ``ing<p>_ready`` can be driven from a
+register. The slot is used at the next word 0. A cut cell passes its slot to
+the cell that cut it.
+
+3.2 Read path
+-------------
+
+The grant-to-link path sets the latency. With ``gnt_slot`` at the pins in
+cycle 0, the edges are:
+
+======  =====================================================================
+Edge    Action
+======  =====================================================================
+1       grants and ``gnt_slot`` registered at the east pins
+2       match registered: for each link its buffer and queue, for each buffer
+        its queue
+3       the chosen bank samples the address of word 0, which comes from the
+        head of the matched queue through the match register; the queue
+        manager advances the head and loads its read sequencer
+4       word 0 in the capture register at the bank's read pins
+5       crossbar register of the link, after bank select and crossbar
+6       link register, with the rewritten header
+======  =====================================================================
+
+Word w is addressed at edge 3 + w and leaves the link register at edge 6 + w.
+The read sequencer issues the addresses of words 1 to 15 from its own slot
+and word registers, and the slot returns to the free mask at edge 18, when
+word 15's address has been issued. The next slot's match is registered at
+edge 18 and addresses its word 0 at edge 19, so a buffer reads without a gap
+in consecutive slots.
+
+The crossbar takes its selection from registers of its own, loaded at edge 4
+from the match delayed by two cycles, and holds it for 16 cycles. The match
+of the next slot is registered at edge 18, while words 14 and 15 of the
+current cell are still in the crossbar, so the match register can't drive
+the crossbar. Each ``sram_bank`` flags its capture register as holding a
+fresh word, and the crossbar takes the flagged bank of the selected buffer.
+
+3.3 Match and requests
+----------------------
+
+The match arbiter reads a registered non-empty flag for each of the 16 queues
+of each buffer, so the single-cycle match has no path through the queue
+managers' pointers. Within one cycle it serves link 0 to 3 in order, each
+with its own round-robin pointer over the buffers, and removes each chosen
+buffer from the later links' choice.
+
+The request/grant unit builds entry i in the cycle before it is sent, from
+the queue managers' registered counts less the match register, which holds a
+match only in cycle 2. The queue managers count the matched cells down at
+edge 3.
+
+4. Queue manager
+================
+
+Each buffer holds 32 slots. Slots 0 to 15 are in bank 0 and slots 16 to 31 in
+bank 1, at address ``{slot[3:0], word[3:0]}``. The queue manager keeps:
+
+* a free mask of 32 bits;
+* for each of the 16 queues (index ``{destination, class}``) a head, a tail, a
+  count of 6 bits and a registered non-empty flag;
+* a next pointer for each slot.
+
+It offers the lowest free slot to its ingress port from a register. In one
+cycle it takes up to one allocation, one free from a dropped cell, one free
+from a read that issued its last address, one enqueue and one dequeue, in any
+combination. When the dequeued queue holds one cell and a new cell is linked
+to the same queue at the same edge, head and tail both take the new slot.
+The rules that the protocol models (section 8) established are listed there.
+
+A slot is written only between its allocation and its enqueue, and read only
+after its enqueue, so the two SRAM ports never meet on one address. The bank
+wrapper asserts this.
+
+5. Memories
+===========
+
+Each buffer is two ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, eight in
+all, each instantiated once inside ``sram_bank``. Port 0 only writes, with
+all four byte masks set, and port 1 only reads. The macro samples its inputs
+at the rising edge and gives read data after the falling edge, so the
+capture register has half a cycle. It sits at the read pins of its bank.
+
+The macro's Liberty is typical only, so timing derates it by 10% and every
+figure that rests on it is an estimate. The memory release withdraws the
+512 x 32 shape. The technology set-up generates the kit views from the
+installed PDK, copies only the 256 x 32 views, and fails if any 512 x 32 view
+reaches them.
+
+6. Clocks, resets and modes
+===========================
+
+The block has two clocks and two modes.
+
+============  ============  ==========  ==========  ====================================
+Clock         Port          ``func``    ``shift``   Reaches
+============  ============  ==========  ==========  ====================================
+core          ``clk_core``  13.333 ns   50 ns       everything but the register side,
+                                                    every SRAM clock pin
+register      ``clk_reg``   50 ns       50 ns       ``reg_port`` and the register side
+                                                    of its synchronizers
+============  ============  ==========  ==========  ====================================
+
+The two clocks are asynchronous in both modes. Setup uncertainty is 0.4 ns
+and hold uncertainty 0.05 ns, with 5% on-chip variation, for both clocks in
+both modes.
+
+The register port crosses with a four-phase handshake. The register side
+holds the access in registers and raises a request level, which the core
+side synchronizes, performs once, and answers with a done level that holds
+the read data stable. The register side synchronizes the done level, raises
+``reg_ack`` for one cycle and drops the request. It starts no new access
+until the done level has fallen. Address, data and read result are held
+stable while the other side samples them.
+
+Each reset is asserted asynchronously and released through a two-stage
+reset synchronizer in its own domain. In ``test_mode`` the synchronizer
+passes the pin reset. Interface section 8 states what each reset alone
+clears.
+
+Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds
+both at 1 and shifts at 20 MHz on both clocks. The clock gates of the label
+entries are ``sky130_fd_sc_hd__sdlclkp`` cells with ``scan_en`` on their test
+enable. Scan uses eight chains, chains 0 to 6 on ``clk_core``, balanced, and
+chain 7 on ``clk_reg``.

@@ -219,3 +219,58 @@ both at 1 and shifts at 20 MHz on both clocks. The clock gates of the label
 entries are ``sky130_fd_sc_hd__sdlclkp`` cells with ``scan_en`` on their test
 enable. Scan uses eight chains, chains 0 to 6 on ``clk_core``, balanced, and
 chain 7 on ``clk_reg``.
+
+7. Floorplan and power grid
+===========================
+
+.. include:: floorplan.rst
+
+8. Protocol models
+==================
+
+.. include:: models.rst
+
+9. Verification
+===============
+
+The testbench (``tb/``) is self-checking. Its reference model is written from
+this specification and the interface document, and predicts every link word,
+every request entry, ``ing<p>_ready`` and every counter. The bench compares
+all outputs in every cycle. It has twelve runs, which the following table
+lists.
+
+======================  ===================================================
+Run                     Purpose
+======================  ===================================================
+``test=workload``       all ports saturated, grants every slot, figures and
+                        activity for power
+``test=latency``        grant to first link word without contention
+``test=capacity``       32 cells per input with no grants, drain and refill
+``test=errors``         HEC, label and CRC-32 drops under full load
+``test=framing``        early start of cell, short cell, words without sop
+``test=label_rewrite``  label entry rewritten while its cells wait
+``test=stored_fault``   bit flipped in a bank, inverted CRC-32 on the link
+``test=core_reset``     core reset alone, mid-traffic and mid-cell
+``test=reg_reset``      register reset alone, mid-access and mid-traffic
+``test=collisions``     the cases of interface section 6.3
+``test=counters``       register map, counter preset and wrap
+``test=random``         random traffic, grants, errors and accesses
+======================  ===================================================
+
+The bench prints the figures that the specification's limits hold.
+
+==================================  ================================  =======
+Figure line                         Meaning                           Limit
+==================================  ================================  =======
+``FIGURE ingress_cycles_per_cell``  worst port, all ports saturated    17
+``FIGURE link_cycles_per_cell``     worst link, granted every slot     16
+``FIGURE grant_latency_cycles``     ``gnt_slot`` to ``lnk<k>_sop``     7
+``FIGURE buffer_cells``             least over the four inputs         32
+==================================  ================================  =======
+
+The project's own scripts cover what sign-off does not measure: the scan
+shift simulation through every chain with the test-mode exit sequence, the
+four-state reset simulation, the placed design against the floorplan
+(utilization of the free area, keep-out, pin sides, macro orientations and
+routing layers), insertion delay and skew, and the check that no 512 x 32
+view reaches the generated kit.

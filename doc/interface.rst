@@ -20,7 +20,9 @@ ends in ``_n``.
 Cycle numbers count rising edges of ``clk_core``. A signal "in cycle n" is
 driven after edge n and sampled at edge n + 1. Every output is driven
 directly by a register, and every input is registered at the pins before it
-is used.
+is used, with one exception: ``ing<p>_valid`` and ``ing<p>_sop`` also feed
+the register of ``ing<p>_ready``, which must fall in the cycle after word 15
+is transferred.
 
 2. Ports
 ========
@@ -261,8 +263,7 @@ buffer capacity                   no grants, cells per input            32
 ------------------
 
 Let word 15 of a cell be transferred at the ingress pins in cycle t. The
-cell is queued (or dropped, and its slot freed) at edge t + 3, and counted in
-the ingress counter in cycle t + 3. A queued cell is eligible for a grant whose
+cell is queued (or dropped, and its slot freed) at edge t + 3. A queued cell is eligible for a grant whose
 ``gnt_slot`` is in cycle t + 2 or later, and is counted in every request entry
 from cycle t + 4 on.
 
@@ -275,7 +276,8 @@ follows.
 =================================================  =========================================================
 Case                                               Outcome
 =================================================  =========================================================
-label write and a lookup of that entry, same cycle  the lookup returns the old entry, later lookups the new
+label write in the cycle after word 0 of a cell    the cell uses the old entry, later cells the new
+is transferred (the cycle the port reads it)
 counter write and an increment, same cycle          the write wins, the increment is lost
 cell queued and the last cell of that queue         both happen: the queue then holds the new cell only
 dequeued, same edge
@@ -347,8 +349,10 @@ i    Ingress port counter        Link counter
 4    framing errors
 ===  ==========================  =========================================
 
-A cell is counted as sent in the cycle its word 15 is at the link pins, and
-an ingress counter counts in the cycle the cell is queued or dropped.
+A cell is counted as sent when its word 15 leaves the link, and an ingress
+counter counts when the cell is queued or dropped. A register read sees a
+count at most three cycles after its event. The fields of a label entry other
+than valid are unknown until the entry is first written.
 
 8. Resets
 =========

@@ -101,3 +101,9 @@ name    = "withdrawn_sram_view"
 build   = "python3 tests/cases/plant_withdrawn_sram.py build/kit"
 command = "python3 kit/setup_kit.py --check build/kit"
 says    = "withdrawn 512x32 SRAM"
+
+[[fault]]
+name    = "ready_reset_lost"
+patch   = "tests/faults/ready_reset_lost.patch"
+command = "make reset-check"
+says    = "reset check failed"

@@ -281,8 +281,8 @@ is transferred (the cycle the port reads it)
 counter write and an increment, same cycle          the write wins, the increment is lost
 cell queued and the last cell of that queue         both happen: the queue then holds the new cell only
 dequeued, same edge
-a dropped cell's slot freed, a read's slot freed    both slots return to the free mask, and the allocation
-and a slot allocated, same cycle                    takes neither of them
+a dropped cell's slot and a read's slot freed,     both slots return to the free mask
+same cycle
 two links granted the same destination and class    each takes a different buffer, lower link first (5.1)
 grant without ``gnt_slot``                          ignored
 ``gnt_slot`` less than 16 cycles after the last     ignored with its grants

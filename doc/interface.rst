@@ -138,7 +138,7 @@ is dropped and counted once, in the counter of the first check it failed:
 
 #. HEC of word 0;
 #. label lookup: a label at or above the number of label entries
-   (``LABEL_ENTRIES``, 64 in this release), or an entry whose valid bit is
+   (``LABEL_ENTRIES``, 40 in this release), or an entry whose valid bit is
    clear, is a label miss;
 #. CRC-32 of words 1 to 14 against word 15.
 

@@ -36,7 +36,7 @@ Ingress rate                    one cell every 17 cycles per port
 Link rate                       one cell every 16 cycles per link
 Buffer                          32 cells per ingress port, 2 x 256 x 32 SRAM
 Grant to first link word        6 cycles (limit 7)
-Label entries per port          ``LABEL_ENTRIES`` = 64 (32 to 128 accepted)
+Label entries per port          ``LABEL_ENTRIES`` = 40 (32 to 128 accepted)
 Planned size                    about 36,000 placed cells, 8 SRAM macros
 ==============================  ==========================================
 

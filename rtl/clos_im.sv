@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module clos_im #(
-  parameter int LABEL_ENTRIES = 64
+  parameter int LABEL_ENTRIES = 40
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

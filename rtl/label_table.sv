@@ -68,8 +68,10 @@ module label_table #(
   logic        label_in_range;
   logic [16:0] lookup_fields;
 
+  // Labels past the last entry read zeros, because an index beyond a table
+  // that is not a power of two would read an undefined entry
   assign label_in_range = ({4'd0, lookup_label} < 16'(ENTRIES));
-  assign lookup_fields  = entry_fields[lookup_label[INDEX_BITS-1:0]];
+  assign lookup_fields  = label_in_range ? entry_fields[lookup_label[INDEX_BITS-1:0]] : 17'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,7 +95,7 @@ module label_table #(
   logic [16:0] access_fields;
 
   assign index_in_range = ({1'b0, access_index} < 8'(ENTRIES));
-  assign access_fields  = entry_fields[access_index[INDEX_BITS-1:0]];
+  assign access_fields  = index_in_range ? entry_fields[access_index[INDEX_BITS-1:0]] : 17'd0;
   assign read_data      = index_in_range ? {access_fields[16], 15'd0, access_fields[15:0]} : 32'd0;
 
 endmodule

@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build, checks and hand-off views of clos_im
+# ----------------------------------------------------------------------------
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+SIGNOFF_CONFIG := signoff/clos_im.toml
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/scan.mk
+include tools/sim.mk
+
+# ----------------------------------------------------------------------------
+# Entry points
+# ----------------------------------------------------------------------------
+
+.PHONY: help check place signoff model
+
+help:
+	@echo "make check     CI: lock, design, bench, mutants, flow to placement, equivalence, early sign-off"
+	@echo "make place     kit, synthesis and the flow through global placement"
+	@echo "make signoff   everything to GDS, the whole sign-off run and the project's own checks"
+	@echo "make model     protocol models (outside CI)"
+
+place: kit synth flow-place
+
+model:
+	$(MAKE) -C model
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+.PHONY: signoff-ci signoff-early
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
+
+signoff-early: flow-place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED) --out build/signoff/early
+
+check: signoff-ci place flow-check equivalence-placed signoff-early reset-check
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist, with scan
+# ----------------------------------------------------------------------------
+
+.PHONY: equivalence-placed
+equivalence-placed: flow-place
+	$(MAKE) equivalence NETLIST=$(FLOW_RESULTS)/3_place.v

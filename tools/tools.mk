@@ -59,8 +59,19 @@ SYNTH_EFFORT  ?= medium
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl \
-                  $(KIT_LIB_SLOW) $(KIT_SRAM_LIB) $(KIT_TECH_LEF)
+# The netlist follows the content of its inputs, not their dates: the stamp
+# is rewritten only when the digest of the inputs and settings changes.
+SYNTH_INPUTS := $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl \
+                $(KIT_LIB_SLOW) $(KIT_SRAM_LIB) $(KIT_TECH_LEF)
+SYNTH_STAMP  := $(SYNTH_DIR)/inputs.sha256
+
+.PHONY: synth-stamp
+$(SYNTH_STAMP): synth-stamp
+	@mkdir -p $(SYNTH_DIR)
+	@{ sha256sum $(SYNTH_INPUTS); echo "$(SYNTH_EFFORT) $(SYNTH_THREADS) $(SYNTH_SDC) $(KIT_DONT_USE_CELLS)"; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files (RTL_FILES, or files in $(DESIGN_JSON))"; exit 1; }
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
@@ -90,9 +101,9 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl \
 NETLIST   ?= $(SYNTH_NETLIST)
 EQUIV_DIR := $(realpath build)/synth/eqcheck
 
-.PHONY: eqcheck
-eqcheck: $(NETLIST) $(KIT_LIB_SLOW) $(KIT_SRAM_LIB)
-	@test -n "$(RTL_FILES)" || { echo "eqcheck: no RTL files (RTL_FILES, or files in $(DESIGN_JSON))"; exit 1; }
+.PHONY: equivalence
+equivalence: $(NETLIST) $(KIT_LIB_SLOW) $(KIT_SRAM_LIB)
+	@test -n "$(RTL_FILES)" || { echo "equivalence: no RTL files (RTL_FILES, or files in $(DESIGN_JSON))"; exit 1; }
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_EXE) ref --top $(DESIGN_TOP) --lib $(KIT_LIB_SLOW) --lib $(KIT_SRAM_LIB) \

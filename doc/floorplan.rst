@@ -1,8 +1,8 @@
 .. ----------------------------------------------------------------------------
-.. floorplan.rst  Outline, SRAM grid, channels, pins and power grid
+.. floorplan.rst  Outline, SRAM grid, channels, pins, power grid and layout
 .. ----------------------------------------------------------------------------
 
-The block is a rectangle of 2,116.46 x 1,512.32 um. The eight SRAMs stand in
+The block is a rectangle of 1,987.66 x 1,419.84 um. The eight SRAMs stand in
 a grid of three columns and three rows, and the northeast corner is kept free
 for the die's process and total-dose monitor. The ingress ports and label
 tables sit in a west band beside their pins, and the queue managers, match
@@ -12,9 +12,8 @@ SRAM pins and carry the buses between the two regions. Signals route on met1
 to met4, and the supply grid uses met1, met4 and met5, with its pins on the
 met5 straps.
 
-Figures given as measured come from the placement run of the netlist whose
-SHA-256 begins with ``38dc0667`` (``make flow-place flow-report flow-check``,
-37,400 synthesized cells).
+Figures given as measured come from run 008 of the layout records, made by
+``make flow-final`` from the netlist of the 40-entry label tables.
 
 7.1 Outline
 -----------
@@ -28,56 +27,38 @@ scan flops, and without well taps. The core area is then::
 
 with the width 1.4 times the height for the outline. Both core sizes are
 whole sites (0.46 um) and rows (2.72 um), and the core lies 5.52 um inside
-the outline in x and 5.44 um in y. The present outline was derived from the
-0.612 mm2 of cells that an earlier netlist measured, and the present netlist
-measures 0.623 mm2, which lies within the tolerance of section 7.8. The
-outline is derived again from the measured cell area when the RTL is frozen.
-The following table gives the figures of the present outline.
+the outline in x and 5.44 um in y. The outline was derived for 0.43 mm2 of
+cells, and the placed netlist measures 0.418 mm2. The outline is derived
+again from the measured cell area when the RTL is frozen. The following table
+gives the figures of the outline.
 
 ===================================  =========================================
 Item                                 Value
 ===================================  =========================================
-Outline                              2,116.46 x 1,512.32 um, 1.3995 : 1
-Core                                 2,105.42 x 1,501.44 um (4,577 sites,
-                                     552 rows), 3.161 mm2
+Outline                              1,987.66 x 1,419.84 um, 1.3999 : 1
+Core                                 1,976.62 x 1,408.96 um (4,297 sites,
+                                     518 rows), 2.785 mm2
 SRAMs                                8 x 479.78 x 397.50 um, 1.526 mm2
 Halos                                10 um around each SRAM, 0.144 mm2
-Keep-out inside the core             417.77 x 372.64 um, 0.156 mm2
-Free area                            1.336 mm2
-Cells after placement (measured)     60,648 cells, 0.623 mm2
-Utilization of the free area         46.6% (target 45%)
+Keep-out inside the core             392.38 x 350.88 um, 0.138 mm2
+Free area                            0.979 mm2
+Cells after placement (measured)     35,730 cells, 0.418 mm2
+Utilization of the free area         42.7% after placement, 43.9% after
+                                     routing (target 45%)
 ===================================  =========================================
-
-The first outline, 1,976.62 x 1,408.96 um with channels of 80 and 60 um,
-assumed 0.43 mm2 of cells. The synthesized netlist, with scan flops and the
-buffers of placement repair, needs about 0.62 mm2. The following table
-compares the two outlines, each placed from the same netlist by the same
-flow (the first in a comparison run with its own core sizes and channels).
-
-=================================  ==========================  ==========================
-Figure                             First outline               Present outline
-=================================  ==========================  ==========================
-Core, um                           1,976.62 x 1,408.96         2,105.42 x 1,501.44
-Read and write channels, um        78.6 and 57.9               120.0 and 92.4
-Column channels, um                59.8                        79.6
-Utilization of the free area       63.1%                       46.6%
-West band and east region density  80.0% and 75.4%             59.4% and 59.0%
-Route estimate over capacity       15.7% of the die, at most   0.8% of the die, at most
-                                   319%                        111%
-Worst setup slack, slow corner     -1.330 ns                   +0.282 ns
-=================================  ==========================  ==========================
 
 7.2 Keep-out
 ------------
 
 The keep-out is the northeast fifth of the outline's width by a quarter of
-its height: x from 1,693.17 um and y from 1,134.24 um to the outline's
-corner. It holds no cell, signal wire or supply strap. The layout makes it a
-hard placement blockage and a routing obstruction on every routing layer
-(li1 to met5), snapped outward to the site and row grid (x from 1,692.80 um).
-The rows under it are cut at its west edge, and so is the row just below it,
-whose upper rail would otherwise run along the keep-out's south edge. The
-supply straps stop at its edges.
+its height, snapped outward to the site and row grid: x from 1,589.76 um and
+y from 1,063.52 um to the outline's corner. It holds no cell, signal wire or
+supply strap. The layout makes it a hard placement blockage and a routing
+obstruction on every routing layer (li1 to met5). The rows under it, and the
+row just below it, whose upper rail would otherwise run along its south edge,
+stop six sites (2.76 um) short of its west edge. With the rows cut at the
+edge itself, the met1 pins of the cells there came closer to the obstruction
+than the spacing rule allows. The supply straps stop at its edges.
 
 7.3 SRAM grid
 -------------
@@ -86,19 +67,19 @@ The SRAMs stand in three columns, A, B and C from west to east, and three
 rows, 0, 1 and 2 from south to north. Column C has rows 0 and 1 only, below
 the keep-out. The SRAM instances are found by their master and placed by the
 buffer and bank indexes in their names. Bank 0 of each buffer takes the west
-or south place of its pair. The following table gives the places of the run.
+or south place of its pair. The following table gives the places.
 
 ======  ====  =====  ===========  =======  =======  =============================
 Buffer  Bank  Place  Orientation  x, um    y, um    Read data (``dout1``) faces
 ======  ====  =====  ===========  =======  =======  =============================
-0       0     A2     N             255.30  1073.00  north band
-0       1     B2     N             814.66  1073.00  north band
-1       0     A1     FS            255.30   583.10  read channel
-1       1     B1     FS            814.66   583.10  read channel
-2       0     A0     N             255.30    65.60  read channel
-2       1     B0     N             814.66    65.60  read channel
-3       0     C0     N            1374.02    65.60  read channel
-3       1     C1     FS           1374.02   583.10  read channel
+0       0     A2     N             255.30   983.30  north band
+0       1     B2     N             794.88   983.30  north band
+1       0     A1     FS            255.30   516.70  read channel
+1       1     B1     FS            794.88   516.70  read channel
+2       0     A0     N             255.30    38.00  read channel
+2       1     B0     N             794.88    38.00  read channel
+3       0     C0     N            1334.46    38.00  read channel
+3       1     C1     FS           1334.46   516.70  read channel
 ======  ====  =====  ===========  =======  =======  =============================
 
 The places are the lower left corners of the SRAMs in outline coordinates.
@@ -109,10 +90,16 @@ it south, so the channel between rows 0 and 1 is the read channel of
 buffers 1, 2 and 3. The SRAMs are fixed, and no rows lie within 10 um of
 them, which makes the halo.
 
-The top edge of each row lies 0.8 um above a multiple of 6.9 um, where SRAM
-columns were seen to route. An SRAM is placed flush with the core edge
-instead where the rows beside it would be narrower than 14 um, since such
-rows get no well taps. No SRAM of the present outline needs that.
+The read data face of each SRAM lies 0.8 um beyond a multiple of 6.9 um, the
+size of a global routing cell, where SRAM columns were seen to route. That
+face is the top edge in rows 0 and 2 (435.50 and 1,380.80 um) and the bottom
+edge in the mirrored row 1 (516.70 um, 0.8 um below 517.50 um). The height of
+an SRAM is no multiple of 6.9 um, so the other edge of each row cuts a
+routing cell. With the top of row 1 on the grid instead, its bottom edge cut
+the routing cells at both ends of C1, and those overflowed. An SRAM is placed
+flush with the core edge instead where the rows beside it would be narrower
+than 14 um, since such rows get no well taps. No SRAM of the present outline
+needs that.
 
 7.4 Channels and track budget
 -----------------------------
@@ -134,52 +121,71 @@ East   met3   ``addr1[3:1]``, ``csb1``             read address and select
 
 The horizontal channels carry the buses along the grid on met3 and met1, and
 the column channels carry the face pins between them on met2 and met4. The
-wires along each channel follow from the data flow. The write bus of a buffer
-(data 32, address 8, two selects) runs from its ingress port in the west
-band to both of its banks. The read data of every bank (32 bits and a fresh
-flag) runs to the crossbar in the east region, and the read address runs
-back from the queue managers. The following table gives the budget of each
-channel. Track counts are the channel's size over the track pitch (met1
-0.34 um, met2 0.46 um, met3 0.68 um, met4 0.92 um), before the rails and
-straps take their share.
+write bus of a buffer (data 32, address 8, two selects) runs from its ingress
+port in the west band to both of its banks. The read data of every bank
+(32 bits and a fresh flag) runs to the crossbar in the east region, and the
+read address runs back from the queue managers. The three SRAM rows leave
+216.46 um of the core height to the south band and the three horizontal
+channels. The following table gives the size of each channel. Track counts
+are the channel's size over the track pitch (met1 0.34 um, met2 0.46 um,
+met3 0.68 um, met4 0.92 um), before the rails and straps take their share.
 
 ==============  ========  ====================  ======================================  ==========
 Channel         Size, um  Face pins             Wires along it                          Tracks
 ==============  ========  ====================  ======================================  ==========
-South band      60.16     126 (south faces of   write buses of buffers 2 and 3 (84),    met3 88,
-                          A0, B0, C0)           read address 7 to 4 of row 0 (8):       met1 177
+South band      32.56     126 (south faces of   write buses of buffers 2 and 3 (84),    met3 47,
+                          A0, B0, C0)           read address 7 to 4 of row 0 (8):       met1 95
                                                 about 92
-Read channel    120.00    204 (north faces of   read data of six banks (198), read      met3 176,
-                          row 0, south faces    address bit 0 (3): about 200 at         met1 353
+Read channel    81.20     204 (north faces of   read data of six banks (198), read      met3 119,
+                          row 0, south faces    address bit 0 (3): about 200 at         met1 238
                           of row 1)             column C
-Write channel   92.40     210 (south faces of   write buses of buffers 0, 1 and 3       met3 135,
-                          row 2, north faces    (126), read address 7 to 4 (12):        met1 271
+Write channel   69.10     210 (south faces of   write buses of buffers 0, 1 and 3       met3 101,
+                          row 2, north faces    (126), read address 7 to 4 (12):        met1 203
                           of row 1)             about 138
-North band      36.38     68 (north faces of    read data of buffer 0 (66), read        met3 53,
-                          A2, B2)               address bit 0 (1): about 67             met1 107
-Column A-B      79.60     39 (east faces of A,  face pins to the horizontal channels,   met2 173,
-                          west faces of B)      and the buses that pass between         met4 86
+North band      33.60     68 (north faces of    read data of buffer 0 (66), read        met3 49,
+                          A2, B2)               address bit 0 (1): about 67             met1 98
+Column A-B      59.80     39 (east faces of A,  face pins to the horizontal channels,   met2 130,
+                          west faces of B)      and the buses that pass between         met4 65
                                                 them
-Column B-C      79.60     26 (east faces of     face pins, and the read addresses and   met2 173,
-                          B0, B1, west faces    buses between the east region and the   met4 86
+Column B-C      59.80     26 (east faces of     face pins, and the read addresses and   met2 130,
+                          B0, B1, west faces    buses between the east region and the   met4 65
                           of C)                 south band and read channel
 ==============  ========  ====================  ======================================  ==========
 
-At its busiest point each horizontal channel needs met1 beside met3, and
-the register port's buses to the label tables and statistics come on top
-wherever they run. The first plan's read channel of 80 um (117 met3 tracks)
-could not hold the read data of six banks, and its global route estimate
-overflowed most at column C of that channel, so the read channel was widened
-to 120 um and the write channel to 90 um. Rounding the row tops to the
-6.9 um grid gives the write channel 92.40 um. With column channels of 60 um
-the route estimate still overflowed on 2.9% of the die, along the column B-C
-channel, which carries the traffic between the east region and the channels
-west of it, so both column channels were widened to 80 um.
+The first split of that height (south band 39.46 um, read channel 78.6 um,
+write channel 57.9 um, north band 40.5 um) overflowed in the write channel
+and the north band. The south band, which carries the fewest wires for its
+size, and the north band, once it was kept free of logic, each gave up
+6.9 um. The write channel took 11.2 um of that and the read channel 2.6 um,
+which setting row 1 by its read data face gave it.
 
 The placer fills channels as densely as the open regions unless told
-otherwise. During global placement each channel and band is therefore a
-partial placement blockage with at most 40% density. The limits are removed
-before legalization, which would count the well taps under them as faults.
+otherwise, and the nets of logic placed in a channel crowd the buses that
+pass through. During global placement each channel and band is therefore a
+partial placement blockage with a density limit. Two more limits cover the
+east mouth of the read channel, where the read data of six banks turn toward
+the crossbar, and the corner of the keep-out, past which the queue managers
+reach the match arbiter and the request unit. The following table gives the
+limits. They are removed before legalization, which would count the well
+taps under them as faults.
+
+=======================================  ==============================  ======
+Area                                     Extent                          Limit
+=======================================  ==============================  ======
+North band                               above row 2, columns A and B    5%
+Write channel                            between rows 1 and 2,           10%
+                                         columns A and B
+Read channel                             between rows 0 and 1            15%
+South band                               below row 0                     20%
+Column A-B channel, rows 0 to 2          between columns A and B         20%
+Column B-C channel, rows 0 and 1         between columns B and C         10%
+East mouth of the read channel           60 um east of column C, the     30%
+                                         read channel and 10 um beside
+Keep-out, west                           60 um west of it, from 30 um    10%
+                                         below to 60 um above its edge
+Keep-out, south                          120 um east from its west       10%
+                                         edge, 60 um below it
+=======================================  ==============================  ======
 
 7.5 Regions and density
 -----------------------
@@ -188,32 +194,26 @@ The logic is planned in regions by the data flow, and the density of each is
 kept at 65% or less. The regions are not fences: the placer groups the units
 by their connections, and the check of section 7.8 measures each region.
 Fences were not used, because repair buffers join no fence and most
-combinational cells carry no unit name. The following table gives the regions
-and their densities in the run.
+combinational cells carry no unit name. With the channel limits, the least
+density that fits the cells in the open regions is about 0.59, and the
+placement density is set to 0.60. The following table gives the regions and
+their densities after placement.
 
 ==================  ================================  ============================  ========
 Region              Extent                            Planned contents              Measured
 ==================  ================================  ============================  ========
-West band           x 5.52 to 245.30 um, full height  ingress ports at their pins   59.4%
+West band           x 5.52 to 245.30 um, full height  ingress ports at their pins   59.9%
                                                       in port order, label tables
-East region         x from 1,863.80 um below the      match arbiter, queue          59.0%
-                    keep-out, and the space above     managers, request/grant
-                    column C from x 1,304.44 um       unit, crossbar, egress
+East region         x from 1,824.24 um up to the top  match arbiter, queue          54.4%
+                    of C1, and from x 1,284.66 um     managers, request/grant
+                    above it, less the keep-out       unit, crossbar, egress
                                                       ports, link, grant and
                                                       request registers
-Channels and bands  between the SRAMs                 capture registers at the      23.6%
+Channels and bands  between the SRAMs                 capture registers at the      8.8%
                                                       read pins, write registers
                                                       at the write pins, register
                                                       port
 ==================  ================================  ============================  ========
-
-In the run 92% of the label tables' named cells (registers and clock gates)
-lie in the west band. Of the queue managers, match arbiter, request/grant
-unit, egress ports and statistics counters 99% or more lie in the east
-region, and of the crossbar 90%. The statistics counters, which count the
-events of both ingress and egress, settled above column C rather than in the
-south band. The ingress ports spread from their pins toward their banks,
-since their write registers follow the banks.
 
 7.6 Pins
 --------
@@ -226,10 +226,10 @@ from west to east.
 ======  ==================================================  =====  ====================
 Edge    Ports, in order                                     Layer  Span, um
 ======  ==================================================  =====  ====================
-West    ``ing0_*`` to ``ing3_*``, port 0 northmost, each    met3   y 25.5 to 1,486.8
+West    ``ing0_*`` to ``ing3_*``, port 0 northmost, each    met3   y 24.8 to 1,395.0
         port a quarter of the edge: ``valid``, ``sop``,
         ``data``, ``ready``
-East    ``gnt0_*`` to ``gnt3_*`` (``valid``, ``dest``,      met3   y 23.5 to 1,110.8,
+East    ``gnt0_*`` to ``gnt3_*`` (``valid``, ``dest``,      met3   y 22.8 to 1,040.7,
         ``class``), ``gnt_slot``, ``req_valid``,                   below the keep-out
         ``req_index``, ``req_count``, ``req_buffers``,
         ``lnk0_*`` to ``lnk3_*`` (``valid``, ``sop``,
@@ -237,9 +237,9 @@ East    ``gnt0_*`` to ``gnt3_*`` (``valid``, ``dest``,      met3   y 23.5 to 1,1
 South   ``reg_req``, ``reg_we``, ``reg_addr``,              met2   x 21.9 to 328.2
         ``reg_wdata``, ``reg_ack``, ``reg_rdata``,
         ``clk_reg``, ``rst_reg_n``
-South   ``scan_en``, ``test_mode``, ``scan_in``,            met2   x 902.3 to 1,044.0
+South   ``scan_en``, ``test_mode``, ``scan_in``,            met2   x 837.9 to 979.6
         ``scan_out``
-South   ``clk_core``, ``rst_core_n``                        met2   x 1,060.5 to 1,065.6
+South   ``clk_core``, ``rst_core_n``                        met2   x 996.1 to 1,001.2
 ======  ==================================================  =====  ====================
 
 The core clock enters at the middle of the south edge, so its tree starts
@@ -261,12 +261,13 @@ met4   straps                      1.60 um   27.14 um  13.57 um   vertical
 met5   straps and block pins       1.60 um   27.20 um  13.60 um   horizontal
 =====  ==========================  ========  ========  =========  ==========
 
-In outline coordinates the met5 VSS straps lie at y = 19.04 + 27.20 k um and
-the VDD straps at y = 32.64 + 27.20 k um (k = 0 to 54). The met5 straps are
-the block's supply pins, and the chip's met5 straps land on them at the same
-pitch and offsets. The met4 pitch leaves a strap of each net in every 40 um
-span of rows, so the rows of a column channel always reach both nets, and
-the met5 pitch puts a strap of each net across every horizontal channel.
+In outline coordinates the met5 VSS straps lie at y = 19.04 + 27.20 k um
+(k = 0 to 51) and the VDD straps at y = 32.64 + 27.20 k um (k = 0 to 50).
+The met5 straps are the block's supply pins, and the chip's met5 straps land
+on them at the same pitch and offsets. The met4 pitch leaves a strap of each
+net in every 40 um span of rows, so the rows of a column channel always reach
+both nets, and the met5 pitch puts a strap of each net across every
+horizontal channel.
 
 Each SRAM has its supply (``vccd1``, ``vssd1``) on vertical met4 bars along
 its east and west edges. The core met5 straps cross every SRAM and are joined
@@ -278,9 +279,9 @@ it stops on a fault.
 
 The static drop allowed is 3% of the supply on each rail (54 mV at 1.8 V),
 with 12 mW for each SRAM, and it is the whole budget of this block. The grid
-was estimated in the run at the slow corner with 12 mW for each SRAM, the
-cells at the default activity (396 mW in all) and every met5 strap a source:
-the worst drop was 0.25% on each rail.
+was estimated on the placed layout at the slow corner with 12 mW for each
+SRAM, the cells at the default activity (385 mW in all) and every met5 strap
+a source: the worst drop was 0.25% on VDD and 0.26% on VSS.
 
 7.8 Floorplan check
 -------------------
@@ -302,10 +303,11 @@ keep-out             a hard placement blockage and an obstruction on every
 SRAM count           one SRAM for each bank of the four buffers
 SRAM orientation     N or FN in rows 0 and 2, FS or S in row 1, and fixed
 SRAM grid            places as in section 7.3, columns and rows aligned,
-                     channels within 10% of 80 um (columns), 120 um (read) and
-                     90 um (write)
-SRAM edges           top edges 0.8 um above a multiple of 6.9 um (within
-                     0.05 um), or at the core edge
+                     channels within 10% of 60 um (columns), 80 um (read) and
+                     70 um (write)
+SRAM edges           read data faces 0.8 um beyond a multiple of 6.9 um
+                     (within 0.05 um): tops of rows 0 and 2, bottom of row 1;
+                     or at the core edge
 SRAM halo            no cell within 10 um of an SRAM
 utilization          cells without taps, fill and decap over the free area;
                      at most 47% (45% plus 2 points) once
@@ -328,33 +330,121 @@ scan chains          eight chains, each traced from ``scan_in[i]`` through the
 and one with ``ing0_data[0]`` moved to the east edge, and requires the check
 to fail each on its own rule.
 
-7.9 Placement results
----------------------
+7.9 Clock trees
+---------------
 
-The following table gives the figures of the run after placement, with
-ideal clocks and placement parasitics. The setup figure does not yet include
-the clock tree, and the drop does not include the workload.
+The core clock reaches every register of its domain, the 160 label clock
+gates and all 16 SRAM clock pins, and the register clock its 83 registers.
+The tree builder bounds the skew of a tree at 0.3 ns. Timing is repaired
+after the tree is built, once the port budgets, which count from the mean
+clock arrival at the registers, can be known, with a hold margin of 0.1 ns
+and a setup margin of 0.05 ns. Where the register clock is left without a
+buffer at its port, the flow adds one.
 
-==================================  ===========================================
-Figure                              Value
-==================================  ===========================================
-Placed cells                        60,648, and 17,838 well taps
-Cell area                           0.623 mm2, 46.6% of the free area
-Worst setup slack, slow corner      +0.282 ns, from
-                                    ``buffer[1].u_labels.entry[63].dest[0]``
-                                    to ``scan_out[0]``
-Worst register to register path     +1.142 ns, from
-                                    ``u_request_grant.entry_index[1]`` to
-                                    ``u_request_grant.req_count[6]``
-Global route estimate               45.0% of the met1 to met4 tracks used,
-                                    0.8% of the die over capacity, at most 111%
-Static drop estimate                0.25% on each rail
-Scan chains                         8, of 1,318 or 1,319 flops on the core
-                                    clock and 83 on the register clock
-==================================  ===========================================
+``make flow-clocks`` reports each clock at each corner from the final layout
+and its extracted wires (``scripts/report_clocks.tcl``), and fails when a
+clock or corner is missing, a clock has no tree, or a report does not read.
+The following table gives its report of run 008. The skew is the setup skew
+of the timer, which holds the 0.4 ns setup uncertainty and the early clock
+pins of the label clock gates.
 
-The worst path ends at a scan output, whose output delay of 10 ns is timed
-against the core clock's functional period in the flow's constraints. The
-route estimate leaves out the ideal core clock, which the tree will carry.
-Its remaining overflow, 426 gcell edges, lies mostly where the column B-C
-channel meets the read channel, and at the east end of the south band.
+=========  ======  =====  ===========  ===========  ============  ========
+Clock      Corner  Sinks  Earliest,    Latest, ns   Spread, ns    Skew, ns
+                          ns
+=========  ======  =====  ===========  ===========  ============  ========
+clk_core   slow    7,612  2.547        3.133        0.586         1.575
+clk_core   fast    7,612  0.941        1.166        0.225         0.837
+clk_reg    slow    83     0.537        0.642        0.105         0.446
+clk_reg    fast    83     0.218        0.251        0.033         0.421
+=========  ======  =====  ===========  ===========  ============  ========
+
+The SRAM clock pins lie within the spread of the registers: 2.547 to
+2.988 ns at the slow corner and 0.941 to 1.113 ns at the fast corner. The
+SRAMs drive their read data after the falling edge, so the capture
+registers at the read pins have half a cycle, and a balanced SRAM clock keeps
+that half cycle whole. ``make flow-clocks-cases`` runs the report on the
+placed layout, which has no trees, and requires it to fail.
+
+7.10 Routing
+------------
+
+Global route uses met1 to met4 for signals and met3 to met4 for clock
+trunks. The following table gives the share of each layer's capacity that
+global route keeps back for pin access and detours. The channels hold few
+cells, so few tracks go to pin access there, and the buses run on met3 and
+met4.
+
+=====  ==========
+Layer  Kept back
+=====  ==========
+met1   5%
+met2   5%
+met3   0%
+met4   0%
+=====  ==========
+
+The repairs of the global route stage add, size and move cells. The flow
+then repairs antennas with a margin of 30% below the allowed ratios, and
+requires that no routing cell edge is over capacity. Where the incremental
+routes after the repairs leave overflow, all nets are routed again, without
+timing, and the stage fails if any edge is still over. Detailed routing uses
+met1 to met4, places filler cells, and repairs antennas again where it finds
+them.
+
+The stage after routing reads timing on extracted wires, the slow corner with
+the kit's largest wire values and the fast corner with its smallest. It
+changes the layout only where setup misses at the slow corner, hold misses at
+the fast corner, or a slew or load limit is broken. It then repairs, routes
+the changed nets again and places the fillers back.
+
+The following table gives the figures of run 008.
+
+=====================================  =========================================
+Figure                                 Value
+=====================================  =========================================
+Setup after placement, ideal clocks    -0.167 ns, within ingress port 3
+Setup and hold after the tree          +0.878 ns and +0.101 ns
+Global route                           no edge over capacity; met1 35.3%,
+                                       met2 46.4%, met3 44.0%, met4 30.5% used
+Antenna diodes                         126
+Detailed route                         no violation, 2,669,549 um of wire,
+                                       357,594 vias
+Extracted, slow setup and fast hold    +0.551 ns and +0.074 ns, no limit
+                                       broken, layout left unchanged after
+                                       routing
+Sign-off slack (``slack`` group)       setup +0.660 ns, hold +0.080 ns
+Final cells                            36,552 and 12,890 well taps, 0.430 mm2
+=====================================  =========================================
+
+The following figure shows the routed layout of run 008, without the supply
+grid (``make flow-picture-routed``).
+
+.. figure:: layout.png
+   :width: 100%
+
+   Routed layout of run 008: SRAM grid, keep-out in the northeast corner,
+   signal wires on met1 to met4.
+
+7.11 Layout targets
+-------------------
+
+The layout runs through make targets, each of which redoes a stage only when
+the content of its inputs has changed. The following table gives the targets
+and what each leaves in ``build/flow`` or ``build/views``.
+
+=========================  ===================================================
+Target                     Result
+=========================  ===================================================
+``flow-place``             placed database and DEF (``3_place``)
+``flow-cts``               clock trees and repaired timing (``4_cts``)
+``flow-route``             global and detailed route, fillers (``5_route``)
+``flow-eco``               repair on extracted wires (``6_1_fill``)
+``flow-final``             ``6_final.odb``, ``.def``, ``.v``, ``.sdc`` and
+                           ``.gds``, with the pin shapes copied from
+                           datatype 16 to datatype 20
+``flow-spef``              extracted wires for each corner
+``flow-clocks``            clock report of section 7.9
+``views``                  GDS, LEF abstract, Liberty for each corner, netlist,
+                           SPEF for each corner and SDC in ``build/views``
+``flow-picture-routed``    ``doc/layout.png``
+=========================  ===================================================

@@ -75,12 +75,65 @@ export MAX_ROUTING_LAYER = met4
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY = 0.55
+# The channel limits of the floorplan leave about 0.59 of the open regions
+# as the least density that fits the cells.
+export PLACE_DENSITY = 0.60
 
 # Chains are stitched by location, so they need a first placement of their own.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(if $(wildcard $(FLOW_DIR)/scan_stitch.tcl),$(FLOW_DIR)/stitch.tcl)
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/release_channels.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/supply_check.tcl
+
+# Repairs aim below the slew and load limits, since extracted wires came out
+# longer than their estimates.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree builder would spend skew on timing unless bounded. Non-default
+# rules are left off, since the clock nets share the crowded channels.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# Port budgets follow the built tree, so timing is repaired in a hook of
+# its own, after the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.10
+export SETUP_SLACK_MARGIN     = 0.05
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The stock antenna repair has no margin, so the hook repairs instead, and
+# routes once more after the repairs of the stage.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# The kit's largest wire values serve the slow corner, the smallest the fast.
+export EXTRACT_RULES = slow $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+                       fast $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# ----------------------------------------------------------------------------
+# Timing repair after routing
+# ----------------------------------------------------------------------------
+# The fill stage is the first to read the routed database, so it carries the
+# repair of what the extracted wires still miss. The stage clears the stock
+# filler list, so the repair gets its own copy.
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_FILL_CELLS        = $(FILL_CELLS)
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# The project's own reports read the saved databases, so the stock metrics
+# of each stage are left out.
+export SKIP_REPORT_METRICS = 1
 
 # ----------------------------------------------------------------------------
 # Stage inputs that the stock rules leave out
@@ -94,6 +147,9 @@ $(FLOW_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL)
 $(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 $(FLOW_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
+$(FLOW_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL)
+$(FLOW_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)
+$(FLOW_RESULTS)/6_1_fill.odb: $(POST_DENSITY_FILL_TCL)
 
 # Keeps these rules from becoming the default goal
 .DEFAULT_GOAL :=

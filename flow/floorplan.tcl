@@ -37,7 +37,10 @@ foreach layer [$tech getLayers] {
 }
 
 # Rows under the keep-out, and the row below it, whose upper rail would
-# otherwise run along the keep-out edge
+# otherwise run along the keep-out edge. They stop six sites short of it,
+# since the met1 pins of cells at the edge itself came closer to its
+# obstruction than the spacing rule allows.
+set keepout_gap 6
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] < $keepout_lly || [$box xMax] <= $keepout_llx} {
@@ -47,7 +50,7 @@ foreach row [$block getRows] {
   set site    [$row getSite]
   set orient  [$row getOrient]
   set origin  [$row getOrigin]
-  set sites   [expr {($keepout_llx - [lindex $origin 0]) / $site_width}]
+  set sites   [expr {($keepout_llx - [lindex $origin 0]) / $site_width - $keepout_gap}]
   odb::dbRow_destroy $row
   if {$sites > 0} {
     odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] \
@@ -76,13 +79,14 @@ set places {
 
 set west_band      [microns 250]
 set column_channel [microns 60]
-set south_band     [microns 40]
+set south_band     [microns 33]
 set read_channel   [microns 80]
-set write_channel  [microns 60]
+set write_channel  [microns 70]
 set halo           [microns 10]
 set min_row_span   [microns 14]
 
-# Top edges sit 0.8 um above a multiple of 6.9 um, where routing was seen to pass.
+# The read data face of each SRAM sits 0.8 um beyond a multiple of 6.9 um,
+# where routing was seen to pass.
 set edge_grid   [microns 6.9]
 set edge_offset [microns 0.8]
 
@@ -111,9 +115,13 @@ if {[$core xMax] - ($column_x(C) + $macro_width) - $halo < $min_row_span} {
   set column_x(C) [expr {[$core xMax] - $macro_width}]
 }
 
-# Rows, with the read channel between rows 0 and 1
+# Rows, with the read channel between rows 0 and 1. Row 1 is mirrored, so
+# its read data face is the bottom edge, which is set 0.8 um below a
+# multiple of 6.9 um. Its top edge then cuts a routing cell, and that edge
+# faces the less crowded write channel.
 set row_top(0) [grid_top [expr {[$core yMin] + $south_band}] $macro_height $edge_grid $edge_offset]
-set row_top(1) [grid_top [expr {$row_top(0) + $read_channel}] $macro_height $edge_grid $edge_offset]
+set row_top(1) [expr {round(double($row_top(0) + $read_channel + $edge_offset) / $edge_grid) * $edge_grid \
+  - $edge_offset + $macro_height}]
 set row_top(2) [grid_top [expr {$row_top(1) + $write_channel}] $macro_height $edge_grid $edge_offset]
 if {$row_top(0) - $macro_height - [$core yMin] - $halo < $min_row_span} {
   set row_top(0) [expr {[$core yMin] + $macro_height}]
@@ -165,9 +173,13 @@ if {[dict size $placed] != [dict size $places]} {
 # ----------------------------------------------------------------------------
 # The placer would fill the channels and bands between the SRAMs as densely
 # as the open regions, and their horizontal tracks then overflow. A partial
-# blockage keeps room there for the wires that pass through.
-set channel_density 40.0
-
+# blockage keeps room there for the wires that pass through. The limits leave
+# room for the capture and write registers at the SRAM pins and keep other
+# logic out: the north band and the write channel carry the most buses for
+# their size, so they get the lowest limits. The east mouth of the read
+# channel, where the read data of six banks turn toward the crossbar, and the
+# corner of the keep-out, past which the queue managers reach the arbiter,
+# get limits of their own.
 set edge(A) $column_x(A)
 set edge(B) $column_x(B)
 set edge(C) $column_x(C)
@@ -178,24 +190,30 @@ foreach grid_row {0 1 2} {
   set bottom($grid_row) [expr {$row_top($grid_row) - $macro_height}]
 }
 set channels [list \
-  "south band"    $edge(A)  [$core yMin]  $edge(Cr) $bottom(0) \
-  "read channel"  $edge(A)  $row_top(0)   $edge(Cr) $bottom(1) \
-  "write channel" $edge(A)  $row_top(1)   $edge(Br) $bottom(2) \
-  "north band"    $edge(A)  $row_top(2)   $edge(Br) [$core yMax] \
-  "A-B row 0"     $edge(Ar) $bottom(0)    $edge(B)  $row_top(0) \
-  "A-B row 1"     $edge(Ar) $bottom(1)    $edge(B)  $row_top(1) \
-  "A-B row 2"     $edge(Ar) $bottom(2)    $edge(B)  $row_top(2) \
-  "B-C row 0"     $edge(Br) $bottom(0)    $edge(C)  $row_top(0) \
-  "B-C row 1"     $edge(Br) $bottom(1)    $edge(C)  $row_top(1)]
-foreach {name x1 y1 x2 y2} $channels {
+  "south band"    20.0  $edge(A)  [$core yMin]  $edge(Cr) $bottom(0) \
+  "read channel"  15.0  $edge(A)  $row_top(0)   $edge(Cr) $bottom(1) \
+  "write channel" 10.0  $edge(A)  $row_top(1)   $edge(Br) $bottom(2) \
+  "north band"     5.0  $edge(A)  $row_top(2)   $edge(Br) [$core yMax] \
+  "A-B row 0"     20.0  $edge(Ar) $bottom(0)    $edge(B)  $row_top(0) \
+  "A-B row 1"     20.0  $edge(Ar) $bottom(1)    $edge(B)  $row_top(1) \
+  "A-B row 2"     20.0  $edge(Ar) $bottom(2)    $edge(B)  $row_top(2) \
+  "B-C row 0"     10.0  $edge(Br) $bottom(0)    $edge(C)  $row_top(0) \
+  "B-C row 1"     10.0  $edge(Br) $bottom(1)    $edge(C)  $row_top(1) \
+  "read mouth"    30.0  $edge(Cr) [expr {$row_top(0) - $halo}] [expr {$edge(Cr) + [microns 60]}] \
+                        [expr {$bottom(1) + $halo}] \
+  "keep-out west" 10.0  [expr {$keepout_llx - [microns 60]}] [expr {$keepout_lly - [microns 30]}] \
+                        $keepout_llx [expr {$keepout_lly + [microns 60]}] \
+  "keep-out south" 10.0 $keepout_llx [expr {$keepout_lly - [microns 60]}] \
+                        [expr {$keepout_llx + [microns 120]}] $keepout_lly]
+foreach {name density x1 y1 x2 y2} $channels {
   if {$x2 - $x1 <= 0 || $y2 - $y1 <= 0} {
     continue
   }
   set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
-  $blockage setMaxDensity $channel_density
+  $blockage setMaxDensity $density
   puts [format "Channel %-13s %9.3f %9.3f %9.3f %9.3f at most %.0f%%" $name \
     [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
-    [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}] $channel_density]
+    [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}] $density]
 }
 
 # ----------------------------------------------------------------------------

@@ -34,6 +34,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_sync = cmp -s $(1) $(2) || cp $(1) $(2)
 
 .PHONY: flow-inputs flow-floorplan flow-place flow-report flow-picture flow-check flow-check-cases
+.PHONY: flow-cts flow-route flow-eco flow-final flow-spef flow-clocks flow-clocks-cases flow-picture-routed views
 
 flow-inputs: $(FLOW_KIT)/kit.mk
 	@test -f $(FLOW_NETLIST) || { echo "flow: no netlist $(FLOW_NETLIST)"; exit 1; }
@@ -62,6 +63,32 @@ flow_def = test $(FLOW_RESULTS)/$(1).def -nt $(FLOW_RESULTS)/$(1).odb || \
   DEF_INPUT=$(FLOW_RESULTS)/$(1).odb DEF_OUTPUT=$(FLOW_RESULTS)/$(1).def \
   $(PNR_EXE) -no_init -exit flow/write_def.tcl > $(FLOW_WORK)/logs/$(1)_def.log
 
+# The tree is built and timing repaired on it, in one stage.
+flow-cts: flow-place
+	$(FLOW_MAKE) cts
+
+# Global route must end without overflow, since the stage fails otherwise.
+flow-route: flow-cts
+	$(FLOW_MAKE) route
+	@$(call flow_def,5_route)
+
+# The repair on extracted wires runs in the fill stage, the first to read
+# the routed database.
+flow-eco: flow-route
+	$(FLOW_MAKE) $(FLOW_RESULTS)/6_1_fill.odb
+	@grep -E "^ECO" $(FLOW_WORK)/logs/sky130hd/clos_im/$(FLOW_VARIANT)/6_1_fill.log
+
+# The stream-out leaves the pin shapes on datatype 16 alone. They are copied
+# to drawing once for each new GDS, and a stamp holds the digest of the result.
+FLOW_GDS = $(FLOW_RESULTS)/6_final.gds
+
+flow-final: flow-eco
+	$(FLOW_MAKE) finish
+	@sha256sum $(FLOW_GDS) | cmp -s - $(FLOW_GDS).pins || { \
+	  klayout -b -r flow/gds_pins.py -rd gds=$(FLOW_GDS) > $(FLOW_WORK)/logs/6_gds_pins.log \
+	    && sha256sum $(FLOW_GDS) > $(FLOW_GDS).pins; } || { cat $(FLOW_WORK)/logs/6_gds_pins.log; exit 1; }
+	@grep "^gds_pins" $(FLOW_WORK)/logs/6_gds_pins.log
+
 # Slow-corner setup and the global route estimate of the placed design, in a
 # run of their own so that the database holds no routes
 flow-report: flow-place
@@ -72,6 +99,63 @@ flow-report: flow-place
 	  $(FLOW_WORK)/logs/sky130hd/clos_im/$(FLOW_VARIANT)/3_place_report.log
 
 # ----------------------------------------------------------------------------
+# Parasitics, clocks and hand-off views
+# ----------------------------------------------------------------------------
+FLOW_SPEF  = $(foreach corner,slow fast,$(FLOW_RESULTS)/6_final_$(corner).spef)
+FLOW_VIEWS = $(abspath build/views)
+
+# Scripts run through the stock run target, which loads the corners. Each use
+# below also checks for the files or lines that its script must leave.
+flow_run = $(FLOW_MAKE) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null
+flow_log = $(FLOW_WORK)/logs/sky130hd/clos_im/$(FLOW_VARIANT)/$(1).log
+
+$(FLOW_SPEF) &: $(FLOW_RESULTS)/6_final.odb flow/extract.tcl
+	rm -f $(FLOW_SPEF)
+	$(call flow_run,flow/extract.tcl,6_extract,EXTRACT_DB=$(FLOW_RESULTS)/6_final.odb EXTRACT_DIR=$(FLOW_RESULTS))
+	@for file in $(FLOW_SPEF); do \
+	  test -s $$file || { echo "extract: no $$file"; tail -5 $(call flow_log,6_extract); exit 1; }; \
+	done
+
+flow-spef: flow-final
+	@$(MAKE) --no-print-directory $(FLOW_SPEF)
+
+# Insertion delay and skew of each clock at each corner, from the final layout
+flow-clocks: flow-spef
+	$(call flow_run,scripts/report_clocks.tcl,6_clocks,CLOCKS_DB=6_final.odb CLOCKS_SDC=6_final.sdc CLOCKS_SPEF_DIR=$(FLOW_RESULTS))
+	@grep -q "^report_clocks: " $(call flow_log,6_clocks) \
+	  || { grep -E "^FAIL|Error" $(call flow_log,6_clocks); exit 1; }
+	@cat $(FLOW_REPORTS)/clocks.rpt
+
+# The placed layout has ideal clocks and no parasitics, so the report must
+# fail on it.
+flow-clocks-cases: flow-place
+	@if $(call flow_run,scripts/report_clocks.tcl,3_clocks_case,CLOCKS_DB=3_place.odb CLOCKS_SDC=3_place.sdc CLOCKS_SPEF_DIR=$(FLOW_RESULTS)/none) \
+	  && grep -q "^report_clocks: " $(call flow_log,3_clocks_case); then \
+	  echo "case placed: the clock report passed a layout without trees"; exit 1; \
+	fi
+	@grep "^FAIL" $(call flow_log,3_clocks_case) | sed "s/^/case placed: /"
+
+# Each timing model is written in a session that loads its corner alone.
+FLOW_VIEW_FILES = clos_im.gds clos_im.lef clos_im.v clos_im.sdc \
+                  $(foreach corner,slow fast,clos_im_$(corner).lib clos_im_$(corner).spef)
+
+views: flow-spef
+	@mkdir -p $(FLOW_VIEWS)
+	rm -f $(addprefix $(FLOW_VIEWS)/,$(FLOW_VIEW_FILES))
+	grep -v "^set_driving_cell" $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_final_views.sdc
+	for corner in slow fast; do \
+	  $(call flow_run,flow/views.tcl,views_$$corner,CORNERS=$$corner VIEWS_DIR=$(FLOW_VIEWS)) || exit 1; \
+	done
+	cp $(FLOW_GDS) $(FLOW_VIEWS)/clos_im.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/clos_im.v
+	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_VIEWS)/clos_im.sdc
+	for corner in slow fast; do cp $(FLOW_RESULTS)/6_final_$$corner.spef $(FLOW_VIEWS)/clos_im_$$corner.spef; done
+	@for file in $(FLOW_VIEW_FILES); do \
+	  test -s $(FLOW_VIEWS)/$$file || { echo "views: no $$file"; exit 1; }; \
+	done
+	@ls -l $(FLOW_VIEWS)
+
+# ----------------------------------------------------------------------------
 # Picture and checks
 # ----------------------------------------------------------------------------
 flow-picture: flow-place
@@ -80,6 +164,15 @@ flow-picture: flow-place
 	  PICTURE_DEF=$(FLOW_PLACED) PICTURE_PNG=$(FLOW_REPORTS)/placed_large.png \
 	  $(OPENROAD_BIN) -no_init -exit flow/picture.tcl > $(FLOW_REPORTS)/placed_png.log 2>&1
 	convert $(FLOW_REPORTS)/placed_large.png -resize 640x -colors 64 PNG8:$(FLOW_REPORTS)/placed.png
+
+# The routed picture goes to the documents, small enough to be committed.
+flow-picture-routed: flow-final
+	@mkdir -p $(FLOW_REPORTS)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" \
+	  PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(FLOW_REPORTS)/routed_large.png \
+	  $(OPENROAD_BIN) -no_init -exit flow/picture.tcl > $(FLOW_REPORTS)/routed_png.log 2>&1
+	convert $(FLOW_REPORTS)/routed_large.png -resize 900x -colors 64 PNG8:doc/layout.png
+	@ls -l doc/layout.png
 
 flow_check = CHECK_LEFS="$(FLOW_LEFS)" CHECK_DEF=$(1) CHECK_CONFIG=$(FLOW_CONFIG) \
   CHECK_NETLIST=$(FLOW_NETLIST) $(OPENROAD_BIN) -no_init -exit scripts/check_floorplan.tcl

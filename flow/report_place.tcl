@@ -22,8 +22,9 @@ report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_c
 # ----------------------------------------------------------------------------
 # Route estimate
 # ----------------------------------------------------------------------------
-# The ideal clocks are left out, since the tree will carry them.
-source $::env(FASTROUTE_TCL)
+# The ideal clocks are left out, since the tree will carry them. The layers
+# have the capacities of the global route stage.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -allow_congestion -verbose -skip_large_fanout_nets 1000 \
   -congestion_report_file $reports/3_place_congestion.rpt
 

@@ -15,7 +15,7 @@ set region_density_max  65.0
 set halo                10.0
 set column_channel      60.0
 set read_channel        80.0
-set write_channel       60.0
+set write_channel       70.0
 set channel_tolerance   0.10
 set edge_grid           6.9
 set edge_offset         0.8
@@ -415,17 +415,28 @@ if {[dict size $sram_places] == [dict size $places]} {
     report FAIL sram_grid [join $problems {; }]
   }
 
+  # The read data face is the top edge in rows 0 and 2 and the bottom edge
+  # in the mirrored row 1.
   set problems {}
   dict for {row top} $row_top {
-    set top_um [um $top]
-    set rest   [expr {fmod($top_um - $edge_offset, $edge_grid)}]
-    set off    [expr {min($rest, $edge_grid - $rest)}]
-    if {$top != $core_y2 && $off > $edge_tolerance} {
-      lappend problems [format "row %s top %.3f um is %.3f um off the grid" $row $top_um $off]
+    if {$row == 1} {
+      set face_um [um [dict get $row_y $row]]
+      set rest    [expr {fmod($face_um + $edge_offset, $edge_grid)}]
+      set at_edge [expr {[dict get $row_y $row] == $core_y1}]
+      set face    bottom
+    } else {
+      set face_um [um $top]
+      set rest    [expr {fmod($face_um - $edge_offset, $edge_grid)}]
+      set at_edge [expr {$top == $core_y2}]
+      set face    top
+    }
+    set off [expr {min($rest, $edge_grid - $rest)}]
+    if {!$at_edge && $off > $edge_tolerance} {
+      lappend problems [format "row %s %s %.3f um is %.3f um off the grid" $row $face $face_um $off]
     }
   }
   if {[llength $problems] == 0} {
-    report PASS sram_edges "top edges at $edge_offset um above a multiple of $edge_grid um, or at the core edge"
+    report PASS sram_edges "read data faces $edge_offset um beyond a multiple of $edge_grid um (tops of rows 0 and 2, bottom of row 1), or at the core edge"
   } else {
     report FAIL sram_edges [join $problems {; }]
   }

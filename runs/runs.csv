@@ -1,0 +1,10 @@
+run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+001-baseline-place,2026-12-19,place (route estimate),0.266,,,5279,,,36043,committed tree; overflow in north band and write and read channels; ingress logic in the channels
+002-channel-limits P1,2026-12-19,place (route estimate),,,,2553,,,,all channels 15%; 13 tracks at adjustment 0.1
+002-channel-limits P2,2026-12-19,place (route estimate),,,,2081,,,,graded limits 5 to 20% and density 0.60; 1 track at adjustment 0.1
+003-vertical-split Q3,2026-12-19,place (route estimate),,,,1011,,,,south band 32.56 um and write channel 64.8 um; 24 at 0.15/0.15/0.1/0.1
+004-first-route,2026-12-20,detailed route,0.878,,0.100,220,6,,,slack after tree and repair; 6 met1 spacing faults at the keep-out edge
+005-keepout-write-channel R2,2026-12-20,GDS,0.561,0,0.095,12,0,,,keep-out gap and write channel 71.7 um; extracted slack; sign-off electrical failed on one slew
+006-overflow-sources,2026-12-20,global route,,,,12 to 271,,,,trials R3 to R10; repairs inside global route raised 5 tracks to 152
+007-overflow-closure R28,2026-12-20,global route,,,,1,,,,keep-out corner limits and row 1 read face on the grid; marker count in the database
+008-first-gds,2026-12-20,GDS,0.551,0,0.074,0,0,429645,36552,extracted slack; sign-off slack electrical clocks pass (setup 0.660 hold 0.080); placed and routed netlists equivalent

@@ -16,7 +16,7 @@ include tools/sim.mk
 # Entry points
 # ----------------------------------------------------------------------------
 
-.PHONY: help check place signoff model
+.PHONY: help check place route signoff model own-checks
 
 help:
 	@echo "make check     CI: lock, design, bench, mutants, flow to placement, equivalence, early sign-off"
@@ -25,6 +25,8 @@ help:
 	@echo "make model     protocol models (outside CI)"
 
 place: kit synth flow-place
+
+route: place flow-final
 
 model:
 	$(MAKE) -C model
@@ -51,3 +53,14 @@ check: signoff-ci place flow-check equivalence-placed signoff-early reset-check
 .PHONY: equivalence-placed
 equivalence-placed: flow-place
 	$(MAKE) equivalence NETLIST=$(FLOW_RESULTS)/3_place.v
+
+# ----------------------------------------------------------------------------
+# Full rebuild and sign-off
+# ----------------------------------------------------------------------------
+
+# The project's own checks of what sign-off does not measure
+own-checks: kit-check reset-check flow-check flow-check-cases flow-clocks flow-clocks-cases scan-sim scan-sim-cut
+
+signoff: route flow-clocks views flow-picture-routed
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/clos_im; status=$$?; \
+	  $(MAKE) own-checks || status=1; exit $$status

@@ -31,7 +31,7 @@ name    = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef     = "build/kit/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 gds     = "build/kit/sram/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
 lib     = { typical = "build/kit/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
-model   = ["build/kit/sram/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+model   = ["tb/sram_fault_pkg.sv", "tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 netlist = ["build/kit/sram/sky130_sram_1kbyte_1rw1r_32x256_8.spice"]
 
 [[timing.macro_pin]]
@@ -91,6 +91,38 @@ driver = "sky130_fd_sc_hd__clkbuf_8"
 name    = "*"
 driver  = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
+
+# ----------------------------------------------------------------------------
+# Scan and crossings
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops, chains and the scan_en tree are added in the layout flow, and the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "each pin reset is released through reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["shift"]
+reason = "in test mode reset_sync passes the pin reset to every register, and both resets stay released while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request_level", "u_reg_bridge.done_level"]
+reason = "the request and done levels of the register port's four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.access_write", "u_reg_port.access_address", "u_reg_port.access_data", "u_reg_bridge.read_result"]
+reason = "access and read result are held stable from before their level rises until the other side has answered"
 
 # ----------------------------------------------------------------------------
 # Own checks seen to fail

@@ -149,7 +149,8 @@ module reset_check_tb;
     end
 
     if (unknown_cycles != 0) begin
-      $error("reset check failed: %0d cycles with an unknown output", unknown_cycles);
+      $display("reset check failed: %0d cycles with an unknown output", unknown_cycles);
+      $error("unknown outputs after reset");
       $finish;
     end
     $display("reset check passed: no output unknown in %0d cycles after reset", WATCH_CYCLES);

@@ -51,7 +51,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=latency",
@@ -65,7 +65,8 @@
       "+test=collisions",
       "+test=counters",
       "+test=random +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/clos_im_model_pkg.sv",

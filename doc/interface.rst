@@ -126,7 +126,9 @@ A word is transferred in a cycle where ``ing<p>_valid`` and
 * for exactly one cycle after the cycle that transfers word 15 of a cell;
 * between cells while the port's buffer has no free slot.
 
-It is never low between word 0 and word 15 of a cell. With
+It is never low between word 0 and word 15 of a cell. Once a slot is free,
+or the core reset has been released, ``ready`` is high within four cycles.
+With
 ``ing<p>_valid`` held high the port therefore accepts one cell every 17
 cycles.
 
@@ -144,7 +146,7 @@ is dropped and counted once, in the counter of the first check it failed:
 
 A cell that passes all three is counted as accepted and queued for its
 destination and class, which the label entry gives. The entry is read once,
-during words 1 to 3 of the cell. The stored header carries the entry's
+in the cycle after word 0 is transferred. The stored header carries the entry's
 outgoing label, destination and class, the received flow field and a
 fresh HEC.
 
@@ -154,8 +156,8 @@ fresh HEC.
 The port frames on ``ing<p>_sop``. The following cases are framing errors,
 and each adds one to the port's framing-error counter:
 
-* a word with ``sop`` high after word 0 and before word 15 of a cell. The
-  cut cell is discarded (not counted otherwise), and the word starts a new
+* a word with ``sop`` high in the place of any of words 1 to 15 of a cell.
+  The cut cell is discarded (not counted otherwise), and the word starts a new
   cell that takes the cut cell's buffer slot;
 * a word with ``sop`` low where a cell should begin. The word is discarded.
   Each such word counts once.
@@ -307,7 +309,8 @@ cycle ``reg_rdata`` is 0. An access takes at most 12 ``clk_reg`` cycles
 while the core runs.
 
 Every address is acknowledged. An address that holds no register reads 0 and
-ignores writes.
+ignores writes. Outside a core reset every access is performed exactly once,
+and a write has taken effect before ``reg_ack`` rises.
 
 7.2 Register map
 ----------------
@@ -371,7 +374,8 @@ Reset             Clears
 
 While ``rst_core_n`` is low or not yet released, ``ing<p>_ready``,
 ``lnk<k>_valid``, ``lnk<k>_sop`` and ``req_valid`` are low, and
-``gnt_slot`` and the grants are ignored. Label entries other than the valid
+``gnt_slot`` and the grants are ignored. ``lnk<k>_data`` and the request
+fields are 0, as whenever their valid is low. Label entries other than the valid
 bit keep their values. A cell in progress at an ingress port is lost, and its
 remaining words are discarded as framing errors once the reset ends. A
 register access started while only the core is in reset waits and completes

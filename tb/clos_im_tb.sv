@@ -1,0 +1,1864 @@
+// ----------------------------------------------------------------------------
+// clos_im_tb.sv  Self-checking testbench of the input module
+// ----------------------------------------------------------------------------
+
+module clos_im_tb;
+
+  import clos_im_model_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Settings
+  // --------------------------------------------------------------------------
+
+  localparam realtime REG_PERIOD   = 50.0ns;
+  localparam realtime REG_PHASE    = 3.7ns;
+  localparam realtime SETTLE       = 1.0ns;
+  localparam int      REG_LATENCY  = 12;
+  localparam int      REG_TIMEOUT  = 400;
+  localparam int      ERROR_LIMIT  = 40;
+
+  localparam int GOOD        = 0;
+  localparam int BAD_HEC     = 1;
+  localparam int BAD_IGNORED = 2;
+  localparam int BAD_PAYLOAD = 3;
+  localparam int BAD_CRC     = 4;
+  localparam int BAD_BOTH    = 5;
+
+  // --------------------------------------------------------------------------
+  // Design under test
+  // --------------------------------------------------------------------------
+
+  logic        clk_core;
+  logic        rst_core_n;
+  logic        clk_reg;
+  logic        rst_reg_n;
+
+  logic [3:0]       ing_valid;
+  logic [3:0]       ing_sop;
+  logic [3:0][31:0] ing_data;
+  logic [3:0]       ing_ready;
+
+  logic [3:0]       lnk_valid;
+  logic [3:0]       lnk_sop;
+  logic [3:0][31:0] lnk_data;
+
+  logic             gnt_slot;
+  logic [3:0]       gnt_valid;
+  logic [3:0][2:0]  gnt_dest;
+  logic [3:0]       gnt_class;
+
+  logic             req_valid;
+  logic [3:0]       req_index;
+  logic [7:0]       req_count;
+  logic [2:0]       req_buffers;
+
+  logic             reg_req;
+  logic             reg_we;
+  logic [11:0]      reg_addr;
+  logic [31:0]      reg_wdata;
+  logic             reg_ack;
+  logic [31:0]      reg_rdata;
+
+  logic             scan_en;
+  logic             test_mode;
+  logic [7:0]       scan_in;
+  logic [7:0]       scan_out;
+
+  clos_im dut (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .clk_reg     (clk_reg),
+    .rst_reg_n   (rst_reg_n),
+    .ing0_valid  (ing_valid[0]),
+    .ing0_sop    (ing_sop[0]),
+    .ing0_data   (ing_data[0]),
+    .ing0_ready  (ing_ready[0]),
+    .ing1_valid  (ing_valid[1]),
+    .ing1_sop    (ing_sop[1]),
+    .ing1_data   (ing_data[1]),
+    .ing1_ready  (ing_ready[1]),
+    .ing2_valid  (ing_valid[2]),
+    .ing2_sop    (ing_sop[2]),
+    .ing2_data   (ing_data[2]),
+    .ing2_ready  (ing_ready[2]),
+    .ing3_valid  (ing_valid[3]),
+    .ing3_sop    (ing_sop[3]),
+    .ing3_data   (ing_data[3]),
+    .ing3_ready  (ing_ready[3]),
+    .lnk0_valid  (lnk_valid[0]),
+    .lnk0_sop    (lnk_sop[0]),
+    .lnk0_data   (lnk_data[0]),
+    .lnk1_valid  (lnk_valid[1]),
+    .lnk1_sop    (lnk_sop[1]),
+    .lnk1_data   (lnk_data[1]),
+    .lnk2_valid  (lnk_valid[2]),
+    .lnk2_sop    (lnk_sop[2]),
+    .lnk2_data   (lnk_data[2]),
+    .lnk3_valid  (lnk_valid[3]),
+    .lnk3_sop    (lnk_sop[3]),
+    .lnk3_data   (lnk_data[3]),
+    .gnt_slot    (gnt_slot),
+    .gnt0_valid  (gnt_valid[0]),
+    .gnt0_dest   (gnt_dest[0]),
+    .gnt0_class  (gnt_class[0]),
+    .gnt1_valid  (gnt_valid[1]),
+    .gnt1_dest   (gnt_dest[1]),
+    .gnt1_class  (gnt_class[1]),
+    .gnt2_valid  (gnt_valid[2]),
+    .gnt2_dest   (gnt_dest[2]),
+    .gnt2_class  (gnt_class[2]),
+    .gnt3_valid  (gnt_valid[3]),
+    .gnt3_dest   (gnt_dest[3]),
+    .gnt3_class  (gnt_class[3]),
+    .req_valid   (req_valid),
+    .req_index   (req_index),
+    .req_count   (req_count),
+    .req_buffers (req_buffers),
+    .reg_req     (reg_req),
+    .reg_we      (reg_we),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Run state
+  // --------------------------------------------------------------------------
+
+  clos_im_model model;
+
+  string       test_name;
+  int unsigned seed        = 0;
+  real         period_ns;
+  int          error_count = 0;
+  bit          checking    = 0;
+  bit          junk_inputs = 0;
+  longint      cycle       = 0;
+  longint      cycle_limit = 0;
+  event        cycle_done;
+
+  bit     core_reset_level = 0;
+  bit     reg_reset_level  = 0;
+  longint reg_cycle        = 0;
+  longint reg_release      = 0;
+  event   reg_tick;
+  bit     reg_checking     = 0;
+  bit     access_open      = 0;
+  int     worst_access     = 0;
+  int     reg_issued       = 0;
+  int     reg_finished     = 0;
+  int     ready_delay      = 0;
+  int     slowest_ready    = 0;
+
+  function automatic void error(string text);
+    error_count++;
+    if (error_count <= ERROR_LIMIT) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("cycle %0d  %s", cycle, text);
+  endfunction
+
+  task automatic finish_run();
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d  accepted %0d  hec %0d  label %0d  crc %0d  framing %0d", p,
+               model.counter_value[ingress_counter(p, ACCEPTED)], model.counter_value[ingress_counter(p, HEC_ERROR)],
+               model.counter_value[ingress_counter(p, LABEL_MISS)], model.counter_value[ingress_counter(p, CRC_ERROR)],
+               model.counter_value[ingress_counter(p, FRAMING_ERROR)]);
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      $display("link %0d  sent %0d  no cell %0d  stored %0d", k, model.counter_value[link_counter(k, SENT)],
+               model.counter_value[link_counter(k, NO_CELL)], model.counter_value[link_counter(k, STORED_ERROR)]);
+    end
+    $display("ports ready %0d cycles after the core reset pin rose", ready_delay);
+    $display("register accesses %0d, longest %0d register cycles", reg_finished, worst_access);
+    $display("ready rose up to %0d cycles after a slot came free", slowest_ready);
+    if (error_count == 0 && model.errors.size() == 0) begin
+      $display("%s ran %0d core cycles", test_name, cycle);
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+      $fatal(1, "%s failed", test_name);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 13.333;
+    end
+    clk_core = 1'b0;
+    forever begin
+      #(period_ns * 0.5ns);
+      clk_core = !clk_core;
+    end
+  end
+
+  initial begin
+    clk_reg = 1'b0;
+    #(REG_PHASE);
+    forever begin
+      #(REG_PERIOD / 2.0);
+      clk_reg = !clk_reg;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ingress sources
+  // --------------------------------------------------------------------------
+
+  // position is the word's place in its cell, or -1 for an idle cycle
+  typedef struct {
+    int        position;
+    bit        sop;
+    bit [31:0] data;
+  } source_item_t;
+
+  // Cell building sits in a class, so that a simulator that inlines module
+  // functions does not copy it into every caller
+  class stimulus;
+
+    int unsigned  state;
+    int unsigned  cell_number [PORTS];
+    source_item_t source [PORTS][$];
+
+    function new(int unsigned seed);
+      state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+      for (int p = 0; p < PORTS; p++) begin
+        cell_number[p] = 0;
+      end
+    endfunction
+
+    function int unsigned word();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int below(int limit);
+      return int'(word() % limit);
+    endfunction
+
+    // Payload words carry port, cell number and position, so every stored
+    // word of a run is unique
+    function void make_cell(int port, bit [11:0] label, bit [7:0] flow, int defect,
+                            output bit [31:0] words [WORDS]);
+      int flip;
+      int place;
+      cell_number[port]++;
+      words[0] = codes::with_hec({label, 4'(below(16)), flow, 8'h00});
+      for (int w = 1; w < WORDS - 1; w++) begin
+        words[w] = {4'(port), 12'(cell_number[port]), 4'(w), 12'(word())};
+      end
+      words[15] = codes::crc32_cell(words, 1, 14);
+      flip  = below(32);
+      place = 1 + below(14);
+      case (defect)
+        BAD_HEC     : words[0][flip % 8] ^= 1'b1;
+        BAD_IGNORED : words[0][16 + flip % 4] ^= 1'b1;
+        BAD_PAYLOAD : words[place][flip] ^= 1'b1;
+        BAD_CRC     : words[15][flip] ^= 1'b1;
+        BAD_BOTH    : begin
+          words[0][8 + place % 8] ^= 1'b1;
+          words[15][flip] ^= 1'b1;
+        end
+        default     : ;
+      endcase
+    endfunction
+
+    function void push_words(int port, bit [31:0] words [WORDS], int length);
+      source_item_t item;
+      for (int w = 0; w < length; w++) begin
+        item.position = w;
+        item.sop      = w == 0;
+        item.data     = words[w];
+        source[port].push_back(item);
+      end
+    endfunction
+
+    function void push_cell(int port, bit [11:0] label, int defect = GOOD, bit [7:0] flow = 8'h00);
+      bit [31:0] words [WORDS];
+      if (flow == 8'h00) begin
+        flow = 8'(word());
+      end
+      make_cell(port, label, flow, defect, words);
+      push_words(port, words, WORDS);
+    endfunction
+
+    function void push_stray(int port, int count);
+      source_item_t item;
+      for (int i = 0; i < count; i++) begin
+        item.position = 1 + below(14);
+        item.sop      = 1'b0;
+        item.data     = word();
+        source[port].push_back(item);
+      end
+    endfunction
+
+    function void push_idle(int port, int count);
+      source_item_t item;
+      item.position = -1;
+      item.sop      = 1'b0;
+      item.data     = 32'h0;
+      for (int i = 0; i < count; i++) begin
+        source[port].push_back(item);
+      end
+    endfunction
+
+    // Keeps only the rest of the cell in progress
+    function void keep_current_cell(int port);
+      for (int i = 1; i < source[port].size(); i++) begin
+        if (source[port][i].sop) begin
+          while (source[port].size() > i) begin
+            void'(source[port].pop_back());
+          end
+          return;
+        end
+      end
+    endfunction
+
+    function bit busy();
+      for (int p = 0; p < PORTS; p++) begin
+        if (source[p].size() > 0) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+  endclass
+
+  stimulus stim;
+  longint  source_hold [PORTS]    = '{default: 0};
+  longint  last_sop [PORTS]       = '{default: 0};
+  longint  last_word15 [PORTS]    = '{default: 0};
+  int      sop_count [PORTS]      = '{default: 0};
+  int      worst_interval [PORTS] = '{default: 0};
+  bit      measure_ingress        = 0;
+  int      stall_run [PORTS]      = '{default: 0};
+  bit      ready_before [PORTS]   = '{default: 0};
+  int      labels_in_use          = 4;
+  bit      in_test_mode           = 0;
+
+  // --------------------------------------------------------------------------
+  // Grants
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    longint    cycle;
+    bit        slot;
+    bit [3:0]  valid;
+    bit [3:0]  queue [LINKS];
+  } grant_plan_t;
+
+  grant_plan_t plans [$];
+  bit          slot_auto             = 0;
+  bit          slot_always           = 0;
+  int          slot_budget           = 0;
+  longint      next_slot             = 0;
+  int          slot_rotation         = 0;
+  longint      link_last_sop [LINKS] = '{default: 0};
+  int          link_worst [LINKS]    = '{default: 0};
+  int          link_cells [LINKS]    = '{default: 0};
+  bit          measure_links         = 0;
+  bit          random_grants         = 0;
+
+  function automatic void plan_grant(longint at, int link, int queue, bit slot = 1'b1);
+    grant_plan_t plan;
+    foreach (plans[i]) begin
+      if (plans[i].cycle == at) begin
+        plans[i].valid[link] = 1'b1;
+        plans[i].queue[link] = 4'(queue);
+        plans[i].slot |= slot;
+        return;
+      end
+    end
+    plan.cycle = at;
+    plan.slot  = slot;
+    plan.valid = 4'h0;
+    for (int k = 0; k < LINKS; k++) begin
+      plan.queue[k] = 4'(stim.below(16));
+    end
+    plan.valid[link] = 1'b1;
+    plan.queue[link] = 4'(queue);
+    plans.push_back(plan);
+  endfunction
+
+  // Grants that the model says find a cell, as a central module would give
+  // from the request entries
+  function automatic void choose_grants(longint g, output bit [3:0] valid, output bit [3:0] queue [LINKS]);
+    bit [3:0] taken;
+    int       buffer;
+    int       q;
+    taken = 4'h0;
+    valid = 4'h0;
+    slot_rotation = (slot_rotation + 5) % QUEUES;
+    for (int k = 0; k < LINKS; k++) begin
+      queue[k] = 4'(stim.below(16));
+      for (int i = 0; i < QUEUES; i++) begin
+        q      = (slot_rotation + 3 * k + i) % QUEUES;
+        buffer = model.pick(k, q, taken, g);
+        if (buffer >= 0) begin
+          taken[buffer] = 1'b1;
+          valid[k]      = 1'b1;
+          queue[k]      = 4'(q);
+          break;
+        end
+      end
+      if (slot_always) begin
+        valid[k] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Random runs drop or redirect some grants, space the slots unevenly and
+  // add pulses that come too early to be honoured
+  function automatic void mix_grants(inout bit [3:0] valid, inout bit [3:0] queue [LINKS]);
+    grant_plan_t plan;
+    for (int k = 0; k < LINKS; k++) begin
+      case (stim.below(8))
+        0       : valid[k] = 1'b0;
+        1       : begin
+          valid[k] = 1'b1;
+          queue[k] = 4'(stim.below(16));
+        end
+        2       : if (k > 0) begin
+          valid[k] = valid[k - 1];
+          queue[k] = queue[k - 1];
+        end
+        default : ;
+      endcase
+    end
+    next_slot += stim.below(3) == 0 ? stim.below(9) : 0;
+    if (stim.below(6) == 0) begin
+      plan.cycle = cycle + 1 + stim.below(SLOT_CYCLES - 1);
+      plan.slot  = 1'b1;
+      plan.valid = 4'(stim.word());
+      for (int k = 0; k < LINKS; k++) begin
+        plan.queue[k] = 4'(stim.below(16));
+      end
+      plans.push_back(plan);
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Core cycle
+  // --------------------------------------------------------------------------
+
+  core_inputs_t pins;
+
+  function automatic void check_core_outputs();
+    core_outputs_t expect_now;
+    expect_now = model.expected;
+
+    for (int k = 0; k < LINKS; k++) begin
+      if (lnk_valid[k] !== expect_now.lnk_valid[k] || lnk_sop[k] !== expect_now.lnk_sop[k]) begin
+        error($sformatf("lnk%0d valid/sop %b%b, expected %b%b", k, lnk_valid[k], lnk_sop[k],
+                        expect_now.lnk_valid[k], expect_now.lnk_sop[k]));
+      end else if (lnk_data[k] !== expect_now.lnk_data[k]) begin
+        if (!(expect_now.lnk_sop[k] && model.try_alternate(k, lnk_data[k]))) begin
+          error($sformatf("lnk%0d_data %08h, expected %08h", k, lnk_data[k], expect_now.lnk_data[k]));
+        end
+      end else if (expect_now.lnk_sop[k]) begin
+        model.settle_order(k);
+      end
+    end
+
+    if (req_valid !== expect_now.req_valid || req_index !== expect_now.req_index ||
+        req_count !== expect_now.req_count || req_buffers !== expect_now.req_buffers) begin
+      error($sformatf("request valid %b index %h count %0d buffers %0d, expected %b %h %0d %0d",
+                      req_valid, req_index, req_count, req_buffers, expect_now.req_valid,
+                      expect_now.req_index, expect_now.req_count, expect_now.req_buffers));
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      if (ing_ready[p] !== 1'b0 && ing_ready[p] !== 1'b1) begin
+        error($sformatf("ing%0d_ready unknown", p));
+      end else if (expect_now.ready_high[p] && !ing_ready[p]) begin
+        error($sformatf("ing%0d_ready low, expected high", p));
+      end else if (expect_now.ready_low[p] && ing_ready[p]) begin
+        error($sformatf("ing%0d_ready high, expected low", p));
+      end else if (!expect_now.ready_high[p] && !expect_now.ready_low[p] && ing_ready[p] && !ready_before[p] &&
+                   cycle - model.free_since[p] > slowest_ready) begin
+        slowest_ready = int'(cycle - model.free_since[p]);
+      end
+      ready_before[p] = ing_ready[p] === 1'b1;
+    end
+
+    while (model.errors.size() > 0) begin
+      error(model.errors.pop_front());
+    end
+  endfunction
+
+  function automatic void drive_core_inputs();
+    bit          idle;
+    bit [3:0]    grant_valid;
+    bit [3:0]    grant_queue [LINKS];
+    bit          slot;
+    int          interval;
+
+    pins            = '0;
+    pins.rst_core_n = core_reset_level && !in_test_mode;
+    rst_core_n      = core_reset_level;
+    test_mode       = in_test_mode;
+
+    // ingress words
+    for (int p = 0; p < PORTS; p++) begin
+      idle = stim.source[p].size() > 0 && cycle >= source_hold[p] && stim.source[p][0].position < 0;
+      if (idle) begin
+        void'(stim.source[p].pop_front());
+      end
+      if (!idle && stim.source[p].size() > 0 && cycle >= source_hold[p]) begin
+        ing_valid[p] = 1'b1;
+        ing_sop[p]   = stim.source[p][0].sop;
+        ing_data[p]  = stim.source[p][0].data;
+        if (ing_ready[p] === 1'b1) begin
+          pins.ing_transfer[p] = 1'b1;
+          pins.ing_sop[p]      = stim.source[p][0].sop;
+          pins.ing_data[p]     = stim.source[p][0].data;
+          stall_run[p]         = 0;
+          if (stim.source[p][0].sop) begin
+            if (measure_ingress && sop_count[p] > 0) begin
+              interval = int'(cycle - last_sop[p]);
+              if (interval > worst_interval[p]) begin
+                worst_interval[p] = interval;
+              end
+            end
+            last_sop[p] = cycle;
+            sop_count[p]++;
+          end
+          if (stim.source[p][0].position == WORDS - 1) begin
+            last_word15[p] = cycle;
+          end
+          void'(stim.source[p].pop_front());
+        end else begin
+          stall_run[p]++;
+        end
+      end else begin
+        ing_valid[p] = 1'b0;
+        ing_sop[p]   = junk_inputs ? 1'(stim.word()) : 1'b0;
+        ing_data[p]  = junk_inputs ? stim.word() : 32'h0;
+        stall_run[p] = 0;
+      end
+    end
+
+    // grants
+    slot        = 1'b0;
+    grant_valid = 4'h0;
+    for (int k = 0; k < LINKS; k++) begin
+      grant_queue[k] = 4'h0;
+    end
+    for (int i = plans.size() - 1; i >= 0; i--) begin
+      if (plans[i].cycle == cycle) begin
+        slot        = plans[i].slot;
+        grant_valid = plans[i].valid;
+        grant_queue = plans[i].queue;
+        plans.delete(i);
+      end else if (plans[i].cycle < cycle) begin
+        plans.delete(i);
+      end
+    end
+    if (!slot && slot_auto && cycle >= next_slot) begin
+      slot = 1'b1;
+      choose_grants(cycle, grant_valid, grant_queue);
+      next_slot = cycle + SLOT_CYCLES;
+      if (random_grants) begin
+        mix_grants(grant_valid, grant_queue);
+      end
+      if (slot_budget > 0) begin
+        slot_budget--;
+        if (slot_budget == 0) begin
+          slot_auto = 1'b0;
+        end
+      end
+    end
+    // The release may be taken one cycle either way, so no pulse is placed
+    // where that would decide whether it is honoured.
+    if (slot && cycle >= model.release_cycle - 1 && cycle <= model.release_cycle + 1) begin
+      slot = 1'b0;
+    end
+    if (!slot && junk_inputs) begin
+      grant_valid = 4'(stim.word());
+      for (int k = 0; k < LINKS; k++) begin
+        grant_queue[k] = 4'(stim.word());
+      end
+    end
+    gnt_slot = slot;
+    for (int k = 0; k < LINKS; k++) begin
+      gnt_valid[k] = grant_valid[k];
+      gnt_dest[k]  = grant_queue[k][3:1];
+      gnt_class[k] = grant_queue[k][0];
+    end
+    pins.gnt_slot  = slot;
+    pins.gnt_valid = grant_valid;
+    for (int k = 0; k < LINKS; k++) begin
+      pins.gnt_dest[k]  = grant_queue[k][3:1];
+      pins.gnt_class[k] = grant_queue[k][0];
+    end
+  endfunction
+
+  function automatic void note_link_cells();
+    for (int k = 0; k < LINKS; k++) begin
+      if (lnk_sop[k] === 1'b1) begin
+        if (measure_links) begin
+          if (link_cells[k] > 0 && int'(cycle - link_last_sop[k]) > link_worst[k]) begin
+            link_worst[k] = int'(cycle - link_last_sop[k]);
+          end
+          link_cells[k]++;
+        end
+        link_last_sop[k] = cycle;
+      end
+    end
+  endfunction
+
+  initial begin
+    ing_valid  = '0;
+    ing_sop    = '0;
+    ing_data   = '0;
+    gnt_slot   = 1'b0;
+    gnt_valid  = '0;
+    gnt_dest   = '0;
+    gnt_class  = '0;
+    scan_en    = 1'b0;
+    test_mode  = 1'b0;
+    scan_in    = '0;
+    rst_core_n = 1'b1;
+    rst_reg_n  = 1'b1;
+    #(SETTLE);
+    rst_core_n = 1'b0;
+    rst_reg_n  = 1'b0;
+    forever begin
+      @(posedge clk_core);
+      #(SETTLE);
+      cycle++;
+      if (checking && !in_test_mode) begin
+        check_core_outputs();
+        note_link_cells();
+      end
+      drive_core_inputs();
+      model.step(cycle, pins);
+      if (cycle > cycle_limit) begin
+        error($sformatf("watchdog: %s still running after %0d cycles, words waiting %0d %0d %0d %0d, cells held %0d, register requests %0d of %0d done",
+                        test_name, cycle_limit, stim.source[0].size(), stim.source[1].size(),
+                        stim.source[2].size(), stim.source[3].size(), model.cells_held(), reg_finished, reg_issued));
+        finish_run();
+      end
+      -> cycle_done;
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  task automatic wait_until(longint at);
+    while (cycle < at) @(cycle_done);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register port
+  // --------------------------------------------------------------------------
+
+  bit ack_seen_last = 0;
+
+  initial begin
+    reg_req   = 1'b0;
+    reg_we    = 1'b0;
+    reg_addr  = '0;
+    reg_wdata = '0;
+    forever begin
+      @(posedge clk_reg);
+      #(SETTLE);
+      reg_cycle++;
+      if (reg_checking) begin
+        if (reg_ack !== 1'b0 && reg_ack !== 1'b1) begin
+          error("reg_ack unknown");
+        end else if (reg_ack && (rst_reg_n !== 1'b1 || reg_cycle <= reg_release)) begin
+          error("reg_ack high in register reset");
+        end else if (reg_ack && ack_seen_last) begin
+          error("reg_ack high for two cycles");
+        end else if (reg_ack && !access_open) begin
+          error("reg_ack without an access");
+        end
+        if (reg_ack !== 1'b1 && reg_rdata !== 32'h0) begin
+          error($sformatf("reg_rdata %08h outside reg_ack", reg_rdata));
+        end
+      end
+      ack_seen_last = reg_ack === 1'b1;
+      if (rst_reg_n !== reg_reset_level) begin
+        if (reg_reset_level) begin
+          reg_release = reg_cycle + RELEASE_DELAY;
+        end
+        rst_reg_n = reg_reset_level;
+      end
+      -> reg_tick;
+    end
+  end
+
+  // Leaves completed low when a register reset cut the access
+  task automatic reg_access(bit write, bit [11:0] address, bit [31:0] data, output bit completed);
+    longint    start;
+    bit        saw_reset;
+    bit [31:0] result;
+
+    completed = 1'b0;
+    while (!reg_reset_level || reg_cycle < reg_release) @(reg_tick);
+
+    reg_req     = 1'b1;
+    reg_we      = write;
+    reg_addr    = address;
+    reg_wdata   = write ? data : stim.word();
+    access_open = 1'b1;
+    start       = reg_cycle;
+    model.access_begin(write, address, data);
+
+    forever begin
+      @(reg_tick);
+      if (!reg_reset_level) begin
+        model.access_abandon(write, address);
+        reg_req     = 1'b0;
+        access_open = 1'b0;
+        return;
+      end
+      if (reg_ack === 1'b1) begin
+        break;
+      end
+      if (reg_cycle - start > REG_TIMEOUT) begin
+        error($sformatf("register access to %03h never acknowledged", address));
+        finish_run();
+      end
+    end
+
+    saw_reset = model.watch_reset;
+    result    = reg_rdata;
+    if (!model.core_running()) begin
+      error($sformatf("access to %03h acknowledged while the core is in reset", address));
+    end
+    if (!saw_reset && reg_cycle - start > REG_LATENCY) begin
+      error($sformatf("access to %03h took %0d register cycles", address, reg_cycle - start));
+    end
+    if (!saw_reset && reg_cycle - start > worst_access) begin
+      worst_access = int'(reg_cycle - start);
+    end
+    if (!write && !model.read_matches(result)) begin
+      error($sformatf("read of %03h gave %08h, expected one of%s", address, result, model.read_choices()));
+    end
+    model.access_end(write, address, data);
+    completed = 1'b1;
+
+    @(reg_tick);
+    reg_req     = 1'b0;
+    reg_we      = 1'(stim.word());
+    reg_addr    = 12'(stim.word());
+    reg_wdata   = stim.word();
+    access_open = 1'b0;
+  endtask
+
+  // One process makes every access, and the runs queue their requests to it
+  typedef struct {
+    bit        write;
+    bit [11:0] address;
+    bit [31:0] data;
+  } reg_request_t;
+
+  reg_request_t reg_requests [$];
+  bit           reg_completed = 0;
+
+  initial begin
+    reg_request_t request;
+    forever begin
+      @(reg_tick);
+      if (reg_requests.size() > 0) begin
+        request = reg_requests.pop_front();
+        reg_access(request.write, request.address, request.data, reg_completed);
+        reg_finished++;
+      end
+    end
+  end
+
+  function automatic void reg_start(bit write, bit [11:0] address, bit [31:0] data);
+    reg_request_t request;
+    request.write   = write;
+    request.address = address;
+    request.data    = data;
+    reg_requests.push_back(request);
+    reg_issued++;
+  endfunction
+
+  task automatic reg_wait();
+    wait (reg_finished == reg_issued);
+  endtask
+
+  task automatic reg_write(bit [11:0] address, bit [31:0] data);
+    reg_start(1'b1, address, data);
+    reg_wait();
+  endtask
+
+  task automatic reg_check(bit [11:0] address);
+    reg_start(1'b0, address, 32'h0);
+    reg_wait();
+  endtask
+
+  function automatic bit [31:0] entry_image(bit valid, int queue, bit [11:0] label);
+    return {valid, 15'h0, queue[0], queue[3:1], label};
+  endfunction
+
+  task automatic set_entry(int port, int index, bit valid, int queue, bit [11:0] label);
+    reg_write(label_address(port, index), entry_image(valid, queue, label));
+  endtask
+
+  task automatic check_counters(int first = 0, int last = COUNTERS - 1);
+    for (int c = first; c <= last; c++) begin
+      reg_check(counter_address(c));
+    end
+  endtask
+
+  task automatic check_cell_counts();
+    for (int p = 0; p < PORTS; p++) begin
+      reg_check(counter_address(ingress_counter(p, ACCEPTED)));
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      reg_check(counter_address(link_counter(k, SENT)));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Common steps
+  // --------------------------------------------------------------------------
+
+  // Cycles from the release of the core reset pin until every port is ready
+  task automatic release_core(output int delay);
+    longint start;
+    core_reset_level = 1'b1;
+    @(cycle_done);
+    start = cycle;
+    while (ing_ready !== 4'hF) begin
+      @(cycle_done);
+      if (cycle - start > 40) begin
+        error("ports not ready after the core reset");
+        finish_run();
+      end
+    end
+    delay = int'(cycle - start);
+  endtask
+
+  // A random start can leave an internal reset low with no edge on it, and
+  // flip-flops behind closed clock gates then keep their start values. The
+  // pins are therefore released once and asserted again before any check.
+  task automatic start_up();
+    core_reset_level = 1'b0;
+    reg_reset_level  = 1'b0;
+    wait_cycles(3);
+    core_reset_level = 1'b1;
+    reg_reset_level  = 1'b1;
+    wait_cycles(16);
+    core_reset_level = 1'b0;
+    reg_reset_level  = 1'b0;
+    wait_cycles(3);
+    checking     = 1'b1;
+    reg_checking = 1'b1;
+    wait_cycles(9);
+    reg_reset_level = 1'b1;
+    release_core(ready_delay);
+    wait_cycles(2);
+  endtask
+
+  // Standard table: entry j of port p leads to queue (5j + 3p) mod 16, so
+  // sixteen entries reach every queue and the first four overlap in pairs
+  function automatic int standard_queue(int port, int index);
+    return (5 * index + 3 * port) % QUEUES;
+  endfunction
+
+  function automatic bit [11:0] standard_label(int port, int index);
+    return 12'h100 * 12'(port + 1) + 12'h10 + 12'(index);
+  endfunction
+
+  task automatic standard_labels(int entries = 4);
+    labels_in_use = entries;
+    for (int j = 0; j < entries; j++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        set_entry(p, j, 1'b1, standard_queue(p, j), standard_label(p, j));
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(int limit = 4000);
+    longint start;
+    start = cycle;
+    while (stim.busy() || plans.size() > 0 || model.events_pending() || model.links_busy() ||
+           model.in_cell[0] || model.in_cell[1] || model.in_cell[2] || model.in_cell[3]) begin
+      @(cycle_done);
+      if (cycle - start > limit) begin
+        error($sformatf("traffic did not settle: words waiting %0d %0d %0d %0d, cells held %0d",
+                        stim.source[0].size(), stim.source[1].size(), stim.source[2].size(),
+                        stim.source[3].size(), model.cells_held()));
+        finish_run();
+      end
+    end
+    wait_cycles(2);
+  endtask
+
+  task automatic drain();
+    int queued;
+    slot_auto   = 1'b1;
+    slot_always = 1'b0;
+    slot_budget = 0;
+    do begin
+      @(cycle_done);
+      queued = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        queued += model.queued_cells(p);
+      end
+    end while (queued > 0 || stim.busy() || model.in_cell[0] || model.in_cell[1] ||
+               model.in_cell[2] || model.in_cell[3]);
+    slot_auto = 1'b0;
+    wait_quiet();
+  endtask
+
+  // A queue that holds a cell in buffer, or -1
+  function automatic int held_queue(int buffer);
+    for (int q = 0; q < QUEUES; q++) begin
+      if (model.fifo[buffer][q].size() > 0) begin
+        return q;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Streams good cells into empty buffers with no grants until every port
+  // holds ready low, and counts the cells that each port took
+  task automatic fill_buffers(output int least);
+    int taken [PORTS];
+    int first [PORTS];
+    bit stalled;
+
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.occupied[p] != 0) begin
+        error($sformatf("buffer %0d not empty before the capacity count", p));
+      end
+      first[p] = sop_count[p];
+      for (int c = 0; c < CAPACITY + 4; c++) begin
+        stim.push_cell(p, 12'(stim.below(labels_in_use)));
+      end
+    end
+    do begin
+      @(cycle_done);
+      stalled = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (stall_run[p] < 48) begin
+          stalled = 1'b0;
+        end
+      end
+    end while (!stalled && stim.busy());
+
+    least = CAPACITY + 4;
+    for (int p = 0; p < PORTS; p++) begin
+      taken[p] = sop_count[p] - first[p];
+      $display("port %0d took %0d cells", p, taken[p]);
+      if (taken[p] < least) begin
+        least = taken[p];
+      end
+      if (taken[p] != CAPACITY) begin
+        error($sformatf("port %0d took %0d cells into an empty buffer", p, taken[p]));
+      end
+      stim.source[p].delete();
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Runs
+  // --------------------------------------------------------------------------
+
+  function automatic void check_codes();
+    bit [31:0] words [WORDS];
+    words[0] = 32'h1234_5678;
+    for (int w = 1; w < WORDS; w++) begin
+      words[w] = w;
+    end
+    if (codes::hec8(24'h123456) != 8'h7C || codes::crc32_cell(words, 0, 0) != 32'h2075_75D4 ||
+        codes::crc32_cell(words, 1, 14) != 32'h188C_189E) begin
+      error("check codes differ from the reference values");
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Run: workload
+  // --------------------------------------------------------------------------
+
+  task automatic run_workload();
+    int worst_ingress;
+    int worst_link;
+
+    junk_inputs = 1'b0;
+    standard_labels();
+
+    note("saturated ports, with a store of cells before the grants start");
+    measure_ingress = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 80; c++) begin
+        stim.push_cell(p, 12'(stim.below(4)));
+      end
+    end
+    while (sop_count[0] < 12) @(cycle_done);
+
+    note("every link granted in every slot");
+    measure_links = 1'b1;
+    slot_always   = 1'b1;
+    slot_budget   = 64;
+    next_slot     = cycle + 1;
+    slot_auto     = 1'b1;
+    while (slot_auto) @(cycle_done);
+    wait_cycles(FIRST_WORD + WORDS);
+    measure_links = 1'b0;
+    slot_always   = 1'b0;
+
+    while (stim.busy()) @(cycle_done);
+    measure_ingress = 1'b0;
+    drain();
+    check_cell_counts();
+    for (int k = 0; k < LINKS; k++) begin
+      reg_check(counter_address(link_counter(k, NO_CELL)));
+    end
+
+    // figures
+    worst_ingress = 0;
+    worst_link    = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (worst_interval[p] > worst_ingress) begin
+        worst_ingress = worst_interval[p];
+      end
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      if (link_cells[k] != 64) begin
+        error($sformatf("link %0d sent %0d cells in 64 granted slots", k, link_cells[k]));
+      end
+      if (link_worst[k] > worst_link) begin
+        worst_link = link_worst[k];
+      end
+    end
+    $display("FIGURE ingress_cycles_per_cell %0d", worst_ingress);
+    $display("FIGURE link_cycles_per_cell %0d", worst_link);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: latency
+  // --------------------------------------------------------------------------
+
+  task automatic run_latency();
+    int     buffer;
+    int     worst;
+    longint mark;
+    longint g;
+
+    standard_labels(1);
+    worst = 0;
+
+    note("grant two cycles after word 15, the first slot in which it may leave");
+    for (int k = 0; k < LINKS; k++) begin
+      buffer = (k + 1) % PORTS;
+      mark   = last_word15[buffer];
+      stim.push_cell(buffer, 12'h0);
+      while (last_word15[buffer] == mark) @(cycle_done);
+      g = last_word15[buffer] + ELIGIBLE_DELAY;
+      plan_grant(g, k, standard_queue(buffer, 0));
+      wait_until(g + FIRST_WORD + WORDS + 4);
+      if (link_last_sop[k] <= g) begin
+        error($sformatf("link %0d sent no cell for the grant in cycle %0d", k, g));
+        worst = 99;
+      end else if (int'(link_last_sop[k] - g) > worst) begin
+        worst = int'(link_last_sop[k] - g);
+      end
+      wait_cycles(20);
+    end
+
+    note("one cycle earlier the cell is not yet eligible");
+    mark = last_word15[0];
+    stim.push_cell(0, 12'h0);
+    while (last_word15[0] == mark) @(cycle_done);
+    g = last_word15[0] + ELIGIBLE_DELAY - 1;
+    plan_grant(g, 2, standard_queue(0, 0));
+    plan_grant(g + SLOT_CYCLES, 3, standard_queue(0, 0));
+    wait_quiet();
+    check_counters(link_counter(0, SENT), COUNTERS - 1);
+    $display("FIGURE grant_latency_cycles %0d", worst);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: capacity
+  // --------------------------------------------------------------------------
+
+  task automatic run_capacity();
+    int first;
+    int second;
+
+    standard_labels(QUEUES);
+    fill_buffers(first);
+
+    note("a freed slot is offered, taken and written at once");
+    for (int p = 0; p < PORTS; p++) begin
+      stim.push_cell(p, 12'(stim.below(QUEUES)));
+    end
+    wait_cycles(4);
+    slot_budget = 1;
+    next_slot   = cycle + 1;
+    slot_auto   = 1'b1;
+    wait_cycles(40);
+    if (stim.busy()) begin
+      error("a port did not take the slot that a read freed");
+    end
+    drain();
+    fill_buffers(second);
+    $display("FIGURE buffer_cells %0d", first < second ? first : second);
+    drain();
+    check_cell_counts();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: errors
+  // --------------------------------------------------------------------------
+
+  task automatic run_errors();
+    int     least;
+    int     first;
+    longint g;
+
+    standard_labels();
+    for (int p = 0; p < PORTS; p++) begin
+      set_entry(p, 4, 1'b0, standard_queue(p, 0), 12'hBAD);
+    end
+
+    note("every check, alone and together, with all ports saturated");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 44; c++) begin
+        case (c % 11)
+          0, 1, 2 : stim.push_cell(p, 12'(stim.below(4)));
+          3       : stim.push_cell(p, 12'(stim.below(4)), BAD_HEC);
+          4       : stim.push_cell(p, 12'(stim.below(4)), BAD_IGNORED);
+          5       : stim.push_cell(p, c % 2 ? 12'(LABEL_ENTRIES + stim.below(128 - LABEL_ENTRIES)) :
+                                                12'(128 + stim.below(3968)));
+          6       : stim.push_cell(p, c % 2 ? 12'h004 : 12'h014);
+          7       : stim.push_cell(p, 12'(stim.below(4)), BAD_PAYLOAD);
+          8       : stim.push_cell(p, 12'(stim.below(4)), BAD_CRC);
+          9       : stim.push_cell(p, 12'(stim.below(4)), BAD_BOTH);
+          default : stim.push_cell(p, 12'h004, BAD_CRC);
+        endcase
+      end
+    end
+    next_slot = cycle + 1;
+    slot_auto = 1'b1;
+    while (stim.busy()) @(cycle_done);
+    drain();
+
+    note("a drop on the edges around the one at which a read frees its slot");
+    for (int c = 0; c < CAPACITY - 1; c++) begin
+      stim.push_cell(1, 12'(stim.below(4)));
+    end
+    wait_quiet();
+    for (int w = 13; w <= 17; w++) begin
+      g = cycle + 40;
+      plan_grant(g, 0, held_queue(1));
+      source_hold[1] = g + w - (WORDS - 1);
+      stim.push_cell(1, 12'(stim.below(4)), BAD_CRC);
+      wait_until(g + w + 1);
+      if (last_word15[1] != g + w) begin
+        error($sformatf("word 15 in cycle %0d, planned for %0d", last_word15[1], g + w));
+      end
+      wait_cycles(24);
+      first = sop_count[1];
+      for (int c = 0; c < 3; c++) begin
+        stim.push_cell(1, 12'(stim.below(4)));
+      end
+      while (stall_run[1] < 48) @(cycle_done);
+      if (sop_count[1] - first != 2) begin
+        error($sformatf("port 1 took %0d cells into two free slots", sop_count[1] - first));
+      end
+      stim.source[1].delete();
+      plan_grant(cycle + 3, 0, held_queue(1));
+      wait_quiet();
+    end
+    drain();
+    check_counters();
+
+    fill_buffers(least);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: framing
+  // --------------------------------------------------------------------------
+
+  task automatic run_framing();
+    bit [31:0] words [WORDS];
+    int        least;
+
+    standard_labels();
+
+    note("words without sop, before and between cells");
+    for (int p = 0; p < PORTS; p++) begin
+      stim.push_stray(p, 1 + p);
+    end
+    stim.push_cell(0, 12'h0);
+    stim.push_stray(0, 2);
+    stim.push_cell(0, 12'h1);
+    stim.push_stray(0, 1);
+    stim.make_cell(0, 12'h3, 8'h30, GOOD, words);
+    stim.push_words(0, words, 4);
+    stim.push_cell(0, 12'h2);
+
+    note("short cells cut by the next start of cell");
+    stim.make_cell(1, 12'h0, 8'h31, GOOD, words);
+    stim.push_words(1, words, 5);
+    stim.push_cell(1, 12'h1);
+    stim.make_cell(1, 12'h2, 8'h32, GOOD, words);
+    stim.push_words(1, words, 15);
+    stim.push_cell(1, 12'h3);
+    stim.make_cell(1, 12'h0, 8'h33, GOOD, words);
+    stim.push_words(1, words, 1);
+    stim.push_words(1, words, 1);
+    stim.push_cell(1, 12'h0);
+
+    note("a short cell, a pause, then the next cell");
+    stim.make_cell(2, 12'h1, 8'h34, GOOD, words);
+    stim.push_words(2, words, 7);
+    stim.push_idle(2, 6);
+    stim.push_cell(2, 12'h2);
+    stim.make_cell(2, 12'h1, 8'h35, BAD_HEC, words);
+    stim.push_words(2, words, 3);
+    stim.push_cell(2, 12'h3, BAD_CRC);
+    wait_quiet();
+
+    note("the cell that holds the last free slot is cut at word 9");
+    for (int c = 0; c < CAPACITY - 1; c++) begin
+      stim.push_cell(3, 12'(c % 4));
+    end
+    stim.make_cell(3, 12'h2, 8'h36, GOOD, words);
+    stim.push_words(3, words, 9);
+    stim.push_cell(3, 12'h1);
+    stim.push_cell(3, 12'h0);
+    while (stim.source[3].size() > WORDS || stall_run[3] < 48) @(cycle_done);
+    stim.source[3].delete();
+
+    drain();
+    check_counters(0, link_counter(0, SENT) - 1);
+    fill_buffers(least);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: label_rewrite
+  // --------------------------------------------------------------------------
+
+  task automatic run_label_rewrite();
+    longint g;
+
+    set_entry(0, 1, 1'b1, 7, 12'hAAA);
+    set_entry(2, 1, 1'b1, 7, 12'h2AA);
+    for (int c = 0; c < 3; c++) begin
+      stim.push_cell(0, 12'h1);
+    end
+    stim.push_cell(2, 12'h1);
+    stim.push_cell(2, 12'h1);
+    wait_quiet();
+
+    note("new destination, class and label while five cells wait");
+    set_entry(0, 1, 1'b1, 10, 12'h555);
+    reg_check(label_address(0, 1));
+    stim.push_cell(0, 12'h1);
+    stim.push_cell(0, 12'h1);
+    wait_quiet();
+
+    g = cycle + 4;
+    for (int s = 0; s < 6; s++) begin
+      plan_grant(g + SLOT_CYCLES * s, 0, 7);
+      plan_grant(g + SLOT_CYCLES * s, 1, 10);
+    end
+    wait_quiet();
+
+    note("invalid while cells wait");
+    stim.push_cell(0, 12'h1);
+    stim.push_cell(0, 12'h1);
+    wait_quiet();
+    set_entry(0, 1, 1'b0, 10, 12'h555);
+    reg_check(label_address(0, 1));
+    stim.push_cell(0, 12'h1);
+    wait_quiet();
+    g = cycle + 4;
+    for (int s = 0; s < 3; s++) begin
+      plan_grant(g + SLOT_CYCLES * s, 2, 10);
+    end
+    wait_quiet();
+    check_counters(ingress_counter(0, ACCEPTED), ingress_counter(0, LABEL_MISS));
+    check_counters(ingress_counter(2, ACCEPTED), ingress_counter(2, LABEL_MISS));
+    check_counters(link_counter(0, SENT), COUNTERS - 1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: stored_fault
+  // --------------------------------------------------------------------------
+
+  task automatic run_stored_fault();
+    int          fault_port [6];
+    int          fault_word [6];
+    int          fault_bit [6];
+    model_cell   record;
+    bit [31:0]   value;
+    int unsigned flips;
+    int          port;
+
+    fault_port = '{1, 2, 3, 0, 1, 2};
+    fault_word = '{0, 7, 15, 0, 0, -1};
+    fault_bit  = '{2, 20, 0, 25, 17, 0};
+    standard_labels(1);
+
+    for (int f = 0; f < 6; f++) begin
+      port = fault_port[f];
+      stim.push_cell(port, 12'h0, GOOD, 8'(8'hE0 + f));
+      wait_quiet();
+      record = model.last_queued[port];
+      if (record == null) begin
+        error("fault target was not queued");
+        continue;
+      end
+
+      // flip the stored bit, in the macro and in the model
+      if (fault_word[f] >= 0) begin
+        value = record.stored[fault_word[f]];
+        flips = sram_fault_pkg::flips_done;
+        sram_fault_pkg::flip_match = value;
+        sram_fault_pkg::flip_bit   = fault_bit[f];
+        sram_fault_pkg::flip_armed = 1'b1;
+        wait_cycles(4);
+        if (sram_fault_pkg::flips_done != flips + 1) begin
+          error($sformatf("stored word %08h not found in any bank", value));
+          sram_fault_pkg::flip_armed = 1'b0;
+        end else if (!model.flip_stored(value, fault_bit[f])) begin
+          error($sformatf("stored word %08h not found in the model", value));
+        end
+      end
+
+      plan_grant(cycle + 3, f % LINKS, standard_queue(port, 0));
+      wait_quiet();
+    end
+    check_counters(link_counter(0, SENT), COUNTERS - 1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: core_reset
+  // --------------------------------------------------------------------------
+
+  task automatic run_core_reset();
+    int     least;
+    int     bypass_delay;
+    longint start;
+
+    standard_labels();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 24; c++) begin
+        stim.push_cell(p, 12'(stim.below(4)));
+      end
+    end
+    next_slot = cycle + 1;
+    slot_auto = 1'b1;
+
+    note("reset in mid-cell and mid-traffic, with a register write made during it");
+    start = cycle;
+    while (!(model.in_cell[0] && model.current[0].received >= 6 && model.links_busy() && cycle - start > 200)) begin
+      @(cycle_done);
+    end
+    core_reset_level = 1'b0;
+    stim.keep_current_cell(0);
+    stim.source[1].delete();
+    stim.source[2].delete();
+    stim.source[3].delete();
+    wait_cycles(3);
+    reg_start(1'b1, label_address(3, 0), entry_image(1'b1, standard_queue(3, 0), standard_label(3, 0)));
+    wait_cycles(9);
+    core_reset_level = 1'b1;
+    wait_cycles(1);
+    source_hold[1] = model.release_cycle;
+    stim.push_cell(1, 12'h1);
+    reg_wait();
+    reg_check(label_address(3, 0));
+    reg_check(label_address(0, 1));
+    check_counters(ingress_counter(0, ACCEPTED), ingress_counter(0, FRAMING_ERROR));
+
+    note("labels lost their valid bits");
+    standard_labels();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 12; c++) begin
+        stim.push_cell(p, 12'(stim.below(4)));
+      end
+    end
+
+    note("reset in a request sequence, with an access and a cell just after it");
+    start = cycle;
+    while (!(cycle - model.request_slot == 8 && cycle - start > 100)) @(cycle_done);
+    core_reset_level = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      stim.source[p].delete();
+    end
+    wait_cycles(5);
+    core_reset_level = 1'b1;
+    wait_cycles(1);
+    source_hold[2] = model.release_cycle;
+    stim.push_cell(2, 12'h2);
+    while (!model.core_running()) @(cycle_done);
+    reg_check(label_address(2, 2));
+    check_counters(ingress_counter(2, ACCEPTED), ingress_counter(2, FRAMING_ERROR));
+
+    standard_labels();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 6; c++) begin
+        stim.push_cell(p, 12'(stim.below(4)));
+      end
+    end
+    while (stim.busy()) @(cycle_done);
+    drain();
+    check_counters();
+    fill_buffers(least);
+
+    // The model stays in reset and the outputs go unchecked in test mode,
+    // where the release skips the two synchronizer cycles.
+    note("test mode passes the pin reset straight through");
+    core_reset_level = 1'b0;
+    reg_reset_level  = 1'b0;
+    wait_cycles(4);
+    in_test_mode = 1'b1;
+    wait_cycles(4);
+    release_core(bypass_delay);
+    if (bypass_delay != ready_delay - RELEASE_DELAY) begin
+      error($sformatf("ports ready %0d cycles after the reset pin in test mode and %0d outside it",
+                      bypass_delay, ready_delay));
+    end
+    core_reset_level = 1'b0;
+    wait_cycles(2);
+    in_test_mode = 1'b0;
+    wait_cycles(20);
+    reg_reset_level = 1'b1;
+    release_core(bypass_delay);
+    wait_cycles(2);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: reg_reset
+  // --------------------------------------------------------------------------
+
+  task automatic register_reset(int length);
+    reg_reset_level = 1'b0;
+    repeat (length) @(reg_tick);
+    reg_reset_level = 1'b1;
+  endtask
+
+  task automatic run_reg_reset();
+    standard_labels();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 40; c++) begin
+        stim.push_cell(p, 12'(stim.below(4)));
+      end
+    end
+    next_slot = cycle + 1;
+    slot_auto = 1'b1;
+    wait_cycles(100);
+
+    note("a read cut by the reset, then a read in the first cycle after it");
+    reg_start(1'b0, counter_address(ingress_counter(0, ACCEPTED)), 32'h0);
+    repeat (4) @(reg_tick);
+    register_reset(3);
+    reg_wait();
+    if (reg_completed) begin
+      error("register access survived the register reset");
+    end
+    reg_check(label_address(0, 1));
+
+    note("a write cut by the reset, then written again and read back");
+    reg_start(1'b1, label_address(3, 30), entry_image(1'b1, 9, 12'h3A5));
+    repeat (3) @(reg_tick);
+    register_reset(2);
+    reg_wait();
+    set_entry(3, 30, 1'b1, 12, 12'h5A3);
+    reg_check(label_address(3, 30));
+
+    note("idle and long resets while cells flow");
+    register_reset(1);
+    reg_check(counter_address(link_counter(1, SENT)));
+    wait_cycles(40);
+    register_reset(20);
+    reg_check(counter_address(ingress_counter(2, ACCEPTED)));
+
+    while (stim.busy()) @(cycle_done);
+    drain();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: collisions
+  // --------------------------------------------------------------------------
+
+  task automatic run_collisions();
+    longint g;
+    longint word0;
+    longint mark;
+    int     delta;
+    int     least;
+
+    for (int p = 0; p < PORTS; p++) begin
+      set_entry(p, 0, 1'b1, 5, 12'h500 + 12'(p));
+    end
+    set_entry(1, 1, 1'b1, 9, 12'h910);
+    set_entry(1, 2, 1'b1, 6, 12'h600);
+
+    note("enqueue and dequeue of a one-cell queue at the same edge");
+    stim.push_cell(0, 12'h0);
+    wait_quiet();
+    for (int s = 0; s < 5; s++) begin
+      delta = s - 2;
+      g     = cycle + 40;
+      word0 = g + delta - (WORDS - 1);
+      source_hold[0] = word0;
+      stim.push_cell(0, 12'h0);
+      plan_grant(g, 0, 5);
+      wait_until(g + 2);
+      if (last_word15[0] != g + delta) begin
+        error($sformatf("word 15 in cycle %0d, planned for %0d", last_word15[0], g + delta));
+      end
+      wait_cycles(24);
+    end
+    plan_grant(cycle + 2, 0, 5);
+    plan_grant(cycle + 2 + SLOT_CYCLES, 0, 5);
+    wait_quiet();
+
+    note("grants one, two and three cycles after a link to an empty queue");
+    for (int offset = 1; offset <= 3; offset++) begin
+      mark = last_word15[2];
+      stim.push_cell(2, 12'h0);
+      while (last_word15[2] == mark) @(cycle_done);
+      plan_grant(last_word15[2] + offset, 1, 5);
+      wait_quiet();
+      if (offset == 1) begin
+        plan_grant(cycle + 3, 1, 5);
+        wait_quiet();
+      end
+    end
+
+    note("a link moves between buffers in back-to-back slots");
+    for (int p = 0; p < PORTS; p++) begin
+      stim.push_cell(p, 12'h0);
+      stim.push_cell(p, 12'h0);
+    end
+    wait_quiet();
+    g = cycle + 3;
+    for (int s = 0; s < 8; s++) begin
+      plan_grant(g + SLOT_CYCLES * s, 0, 5);
+    end
+    wait_quiet();
+
+    note("three links granted the queue that two buffers hold");
+    stim.push_cell(0, 12'h0);
+    stim.push_cell(2, 12'h0);
+    wait_quiet();
+    g = cycle + 3;
+    plan_grant(g, 0, 5);
+    plan_grant(g, 1, 5);
+    plan_grant(g, 2, 5);
+    wait_quiet();
+
+    note("pulses too early, and grants without a pulse");
+    for (int c = 0; c < 4; c++) begin
+      stim.push_cell(3, 12'h0);
+    end
+    wait_quiet();
+    g = cycle + 3;
+    plan_grant(g, 0, 5);
+    plan_grant(g + 8, 2, 5);
+    plan_grant(g + SLOT_CYCLES - 1, 1, 5);
+    plan_grant(g + SLOT_CYCLES + 1, 3, 5);
+    plan_grant(g + SLOT_CYCLES + 5, 0, 5, 1'b0);
+    plan_grant(g + 2 * SLOT_CYCLES + 1, 0, 5);
+    plan_grant(g + 3 * SLOT_CYCLES + 1, 1, 5);
+    wait_quiet();
+
+    note("label writes against lookups of the same entry");
+    for (int c = 0; c < 20; c++) begin
+      stim.push_cell(1, 12'h2);
+    end
+    next_slot = cycle + 1;
+    slot_auto = 1'b1;
+    for (int w = 0; w < 8; w++) begin
+      set_entry(1, 2, 1'b1, 6, 12'h601 + 12'(w));
+      wait_cycles(5 + 7 * w);
+    end
+    while (stim.busy()) @(cycle_done);
+    drain();
+    check_counters();
+    labels_in_use = 1;
+    fill_buffers(least);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: counters
+  // --------------------------------------------------------------------------
+
+  task automatic run_counters();
+    bit [11:0] unmapped [18];
+    int        preset [12];
+
+    note("label entries of every port");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < LABEL_ENTRIES; i++) begin
+        reg_write(label_address(p, i), (stim.word() & 32'hFFFF_F000) | (32'(p) << 6) | 32'(i));
+      end
+      reg_write(label_address(p, 0), 32'hFFFF_FFFF);
+      reg_write(label_address(p, LABEL_ENTRIES), 32'hFFFF_FFFF);
+      reg_write(label_address(p, 63), 32'h8000_7777);
+      reg_write(label_address(p, 64), 32'hFFFF_FFFF);
+      reg_write(label_address(p, 127), 32'h8000_1234);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i <= LABEL_ENTRIES; i++) begin
+        reg_check(label_address(p, i));
+      end
+      reg_check(label_address(p, 63));
+      reg_check(label_address(p, 64));
+      reg_check(label_address(p, 127));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      set_entry(p, LABEL_ENTRIES - 1, 1'b1, 3 * p, 12'h123 + 12'(p));
+    end
+
+    note("addresses that hold no register");
+    unmapped = '{12'h200, 12'h27F, 12'h3FF, 12'h405, 12'h406, 12'h407, 12'h41D, 12'h41F, 12'h423,
+                 12'h427, 12'h43D, 12'h43F, 12'h440, 12'h480, 12'h600, 12'h800, 12'hC00, 12'hFFF};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_check(unmapped[i]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      reg_check(label_address(p, 0));
+    end
+    check_counters();
+
+    note("presets that wrap");
+
+    // accepted at every port, one error count of each port, sent on every link
+    preset = '{0, 5, 10, 15, 4, 6, 12, 18, 20, 23, 26, 29};
+    foreach (preset[i]) begin
+      reg_write(counter_address(preset[i]), 32'hFFFF_FFFE);
+    end
+    reg_write(counter_address(link_counter(2, NO_CELL)), 32'hFFFF_FFFF);
+    reg_write(counter_address(link_counter(1, STORED_ERROR)), 32'hFFFF_FFFE);
+    foreach (preset[i]) begin
+      reg_check(counter_address(preset[i]));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 3; c++) begin
+        stim.push_cell(p, 12'(LABEL_ENTRIES - 1));
+      end
+    end
+    for (int c = 0; c < 3; c++) begin
+      stim.push_cell(1, 12'(LABEL_ENTRIES - 1), BAD_HEC);
+      stim.push_cell(2, 12'(LABEL_ENTRIES + c));
+      stim.push_cell(3, 12'(LABEL_ENTRIES - 1), BAD_PAYLOAD);
+    end
+    stim.push_stray(0, 3);
+    drain();
+    for (int s = 0; s < 3; s++) begin
+      plan_grant(cycle + 2 + SLOT_CYCLES * s, 2, 15);
+    end
+    wait_quiet();
+    check_counters();
+
+    note("writes against increments");
+    for (int c = 0; c < 40; c++) begin
+      stim.push_cell(0, 12'(LABEL_ENTRIES - 1));
+    end
+    next_slot = cycle + 1;
+    slot_auto = 1'b1;
+    for (int w = 0; w < 6; w++) begin
+      reg_write(counter_address(ingress_counter(0, ACCEPTED)), 32'h1000 * w);
+      reg_write(counter_address(link_counter(0, SENT)), 32'h2000 * w);
+      wait_cycles(3 * w);
+    end
+    while (stim.busy()) @(cycle_done);
+    drain();
+    check_counters(ingress_counter(0, ACCEPTED), ingress_counter(0, ACCEPTED));
+    check_counters(link_counter(0, SENT), link_counter(0, STORED_ERROR));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: random
+  // --------------------------------------------------------------------------
+
+  bit        random_on               = 0;
+  bit        registers_paused        = 0;
+  bit        registers_stopped       = 0;
+  bit [3:0]  random_queue [PORTS][7];
+  bit [11:0] random_label [PORTS][7];
+
+  task automatic random_labels();
+    for (int j = 0; j < 7; j++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        set_entry(p, j, j < 6, random_queue[p][j], random_label[p][j]);
+      end
+    end
+  endtask
+
+  function automatic void random_cell(int port);
+    bit [31:0] words [WORDS];
+    int        kind;
+    kind = stim.below(40);
+    if (kind < 27) begin
+      stim.push_cell(port, 12'(stim.below(6)));
+    end else if (kind < 29) begin
+      stim.push_cell(port, 12'h6);
+    end else if (kind < 31) begin
+      stim.push_cell(port, 12'(LABEL_ENTRIES + stim.below(4096 - LABEL_ENTRIES)));
+    end else if (kind < 33) begin
+      stim.push_cell(port, 12'(stim.below(6)), 1 + stim.below(5));
+    end else if (kind < 35) begin
+      stim.push_stray(port, 1 + stim.below(3));
+    end else if (kind < 37) begin
+      stim.make_cell(port, 12'(stim.below(6)), 8'h77, GOOD, words);
+      stim.push_words(port, words, 1 + stim.below(15));
+    end else begin
+      stim.push_idle(port, 1 + stim.below(20));
+    end
+  endfunction
+
+  task automatic random_registers();
+    int        choice;
+    int        port;
+    int        index;
+    bit [11:0] address;
+    while (random_on) begin
+      if (registers_paused) begin
+        @(reg_tick);
+        continue;
+      end
+      choice = stim.below(20);
+      port   = stim.below(PORTS);
+      index  = stim.below(6);
+      if (choice < 8) begin
+        reg_check(counter_address(stim.below(COUNTERS)));
+      end else if (choice < 11) begin
+        reg_check(label_address(port, stim.below(128)));
+      end else if (choice < 12) begin
+        address = 12'(stim.word());
+        reg_check(address);
+      end else if (choice < 15) begin
+        random_label[port][index] = 12'(stim.word());
+        set_entry(port, index, 1'b1, random_queue[port][index], random_label[port][index]);
+      end else if (choice < 17) begin
+        reg_write(counter_address(stim.below(COUNTERS)), stim.word());
+      end else if (choice < 18) begin
+        reg_write(label_address(port, 7 + stim.below(121)), stim.word());
+      end else begin
+        repeat (1 + stim.below(10)) @(reg_tick);
+      end
+    end
+    registers_stopped = 1'b1;
+  endtask
+
+  task automatic run_random();
+    longint stop;
+    longint reset_at;
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int j = 0; j < 7; j++) begin
+        random_queue[p][j] = 4'(stim.below(16));
+        random_label[p][j] = 12'(stim.word());
+      end
+    end
+    random_labels();
+
+    random_on     = 1'b1;
+    random_grants = 1'b1;
+    next_slot     = cycle + 1;
+    slot_auto     = 1'b1;
+    stop          = cycle + 3000;
+    reset_at      = cycle + 1200 + stim.below(400);
+    fork
+      random_registers();
+    join_none
+
+    while (cycle < stop) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (stim.source[p].size() < 2 * WORDS) begin
+          random_cell(p);
+        end
+      end
+      // the reset clears the valid bits, so traffic stops until the labels
+      // are written again
+      if (cycle == reset_at) begin
+        registers_paused = 1'b1;
+        reg_wait();
+        core_reset_level = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          stim.source[p].delete();
+        end
+        wait_cycles(2 + stim.below(10));
+        core_reset_level = 1'b1;
+        wait_cycles(2);
+        random_labels();
+        registers_paused = 1'b0;
+      end
+      @(cycle_done);
+    end
+
+    // a whole cell at the end cuts any short cell left open
+    random_on     = 1'b0;
+    random_grants = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      stim.push_cell(p, 12'h0);
+    end
+    wait (registers_stopped);
+    drain();
+    check_counters();
+  endtask
+
+  initial begin
+    model       = new();
+    cycle_limit = 60000;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    stim         = new(seed);
+    junk_inputs  = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      source_hold[p] = 0;
+      last_sop[p]    = -1;
+    end
+    check_codes();
+    start_up();
+    case (test_name)
+      "workload"      : run_workload();
+      "latency"       : run_latency();
+      "capacity"      : run_capacity();
+      "errors"        : run_errors();
+      "framing"       : run_framing();
+      "label_rewrite" : run_label_rewrite();
+      "stored_fault"  : run_stored_fault();
+      "core_reset"    : run_core_reset();
+      "reg_reset"     : run_reg_reset();
+      "collisions"    : run_collisions();
+      "counters"      : run_counters();
+      "random"        : run_random();
+      default         : error($sformatf("no run named %s", test_name));
+    endcase
+    wait_cycles(4);
+    finish_run();
+  end
+
+endmodule

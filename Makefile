@@ -35,7 +35,7 @@ model:
 # Sign-off runs
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-ci signoff-early
 signoff-ci:

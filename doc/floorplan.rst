@@ -28,9 +28,11 @@ scan flops, and without well taps. The core area is then::
 with the width 1.4 times the height for the outline. Both core sizes are
 whole sites (0.46 um) and rows (2.72 um), and the core lies 5.52 um inside
 the outline in x and 5.44 um in y. The outline was derived for 0.43 mm2 of
-cells, and the placed netlist measures 0.418 mm2. The outline is derived
-again from the measured cell area when the RTL is frozen. The following table
-gives the figures of the outline.
+cells. At RTL freeze the routed layout measures 0.430 mm2 of cells (run 008),
+for which the rule gives a core of 2.763 mm2 (1,966.7 x 1,404.8 um). The
+present core is 0.8% larger, the cells fill 43.9% of its free area, within
+the 2 points that the floorplan check allows, so the outline is kept and
+frozen. The following table gives the figures of the outline.
 
 ===================================  =========================================
 Item                                 Value

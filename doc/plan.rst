@@ -230,8 +230,36 @@ chain 7 on ``clk_reg``.
 
 .. include:: models.rst
 
-9. Verification
-===============
+9. Size and RTL freeze
+======================
+
+The RTL is frozen at the commit that declares it in the README. Later changes
+to the RTL need a reason from a report, a review or a failing test. The
+frozen outline is 1,987.66 x 1,419.84 um (2.822 mm2), with a core of
+1,976.62 x 1,408.96 um (2.785 mm2), derived in section 7.1 from the measured
+cell area.
+
+The label-table size was set from measured placements. Each label entry
+costs about 250 placed cells over the four ports, and 40 entries bring the
+placed design nearest the planned 36,000 cells. The following table gives
+the counts of the placement runs (synthesis, then placement with repair
+buffers and scan flops, without well taps).
+
+=================  =================  =============  ========================
+``LABEL_ENTRIES``  Synthesized cells  Placed cells   Free area used (placed)
+=================  =================  =============  ========================
+64                 37,400             41,956         not measured
+32                 29,334             33,962         40.5%
+40                 30,905             36,043         42.9%
+=================  =================  =============  ========================
+
+The counts at 64 and 32 entries came from trial placements made before
+labels past the last entry were made to read zeros, a change that removed
+about 1,300 synthesized cells at 40 entries. The frozen layout, with the
+channel limits of run 007, places 35,730 cells (run 008).
+
+10. Verification
+================
 
 The testbench (``tb/``) is self-checking. Its reference model is written from
 this specification and the interface document, and predicts every link word,

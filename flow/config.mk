@@ -11,7 +11,7 @@ export CORE_WIDTH       = 1976.62
 export CORE_HEIGHT      = 1408.96
 export CORE_MARGIN_X    = 5.52
 export CORE_MARGIN_Y    = 5.44
-export FLOORPLAN_FROZEN = 0
+export FLOORPLAN_FROZEN = 1
 
 DIE_WIDTH  := $(shell awk 'BEGIN { printf "%.2f", $(CORE_WIDTH) + 2 * $(CORE_MARGIN_X) }')
 DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y) }')

@@ -163,7 +163,7 @@ flow-picture: flow-place
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" \
 	  PICTURE_DEF=$(FLOW_PLACED) PICTURE_PNG=$(FLOW_REPORTS)/placed_large.png \
 	  $(OPENROAD_BIN) -no_init -exit flow/picture.tcl > $(FLOW_REPORTS)/placed_png.log 2>&1
-	convert $(FLOW_REPORTS)/placed_large.png -resize 640x -colors 64 PNG8:$(FLOW_REPORTS)/placed.png
+	convert $(FLOW_REPORTS)/placed_large.png -resize 640x -colors 64 PNG8:doc/placed.png
 
 # The routed picture goes to the documents, small enough to be committed.
 flow-picture-routed: flow-final

@@ -16,8 +16,10 @@ four ingress ports and four links, one link to each central module. It checks
 each incoming cell, holds it in the buffer of its ingress port, reports the
 buffered cells to the central modules every slot, and sends a cell on a link
 when the link's central module grants one for a destination and class. The
-central modules' match decides what each link carries. The input module only
-chooses the buffer that serves each grant.
+central modules' match decides what each link carries, and the input module
+only chooses the buffer that serves each grant, as in the reverse scheduling
+of Shared Buffer-Based Reverse Scheduling for Onboard Clos-Network Switch,
+section 3.2, where only the central modules arbitrate.
 
 The block is one level, laid out flat in sky130hd at 75 MHz, and is placed
 on the die as one hardened macro. Its ports and registers are specified in

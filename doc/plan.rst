@@ -283,7 +283,8 @@ Run                     Purpose
 ``test=core_reset``     core reset alone, mid-traffic and mid-cell
 ``test=reg_reset``      register reset alone, mid-access and mid-traffic
 ``test=collisions``     the cases of interface section 6.3
-``test=counters``       register map, counter preset and wrap
+``test=counters``       register map, counter preset and wrap, writes
+                        against counting
 ``test=random``         random traffic, grants, errors and accesses
 ======================  ===================================================
 
@@ -297,6 +298,16 @@ Figure line                         Meaning                           Limit
 ``FIGURE grant_latency_cycles``     ``gnt_slot`` to ``lnk<k>_sop``     7
 ``FIGURE buffer_cells``             least over the four inputs         32
 ==================================  ================================  =======
+
+The mutants of sign-off's draw are all caught but one, which changes no
+output. It inverts the load condition of the ingress port's enqueue slot and
+queue registers, so they load in the cycle that word 15 is transferred
+instead of the one after. Both cycles hold the same slot and label entry,
+because a new slot is taken only in the gap cycle after word 15 and a new
+entry only two cycles after a word 0, and the registers are used only in
+the cycle of the enqueue or drop strobe. This rests on that reasoning and
+on the bench passing with the mutation applied by hand; no committed proof
+covers it.
 
 The project's own scripts cover what sign-off does not measure: the scan
 shift simulation through every chain with the test-mode exit sequence, the

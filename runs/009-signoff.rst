@@ -76,5 +76,6 @@ Unchecked and caveats
 The drop is fed over all 103 met5 pin shapes, which is where the chip's
 met5 straps land, so it leaves out the chip's own share of the drop. The
 metal density of the GDS was not checked, and no metal fill is inserted.
-The two surviving mutants are answered in the verification section of the
-specification.
+Of the two surviving mutants, the one in the register bridge is now caught
+by ``test=counters``, and the other changes no output (verification section
+of the specification).

@@ -208,6 +208,7 @@ package clos_im_model_pkg;
 
   typedef struct {
     longint cycle;
+    longint earliest;
     int     port;
     int     counter;
   } event_t;
@@ -266,6 +267,8 @@ package clos_im_model_pkg;
     bit          counter_known [COUNTERS];
     bit          counter_pending [COUNTERS];
     bit [31:0]   counter_window [COUNTERS];
+    longint      fixed_cycle [COUNTERS];
+    int          fixed_count [COUNTERS];
     event_t      events [$];
 
     // register read window
@@ -338,6 +341,8 @@ package clos_im_model_pkg;
         counter_slack[c]  = 32'h0;
         counter_known[c]  = 1'b1;
         counter_window[c] = 32'h0;
+        fixed_cycle[c]    = -NEVER;
+        fixed_count[c]    = 0;
       end
       events.delete();
       if (watch_active) begin
@@ -428,7 +433,7 @@ package clos_im_model_pkg;
 
       if (sop) begin
         if (in_cell[port]) begin
-          schedule(n + FRAMING_DELAY, port, ingress_counter(port, FRAMING_ERROR));
+          schedule(n + FRAMING_DELAY, port, ingress_counter(port, FRAMING_ERROR), FRAMING_DELAY - 1);
         end else begin
           occupied[port]++;
         end
@@ -445,7 +450,7 @@ package clos_im_model_pkg;
       end
 
       if (!in_cell[port]) begin
-        schedule(n + FRAMING_DELAY, port, ingress_counter(port, FRAMING_ERROR));
+        schedule(n + FRAMING_DELAY, port, ingress_counter(port, FRAMING_ERROR), FRAMING_DELAY - 1);
         return;
       end
 
@@ -579,7 +584,7 @@ package clos_im_model_pkg;
         queue  = int'({pins.gnt_dest[k], pins.gnt_class[k]});
         buffer = pick(k, queue, taken, g);
         if (buffer < 0) begin
-          schedule(g + MISS_DELAY, -1, link_counter(k, NO_CELL));
+          schedule(g + MISS_DELAY, -1, link_counter(k, NO_CELL), MISS_DELAY - 1);
           continue;
         end
         taken[buffer]  = 1'b1;
@@ -686,12 +691,14 @@ package clos_im_model_pkg;
     // Delayed events
     // ------------------------------------------------------------------------
 
-    // A counter of -1 returns a slot of port to the free mask
-    function void schedule(longint cycle, int port, int counter);
+    // A counter of -1 returns a slot of port to the free mask. The design
+    // may count the event up to early cycles before the model does.
+    function void schedule(longint cycle, int port, int counter, int early = 0);
       event_t item;
-      item.cycle   = cycle;
-      item.port    = port;
-      item.counter = counter;
+      item.cycle    = cycle;
+      item.earliest = cycle - early;
+      item.port     = port;
+      item.counter  = counter;
       events.push_back(item);
     endfunction
 
@@ -701,7 +708,7 @@ package clos_im_model_pkg;
           if (events[i].counter < 0) begin
             occupied[events[i].port]--;
           end else begin
-            count(events[i].counter);
+            count(events[i].counter, cycle, events[i].earliest == cycle);
           end
           events.delete(i);
         end
@@ -713,11 +720,37 @@ package clos_im_model_pkg;
       end
     endfunction
 
-    function void count(int counter);
+    // fixed_count holds the increments of one edge that the design also
+    // makes at that edge and no earlier
+    function void count(int counter, longint cycle, bit fixed);
       counter_value[counter]++;
       if (counter_pending[counter]) begin
         counter_window[counter]++;
       end
+      if (fixed) begin
+        if (fixed_cycle[counter] != cycle) begin
+          fixed_cycle[counter] = cycle;
+          fixed_count[counter] = 0;
+        end
+        fixed_count[counter]++;
+      end
+    endfunction
+
+    // Increments that a write done by this edge may have met: events in
+    // flight that the design may already have counted, less those that the
+    // model has counted for the next edge and the design counts there alone
+    function int met_by_write(int counter);
+      int total;
+      total = 0;
+      foreach (events[i]) begin
+        if (events[i].counter == counter && events[i].earliest <= now) begin
+          total++;
+        end
+      end
+      if (fixed_cycle[counter] == now + 1) begin
+        total -= fixed_count[counter];
+      end
+      return total;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -865,12 +898,16 @@ package clos_im_model_pkg;
       end
     endfunction
 
-    // A write takes effect at some cycle of the access, so a counter may
-    // already hold increments that followed it.
+    // A write takes effect at some edge of the access before reg_ack rises,
+    // so the counter may already hold increments that followed it. Those
+    // that the design counts after the reg_ack cycle raise the lowest value
+    // that a read accepts. Those that it may count before only widen the
+    // window.
     function void access_end(bit write, bit [11:0] address, bit [31:0] data);
       int counter;
       int port;
       int index;
+      int met;
 
       watch_active = 1'b0;
       if (!write) begin
@@ -886,9 +923,10 @@ package clos_im_model_pkg;
         entry_known[port][index]   = 1'b1;
         entry_changed[port][index] = now;
       end else if (counter >= 0) begin
+        met                      = met_by_write(counter);
         counter_pending[counter] = 1'b0;
-        counter_value[counter]   = data;
-        counter_slack[counter]   = counter_window[counter];
+        counter_value[counter]   = data - 32'(met);
+        counter_slack[counter]   = counter_window[counter] + 32'(met);
         counter_known[counter]   = 1'b1;
       end
     endfunction

@@ -1692,6 +1692,45 @@ module clos_im_tb;
     drain();
     check_counters(ingress_counter(0, ACCEPTED), ingress_counter(0, ACCEPTED));
     check_counters(link_counter(0, SENT), link_counter(0, STORED_ERROR));
+
+    // A drop is counted at the edge that drops the cell, so a drop after the
+    // reg_ack cycle follows the write in any design, and a write performed
+    // again after reg_ack loses it. The write starts at every offset into a
+    // stream of dropped cells.
+    note("error counters written at every offset into a stream of dropped cells");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int offset = 0; offset <= WORDS; offset++) begin
+        for (int c = 0; c < 4; c++) begin
+          stim.push_cell(p, 12'(LABEL_ENTRIES - 1), BAD_HEC);
+        end
+        wait_cycles(WORDS + offset);
+        reg_write(counter_address(ingress_counter(p, HEC_ERROR)), 32'h0001_0000 * (offset + 1));
+        stim.keep_current_cell(p);
+        wait_quiet();
+        reg_check(counter_address(ingress_counter(p, HEC_ERROR)));
+      end
+    end
+
+    note("framing counters written while they count every cycle");
+    for (int p = 0; p < PORTS; p++) begin
+      stim.push_stray(p, 120);
+      wait_cycles(4 + p);
+      reg_write(counter_address(ingress_counter(p, FRAMING_ERROR)), 32'h0100_0000 * (p + 1));
+      wait_cycles(12);
+      stim.source[p].delete();
+      wait_quiet();
+      reg_check(counter_address(ingress_counter(p, FRAMING_ERROR)));
+    end
+
+    note("stray words counted exactly at every port");
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(counter_address(ingress_counter(p, FRAMING_ERROR)), 32'hFFFF_FFFD);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      stim.push_stray(p, 2 + 3 * p);
+    end
+    wait_quiet();
+    check_counters(ingress_counter(0, ACCEPTED), ingress_counter(PORTS - 1, FRAMING_ERROR));
   endtask
 
   // --------------------------------------------------------------------------

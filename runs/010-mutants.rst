@@ -48,3 +48,9 @@ Lines and branches covered         100%        100%
 The remaining survivor changes no output, as the verification section of
 the specification explains. The layout checks were not rerun, because the
 change touches only the testbench.
+
+A whole sign-off run on commit e03ef1a (``signoff run signoff/clos_im.toml --out
+build/signoff/clos_im``, 22 minutes) then ended with
+``SIGNOFF PASS clos_im: 31 passed``, the record check against
+``runs/signoff.csv`` included, and CI's ``.ci/run`` passed on a clean clone of
+that commit with an empty home folder in 7 minutes 44 seconds.

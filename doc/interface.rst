@@ -185,14 +185,27 @@ cycle where ``gnt_slot`` is high, and ignored in every other cycle. A
 the last honoured one, or if it is the first since the core reset ended. A
 pulse that is not honoured is ignored together with its grants.
 
-For each valid grant, the block picks one of the four buffers whose queue for
-the granted destination and class is not empty. Links are served in order 0
-to 3 in the same cycle, each link taking buffers round-robin, starting after
-the buffer it took last (buffer 0 first after the core reset), and never a
-buffer already taken by a lower link in the same slot. A buffer is read for at most one link in a slot. A grant that
-finds no eligible buffer is counted in the link's counter of grants that
-found no cell, and the link sends nothing in that slot. Section 6.2 gives
-the cycle from which a newly queued cell is eligible.
+For each slot the block matches the valid grants to the four buffers. A link
+and a buffer can be paired if the buffer's queue for the granted destination
+and class holds an eligible cell (section 6.2 gives the cycle from which a
+newly queued cell is eligible). Each link takes at most one buffer, and a
+buffer is read for at most one link in a slot. The match serves as many
+links as any pairing can serve. Where several largest matches exist, they
+are decided link by link in order 0 to 3. Each link takes the first buffer,
+in round-robin order starting after the buffer it took last (buffer 0 first
+after the core reset), with which the links after it can still complete a
+largest match. A link that takes no buffer keeps its round-robin position.
+The whole match is made in one cycle.
+
+For example, let queue (5, 0) hold cells in buffers 0 and 1 and queue (2, 0)
+in buffer 0 only, with both links' positions at buffer 3. If link 0 is
+granted (5, 0) and link 1 is granted (2, 0), link 0 takes buffer 1 and
+link 1 takes buffer 0, although buffer 0 comes first for link 0, because
+taking it would leave link 1 without a cell.
+
+A valid grant that the match leaves without a buffer is counted in the
+link's counter of grants that found no cell, and the link sends nothing in
+that slot.
 
 5.2 Link output
 ---------------
@@ -285,12 +298,12 @@ cell queued and the last cell of that queue         both happen: the queue then 
 dequeued, same edge
 a dropped cell's slot and a read's slot freed,     both slots return to the free mask
 same cycle
-two links granted the same destination and class    each takes a different buffer, lower link first (5.1)
+two links granted the same destination and class    each takes a different buffer, decided as in 5.1
 grant without ``gnt_slot``                          ignored
 ``gnt_slot`` less than 16 cycles after the last     ignored with its grants
 honoured one
 register access during a core reset                 waits, and completes after the core reset ends
-two register accesses                               impossible: ``reg_req`` waits for ``reg_ack``
+two register accesses                               never overlap: each ``reg_ack`` ends one access (7.1)
 =================================================  =========================================================
 
 7. Register port
@@ -302,11 +315,15 @@ two register accesses                               impossible: ``reg_req`` wait
 The register port runs on ``clk_reg``. The requester raises ``reg_req``
 with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and holds all four until it
 samples ``reg_ack`` high. ``reg_ack`` is high for exactly one ``clk_reg``
-cycle, and for a read ``reg_rdata`` holds the data in that cycle. The
-requester must drop ``reg_req`` in the cycle after it samples ``reg_ack``.
-A new access may start in the cycle after that. Outside the ``reg_ack``
-cycle ``reg_rdata`` is 0. An access takes at most 12 ``clk_reg`` cycles
-while the core runs.
+cycle and ends exactly one access, and for a read ``reg_rdata`` holds the
+data in that cycle. Outside the ``reg_ack`` cycle ``reg_rdata`` is 0.
+
+``reg_req`` high in any cycle after the ``reg_ack`` cycle requests a new
+access with the address and data of that cycle. The requester can therefore
+keep ``reg_req`` high and present the next access in the cycle after
+``reg_ack``, or drop ``reg_req`` and raise it later. The port never takes the
+address and data of the ``reg_ack`` cycle as a new access. An access takes at
+most 12 ``clk_reg`` cycles while the core runs.
 
 Every address is acknowledged. An address that holds no register reads 0 and
 ignores writes. Outside a core reset every access is performed exactly once,
@@ -385,7 +402,15 @@ least once.
 
 While ``rst_reg_n`` is low or not yet released, ``reg_ack`` is low and
 ``reg_req`` is ignored. An access that it interrupts is abandoned, and a
-write may or may not have taken effect. The core continues to switch cells.
+write may or may not have taken effect. If it takes effect, it writes the
+requested data to the requested register and to no other. The core
+continues to switch cells.
+
+An access that the core completed before ``rst_core_n`` fell can still be
+acknowledged in the first three ``clk_reg`` cycles after it falls. A read
+acknowledged then returns the value read before the reset. A read that the
+core reset interrupts is repeated after the release and returns the value at
+that time. A read never returns a value that the register did not hold.
 
 The first access after either reset ends may start in the first cycle after
 the release.

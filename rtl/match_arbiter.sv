@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// match_arbiter.sv  One-cycle match of four grants to four buffers
+// match_arbiter.sv  One-cycle largest match of four grants to four buffers
 // ----------------------------------------------------------------------------
 
 module match_arbiter (
@@ -17,30 +17,30 @@ module match_arbiter (
   output logic [3:0]       grant_missed
 );
 
-  // First candidate after the last buffer taken, one-hot
-  function automatic logic [3:0] round_robin_pick(input logic [3:0] candidates, input logic [1:0] last);
-    logic [3:0] pick;
-    logic [1:0] position;
-    pick = '0;
-    for (int offset = 4; offset > 0; offset--) begin
-      position = last + 2'(offset);
-      if (candidates[position]) begin
-        pick = 4'b0001 << position;
+  localparam int ASSIGNMENTS = 24;
+
+  // Buffer of each link in each of the 24 assignments of links to buffers
+  function automatic logic [ASSIGNMENTS-1:0][3:0][1:0] all_assignments();
+    logic [ASSIGNMENTS-1:0][3:0][1:0] assignments;
+    int                               count;
+    assignments = '0;
+    count     = 0;
+    for (int a = 0; a < 4; a++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int c = 0; c < 4; c++) begin
+          for (int d = 0; d < 4; d++) begin
+            if (a != b && a != c && a != d && b != c && b != d && c != d) begin
+              assignments[count] = {2'(d), 2'(c), 2'(b), 2'(a)};
+              count++;
+            end
+          end
+        end
       end
     end
-    return pick;
+    return assignments;
   endfunction
 
-  function automatic logic [1:0] encode(input logic [3:0] one_hot);
-    logic [1:0] index;
-    index = '0;
-    for (int b = 0; b < 4; b++) begin
-      if (one_hot[b]) begin
-        index = 2'(b);
-      end
-    end
-    return index;
-  endfunction
+  localparam logic [ASSIGNMENTS-1:0][3:0][1:0] ASSIGNMENT = all_assignments();
 
   // --------------------------------------------------------------------------
   // Eligibility
@@ -57,32 +57,119 @@ module match_arbiter (
   end
 
   // --------------------------------------------------------------------------
-  // Match, link 0 first
+  // Preference of each link
   // --------------------------------------------------------------------------
 
-  logic [3:0][1:0]       last_buffer;
-  logic [3:0][15:0][3:0] option;
-  logic [3:0][3:0]       pick;
-  logic [3:0]            taken;
+  logic [3:0][1:0]      last_buffer;
+  logic [3:0][3:0][1:0] rank;
 
-  // Each link's pick is worked out ahead for every set of buffers that the
-  // lower links can take, so the links resolve in order through one
-  // multiplexer each instead of a full arbitration each.
+  // Rank 0 is the buffer after the one taken last
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      for (int set = 0; set < 16; set++) begin
-        option[k][set] = round_robin_pick(eligible[k] & ~4'(set), last_buffer[k]);
+      for (int b = 0; b < 4; b++) begin
+        rank[k][b] = 2'(b) - last_buffer[k] - 2'd1;
       end
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Largest assignments
+  // --------------------------------------------------------------------------
+
+  logic [ASSIGNMENTS-1:0][3:0] served;
+  logic [ASSIGNMENTS-1:0][2:0] size;
+  logic [4:1]                  reached;
+  logic [ASSIGNMENTS-1:0]      candidate;
+
   always_comb begin
-    taken = '0;
-    for (int k = 0; k < 4; k++) begin
-      pick[k] = option[k][taken];
-      taken   = taken | pick[k];
+    for (int p = 0; p < ASSIGNMENTS; p++) begin
+      size[p] = '0;
+      for (int k = 0; k < 4; k++) begin
+        served[p][k] = eligible[k][ASSIGNMENT[p][k]];
+        size[p]      = size[p] + 3'(served[p][k]);
+      end
     end
   end
+
+  // Sizes are compared with each reachable count at once, not in a chain
+  always_comb begin
+    for (int n = 1; n <= 4; n++) begin
+      reached[n] = 1'b0;
+      for (int p = 0; p < ASSIGNMENTS; p++) begin
+        reached[n] = reached[n] | (size[p] >= 3'(n));
+      end
+    end
+    for (int p = 0; p < ASSIGNMENTS; p++) begin
+      candidate[p] = 1'b1;
+      for (int n = 1; n <= 4; n++) begin
+        candidate[p] = candidate[p] & (~reached[n] | (size[p] >= 3'(n)));
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Preferred largest assignment
+  // --------------------------------------------------------------------------
+
+  // Whether assignment a comes before b, deciding at the lowest link that
+  // they serve differently. A served link comes before an unserved one.
+  function automatic logic comes_first(input int a, input int b, input logic [ASSIGNMENTS-1:0][3:0] served_by,
+                                  input logic [3:0][3:0][1:0] rank_of);
+    logic       decided;
+    logic       result;
+    logic [1:0] buffer_a;
+    logic [1:0] buffer_b;
+    decided = 1'b0;
+    result  = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      buffer_a = ASSIGNMENT[a][k];
+      buffer_b = ASSIGNMENT[b][k];
+      if (!decided && buffer_a != buffer_b && (served_by[a][k] || served_by[b][k])) begin
+        decided = 1'b1;
+        result  = served_by[a][k] && (!served_by[b][k] || rank_of[k][buffer_a] < rank_of[k][buffer_b]);
+      end
+    end
+    return result;
+  endfunction
+
+  logic [ASSIGNMENTS-1:0] best;
+
+  // Assignments that no link tells apart make the same match, and the lower
+  // index stands in for them
+  always_comb begin
+    for (int p = 0; p < ASSIGNMENTS; p++) begin
+      best[p] = candidate[p];
+      for (int q = 0; q < ASSIGNMENTS; q++) begin
+        if (q < p) begin
+          best[p] = best[p] & (~candidate[q] | comes_first(p, q, served, rank));
+        end else if (q > p) begin
+          best[p] = best[p] & (~candidate[q] | ~comes_first(q, p, served, rank));
+        end
+      end
+    end
+  end
+
+  logic [3:0][3:0] pick;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      pick[k] = '0;
+      for (int p = 0; p < ASSIGNMENTS; p++) begin
+        pick[k][ASSIGNMENT[p][k]] = pick[k][ASSIGNMENT[p][k]] | (best[p] & served[p][k]);
+      end
+    end
+  end
+
+  function automatic logic [1:0] encode(input logic [3:0] one_hot);
+    logic [1:0] index;
+    index = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (one_hot[b]) begin
+        index = 2'(b);
+      end
+    end
+    return index;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Dequeue per buffer

@@ -167,8 +167,13 @@ pass through. During global placement each channel and band is therefore a
 partial placement blockage with a density limit. Two more limits cover the
 east mouth of the read channel, where the read data of six banks turn toward
 the crossbar, and the corner of the keep-out, past which the queue managers
-reach the match arbiter and the request unit. The following table gives the
-limits. They are removed before legalization, which would count the well
+reach the match arbiter and the request unit. A last limit covers the upper
+half of the strip east of C1, which carries the wires from the north of the
+east region down to the crossbar, the egress ports and the link pins. Without
+it the placer put most of the largest-match arbiter there, whose own wiring
+then overflowed the vertical tracks by one on ten edges. At 20% the arbiter
+moved into the corner north of C1 and the mouths of the read channel
+overflowed instead. The following table gives the limits. They are removed before legalization, which would count the well
 taps under them as faults.
 
 =======================================  ==============================  ======
@@ -187,6 +192,9 @@ Keep-out, west                           60 um west of it, from 30 um    10%
                                          below to 60 um above its edge
 Keep-out, south                          120 um east from its west       10%
                                          edge, 60 um below it
+East of C1, upper half                   from the east face of C1 to     30%
+                                         the core edge, from the middle
+                                         of C1 to its top
 =======================================  ==============================  ======
 
 7.5 Regions and density

@@ -179,7 +179,10 @@ if {[dict size $placed] != [dict size $places]} {
 # their size, so they get the lowest limits. The east mouth of the read
 # channel, where the read data of six banks turn toward the crossbar, and the
 # corner of the keep-out, past which the queue managers reach the arbiter,
-# get limits of their own.
+# get limits of their own. So does the upper half of the strip east of C1,
+# where the wires from the north of the east region down to the crossbar,
+# egress ports and link pins pass, to keep the match arbiter's dense
+# wiring out of their way.
 set edge(A) $column_x(A)
 set edge(B) $column_x(B)
 set edge(C) $column_x(C)
@@ -204,7 +207,8 @@ set channels [list \
   "keep-out west" 10.0  [expr {$keepout_llx - [microns 60]}] [expr {$keepout_lly - [microns 30]}] \
                         $keepout_llx [expr {$keepout_lly + [microns 60]}] \
   "keep-out south" 10.0 $keepout_llx [expr {$keepout_lly - [microns 60]}] \
-                        [expr {$keepout_llx + [microns 120]}] $keepout_lly]
+                        [expr {$keepout_llx + [microns 120]}] $keepout_lly \
+  "C1 east, upper" 30.0 $edge(Cr) [expr {($bottom(1) + $row_top(1)) / 2}] [$core xMax] $row_top(1)]
 foreach {name density x1 y1 x2 y2} $channels {
   if {$x2 - $x1 <= 0 || $y2 - $y1 <= 0} {
     continue

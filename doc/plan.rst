@@ -139,9 +139,24 @@ fresh word, and the crossbar takes the flagged bank of the selected buffer.
 
 The match arbiter reads a registered non-empty flag for each of the 16 queues
 of each buffer, so the single-cycle match has no path through the queue
-managers' pointers. Within one cycle it serves link 0 to 3 in order, each
-with its own round-robin pointer over the buffers, and removes each chosen
-buffer from the later links' choice.
+managers' pointers. It makes the largest match of interface section 5.1
+without deciding the links one after another. There are 24 ways to assign
+the four links to four different buffers. For each assignment the arbiter
+counts the links whose assigned buffer holds an eligible cell, and keeps the
+assignments with the highest count. It then compares every kept assignment
+with every other, in parallel. Of two assignments, the one that comes first
+is the one that, at the lowest link where they differ, serves that link
+where the other does not, or serves it from a buffer earlier in the link's
+round-robin order. Assignments that no link tells apart make the same match,
+and the lower index stands in for them. The single assignment that comes
+before all others gives the match, and each link's pointer moves to the
+buffer it was given.
+
+A chain of four link decisions would not fit the cycle, since each decision
+would wait for the feasibility of the ones before it. The parallel
+comparison added 1,149 synthesized cells to the block over the earlier
+link-by-link arbiter (run 011). A formal equivalence check proves it equal to a statement of the
+rule that decides link by link (section 10).
 
 The request/grant unit builds entry i in the cycle before it is sent, from
 the queue managers' registered counts less the match register, which holds a
@@ -208,8 +223,21 @@ holds the access in registers and raises a request level, which the core
 side synchronizes, performs once, and answers with a done level that holds
 the read data stable. The register side synchronizes the done level, raises
 ``reg_ack`` for one cycle and drops the request. It starts no new access
-until the done level has fallen. Address, data and read result are held
-stable while the other side samples them.
+until the done level has fallen, and never in the ``reg_ack`` cycle, whose
+address and data still belong to the access that ends there. A core reset
+clears the done level at once, so without that rule the acknowledged access
+could be taken again.
+
+Address, data and read result cross in registers that have no reset and
+change only while the other side ignores them. The register side loads the
+access only while both levels are low, and the core side loads the read
+result one cycle before it raises the done level. A register reset drops
+the request level at once and holds the port for at least two ``clk_reg``
+cycles (100 ns) before a new access can load the address and data. The core
+side sees the request fall within three ``clk_core`` cycles (40 ns), so it
+never copies the access while it changes. A read whose done level has reached
+the register side before a core reset is acknowledged with the result read
+before the reset, which the reset leaves in place.
 
 Each reset is asserted asynchronously and released through a two-stage
 reset synchronizer in its own domain. In ``test_mode`` the synchronizer
@@ -237,6 +265,9 @@ chain 7 on ``clk_reg``.
 
 The RTL is frozen at the commit that declares it in the README. Later changes
 to the RTL need a reason from a report, a review or a failing test. The
+second review of the plan (design review, section 3) changed the match
+arbiter and the register side of the register port after the freeze. The
+outline did not change. The
 frozen outline is 1,987.66 x 1,419.84 um (2.822 mm2), with a core of
 1,976.62 x 1,408.96 um (2.785 mm2), derived in section 7.1 from the measured
 cell area.
@@ -315,3 +346,10 @@ four-state reset simulation, the placed design against the floorplan
 (utilization of the free area, keep-out, pin sides, macro orientations and
 routing layers), insertion delay and skew, and the check that no 512 x 32
 view reaches the generated kit.
+
+The match arbiter is proved equal to a statement of its rule that decides
+link by link (``tests/match_rule.sv``), for every grant, queue state and
+round-robin position, by Yosys's equivalence passes (``make match-proof``).
+Both were written by the arbiter's author and share the table of the 24
+assignments, so the testbench's reference model, written apart from the RTL,
+is the independent check of the rule itself.

@@ -19,7 +19,7 @@ include tools/sim.mk
 .PHONY: help check place route signoff model own-checks
 
 help:
-	@echo "make check     CI: lock, design, bench, mutants, flow to placement, equivalence, early sign-off"
+	@echo "make check     CI: lock, design, bench, mutants, flow to placement, equivalence, early sign-off, match proof"
 	@echo "make place     kit, synthesis and the flow through global placement"
 	@echo "make signoff   everything to GDS, the whole sign-off run and the project's own checks"
 	@echo "make model     protocol models (outside CI)"
@@ -44,7 +44,7 @@ signoff-ci:
 signoff-early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED) --out build/signoff/early
 
-check: signoff-ci place flow-check equivalence-placed signoff-early reset-check
+check: signoff-ci place flow-check equivalence-placed signoff-early reset-check match-proof
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist, with scan

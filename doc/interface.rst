@@ -385,7 +385,7 @@ Reset             Clears
 ================  =============================================================
 ``rst_core_n``    every buffer, queue and cell in progress, the label entries'
                   valid bits, all counters, the slot and request state, and the
-                  core side of the register port
+                  access in progress on the core side of the register port
 ``rst_reg_n``     the register-clock side of the register port
 ================  =============================================================
 

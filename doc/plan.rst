@@ -223,10 +223,19 @@ holds the access in registers and raises a request level, which the core
 side synchronizes, performs once, and answers with a done level that holds
 the read data stable. The register side synchronizes the done level, raises
 ``reg_ack`` for one cycle and drops the request. It starts no new access
-until the done level has fallen, and never in the ``reg_ack`` cycle, whose
-address and data still belong to the access that ends there. A core reset
-clears the done level at once, so without that rule the acknowledged access
-could be taken again.
+until the done level has fallen, which the core drops only after it has
+seen the request fall. The ``reg_ack`` cycle, whose address and data still
+belong to the access that ends there, therefore never starts one.
+
+The core side's request synchronizer and done level have no reset, so this
+order holds through a core reset. Cleared by a core reset, the done
+level would fall while the request was still high, and the register side
+would acknowledge and load its next access while the core, just released,
+started the old one again from a request level still in its synchronizer and
+copied the changing address and data. The done level settles from the
+request level within three core cycles of power-up. The reset clears only
+the steps of an access in progress, which is therefore repeated after the
+release unless its done level had already risen.
 
 Address, data and read result cross in registers that have no reset and
 change only while the other side ignores them. The register side loads the

@@ -30,9 +30,13 @@ module reg_bridge (
   logic strobe_step;
   logic access_start;
 
+  // The request and done levels keep to the handshake through a core reset.
+  // Cleared by it, the done level would fall while the request is still
+  // high, and the register side would take that for the end of the access
+  // and load the next one while the core, released, copies the old.
   sync_cell u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request_level),
     .q     (request_sync)
   );
@@ -97,16 +101,20 @@ module reg_bridge (
     if (!rst_n) begin
       capture_step  <= 1'b0;
       strobe_step   <= 1'b0;
-      done_level    <= 1'b0;
       label_write   <= 4'd0;
       counter_write <= 1'b0;
     end else begin
       capture_step  <= access_start;
       strobe_step   <= capture_step;
-      done_level    <= strobe_step | (done_level & request_sync);
       label_write   <= {4{capture_step & held_write & label_select}} & (4'd1 << label_port);
       counter_write <= capture_step & held_write & counter_select;
     end
+  end
+
+  // Falls only once the request has fallen, and settles from the request
+  // level within three cycles of power-up
+  always_ff @(posedge clk) begin
+    done_level <= strobe_step | (done_level & request_sync);
   end
 
   // Held until the next access, which waits for the done level to fall

@@ -30,11 +30,8 @@ module reg_port (
     .q     (done_sync)
   );
 
-  // A new access waits until the core has dropped its done level. It never
-  // starts in the acknowledge cycle, whose address and data still belong to
-  // the access that ends there, even where a core reset has cleared the done
-  // level early.
-  assign accept   = reg_req & ~request_level & ~done_sync & ~reg_ack;
+  // A new access waits until the core has dropped its done level
+  assign accept   = reg_req & ~request_level & ~done_sync;
   assign complete = request_level & done_sync;
 
   // --------------------------------------------------------------------------

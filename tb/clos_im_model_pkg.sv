@@ -244,6 +244,8 @@ package clos_im_model_pkg;
     bit [31:0]   entry_value [PORTS][LABEL_ENTRIES];
     bit [31:0]   entry_old [PORTS][LABEL_ENTRIES];
     bit          entry_known [PORTS][LABEL_ENTRIES];
+    bit          entry_either [PORTS][LABEL_ENTRIES];
+    bit          entry_valid_unknown [PORTS][LABEL_ENTRIES];
     bit          entry_pending [PORTS][LABEL_ENTRIES];
     bit [31:0]   entry_pending_value [PORTS][LABEL_ENTRIES];
     longint      entry_changed [PORTS][LABEL_ENTRIES];
@@ -255,6 +257,8 @@ package clos_im_model_pkg;
     model_cell     fifo [PORTS][QUEUES][$];
     matched_cell_t matched [$];
     int            last_buffer [LINKS];
+    int            match_buffer [LINKS];
+    int            reassigned_slots;
     longint        last_slot;
     bit            slot_seen;
     longint        request_slot;
@@ -276,6 +280,7 @@ package clos_im_model_pkg;
     bit [11:0]    watch_address;
     read_choice_t watch_seen [$];
     bit           watch_reset;
+    int           watch_cut;
 
     core_outputs_t expected;
     string         errors [$];
@@ -283,24 +288,28 @@ package clos_im_model_pkg;
     function new();
       for (int p = 0; p < PORTS; p++) begin
         for (int i = 0; i < LABEL_ENTRIES; i++) begin
-          entry_value[p][i]   = 32'h0;
-          entry_old[p][i]     = 32'h0;
-          entry_known[p][i]   = 1'b0;
-          entry_pending[p][i] = 1'b0;
-          entry_changed[p][i] = -NEVER;
-          entry_lookups[p][i] = 0;
-          newest_old[p][i]    = -1;
-          oldest_new[p][i]    = NEVER;
+          entry_value[p][i]         = 32'h0;
+          entry_old[p][i]           = 32'h0;
+          entry_known[p][i]         = 1'b0;
+          entry_either[p][i]        = 1'b0;
+          entry_valid_unknown[p][i] = 1'b0;
+          entry_pending[p][i]       = 1'b0;
+          entry_changed[p][i]       = -NEVER;
+          entry_lookups[p][i]       = 0;
+          newest_old[p][i]          = -1;
+          oldest_new[p][i]          = NEVER;
         end
       end
       for (int c = 0; c < COUNTERS; c++) begin
         counter_pending[c] = 1'b0;
       end
-      cell_serial   = 0;
-      now           = 0;
-      watch_active  = 1'b0;
-      watch_reset   = 1'b0;
-      watch_address = 12'h0;
+      cell_serial      = 0;
+      now              = 0;
+      watch_active     = 1'b0;
+      watch_reset      = 1'b0;
+      watch_cut        = -1;
+      watch_address    = 12'h0;
+      reassigned_slots = 0;
       core_reset();
       release_cycle = NEVER;
       in_reset      = 1'b1;
@@ -323,8 +332,9 @@ package clos_im_model_pkg;
           fifo[p][q].delete();
         end
         for (int i = 0; i < LABEL_ENTRIES; i++) begin
-          entry_value[p][i][31] = 1'b0;
-          entry_old[p][i][31]   = 1'b0;
+          entry_value[p][i][31]     = 1'b0;
+          entry_old[p][i][31]       = 1'b0;
+          entry_valid_unknown[p][i] = 1'b0;
         end
       end
       matched.delete();
@@ -347,8 +357,24 @@ package clos_im_model_pkg;
       events.delete();
       if (watch_active) begin
         watch_reset = 1'b1;
+        if (watch_cut < 0) begin
+          watch_cut = watch_seen.size();
+        end
       end
       expected = '0;
+    endfunction
+
+    // The bench drops rst_core_n between two clock edges. The reset acts at
+    // once, so the outputs of the next sampled cycle are those of reset.
+    function void reset_pin_fell();
+      if (!in_reset || release_cycle != NEVER) begin
+        core_reset();
+      end
+      in_reset           = 1'b1;
+      release_cycle      = NEVER;
+      expected           = '0;
+      expected.ready_low = 4'hF;
+      record_watch();
     endfunction
 
     function bit core_running();
@@ -483,6 +509,10 @@ package clos_im_model_pkg;
       record.entry         = index;
       record.lookup_serial = entry_lookups[port][index]++;
       record.stored[0]     = entry_value[port][index];
+      if (entry_valid_unknown[port][index]) begin
+        errors.push_back($sformatf("port %0d label %0d: looked up while a core reset left its valid bit unknown; the testbench cannot predict it",
+                                   port, index));
+      end
 
       if (entry_pending[port][index]) begin
         other     = entry_pending_value[port][index];
@@ -552,8 +582,9 @@ package clos_im_model_pkg;
              fifo[buffer][queue][0].done_cycle + ELIGIBLE_DELAY <= slot;
     endfunction
 
-    // Buffer that link takes for queue, or -1
-    function int pick(int link, int queue, bit [3:0] taken, longint slot);
+    // First buffer in the round-robin order of link, outside taken, that
+    // holds an eligible cell of queue, or -1
+    function int free_buffer(int link, int queue, bit [3:0] taken, longint slot);
       int buffer;
       for (int step = 1; step <= PORTS; step++) begin
         buffer = (last_buffer[link] + step) % PORTS;
@@ -564,9 +595,75 @@ package clos_im_model_pkg;
       return -1;
     endfunction
 
+    // Leaves in match_buffer the buffer of each link, or -1. Every pairing
+    // is tried as a number whose digit k is link k's step in its own
+    // round-robin order (4 for none), link 0 the most significant. The first
+    // pairing that serves the most links is then the one that the links
+    // choose in order, each taking its first buffer that still allows a
+    // largest match.
+    function int largest_match(bit [3:0] candidates [LINKS]);
+      int       trial [LINKS];
+      int       digits;
+      int       step;
+      int       buffer;
+      int       served;
+      int       most;
+      bit       fits;
+      bit [3:0] used;
+
+      most = -1;
+      for (int code = 0; code < 625; code++) begin
+        digits = code;
+        fits   = 1'b1;
+        used   = 4'h0;
+        served = 0;
+        for (int k = LINKS - 1; k >= 0; k--) begin
+          step     = digits % 5;
+          digits   = digits / 5;
+          trial[k] = -1;
+          if (step < PORTS) begin
+            buffer = (last_buffer[k] + 1 + step) % PORTS;
+            if (!candidates[k][buffer] || used[buffer]) begin
+              fits = 1'b0;
+            end
+            used[buffer] = 1'b1;
+            trial[k]     = buffer;
+            served++;
+          end
+        end
+        if (fits && served > most) begin
+          most         = served;
+          match_buffer = trial;
+        end
+      end
+      return most;
+    endfunction
+
+    // Links that a link-by-link pick would serve, for the count of slots
+    // that only a reassignment serves in full
+    function int served_in_order(bit [3:0] candidates [LINKS]);
+      bit [3:0] taken;
+      int       buffer;
+      int       served;
+      taken  = 4'h0;
+      served = 0;
+      for (int k = 0; k < LINKS; k++) begin
+        for (int step = 1; step <= PORTS; step++) begin
+          buffer = (last_buffer[k] + step) % PORTS;
+          if (candidates[k][buffer] && !taken[buffer]) begin
+            taken[buffer] = 1'b1;
+            served++;
+            break;
+          end
+        end
+      end
+      return served;
+    endfunction
+
     function void honour_slot(longint g, core_inputs_t pins);
-      bit [3:0]      taken;
-      int            queue;
+      bit [3:0]      candidates [LINKS];
+      int            queue [LINKS];
+      int            most;
       int            buffer;
       link_job       job;
       matched_cell_t match_record;
@@ -575,23 +672,32 @@ package clos_im_model_pkg;
       slot_seen    = 1'b1;
       previous_request_slot = request_slot;
       request_slot = g;
-      taken        = 4'h0;
+
+      for (int k = 0; k < LINKS; k++) begin
+        queue[k]      = int'({pins.gnt_dest[k], pins.gnt_class[k]});
+        candidates[k] = 4'h0;
+        for (int b = 0; b < PORTS; b++) begin
+          candidates[k][b] = pins.gnt_valid[k] && eligible(b, queue[k], g);
+        end
+      end
+      most = largest_match(candidates);
+      if (served_in_order(candidates) < most) begin
+        reassigned_slots++;
+      end
 
       for (int k = 0; k < LINKS; k++) begin
         if (!pins.gnt_valid[k]) begin
           continue;
         end
-        queue  = int'({pins.gnt_dest[k], pins.gnt_class[k]});
-        buffer = pick(k, queue, taken, g);
+        buffer = match_buffer[k];
         if (buffer < 0) begin
           schedule(g + MISS_DELAY, -1, link_counter(k, NO_CELL), MISS_DELAY - 1);
           continue;
         end
-        taken[buffer]  = 1'b1;
         last_buffer[k] = buffer;
 
         job           = new();
-        job.record      = fifo[buffer][queue].pop_front();
+        job.record    = fifo[buffer][queue[k]].pop_front();
         job.start     = g + FIRST_WORD;
         job.buffer    = buffer;
         job.dest      = pins.gnt_dest[k];
@@ -600,7 +706,7 @@ package clos_im_model_pkg;
         jobs[k].push_back(job);
 
         match_record.buffer      = buffer;
-        match_record.queue       = queue;
+        match_record.queue       = queue[k];
         match_record.done_cycle  = job.record.done_cycle;
         match_record.match_cycle = g;
         matched.push_back(match_record);
@@ -826,7 +932,9 @@ package clos_im_model_pkg;
     // Register port
     // ------------------------------------------------------------------------
 
-    function read_choice_t register_value(bit [11:0] address);
+    // A label entry that an abandoned write may or may not have changed
+    // holds the written value or the one before it, which other selects
+    function read_choice_t register_value(bit [11:0] address, bit other = 1'b0);
       read_choice_t choice;
       int           port;
       int           index;
@@ -841,9 +949,11 @@ package clos_im_model_pkg;
         port  = int'(address[8:7]);
         index = int'(address[6:0]);
         if (index < LABEL_ENTRIES) begin
-          choice.value = entry_value[port][index];
+          choice.value = other ? entry_old[port][index] : entry_value[port][index];
           if (!entry_known[port][index]) begin
             choice.mask = 32'hFFFF_0000;
+          end else if (entry_valid_unknown[port][index]) begin
+            choice.mask = 32'h7FFF_FFFF;
           end
         end
       end else if (counter >= 0) begin
@@ -854,6 +964,11 @@ package clos_im_model_pkg;
         end
       end
       return choice;
+    endfunction
+
+    function bit either_value(bit [11:0] address);
+      return address < 12'h200 && int'(address[6:0]) < LABEL_ENTRIES &&
+             entry_either[int'(address[8:7])][int'(address[6:0])];
     endfunction
 
     function int decode_counter(bit [11:0] address);
@@ -880,6 +995,7 @@ package clos_im_model_pkg;
       watch_active  = 1'b1;
       watch_address = address;
       watch_reset   = !core_running();
+      watch_cut     = -1;
       watch_seen.delete();
       record_watch();
 
@@ -902,13 +1018,17 @@ package clos_im_model_pkg;
     // so the counter may already hold increments that followed it. Those
     // that the design counts after the reg_ack cycle raise the lowest value
     // that a read accepts. Those that it may count before only widen the
-    // window.
+    // window. A write that a core reset met may have been made before the
+    // reset, which then cleared a label entry's valid bit and the counters,
+    // or again after the release.
     function void access_end(bit write, bit [11:0] address, bit [31:0] data);
       int counter;
       int port;
       int index;
       int met;
+      bit cut;
 
+      cut          = watch_cut >= 0;
       watch_active = 1'b0;
       if (!write) begin
         return;
@@ -917,22 +1037,27 @@ package clos_im_model_pkg;
       if (address < 12'h200 && int'(address[6:0]) < LABEL_ENTRIES) begin
         port  = int'(address[8:7]);
         index = int'(address[6:0]);
-        entry_pending[port][index] = 1'b0;
-        entry_old[port][index]     = entry_value[port][index];
-        entry_value[port][index]   = data & LABEL_MASK;
-        entry_known[port][index]   = 1'b1;
-        entry_changed[port][index] = now;
+        entry_pending[port][index]       = 1'b0;
+        entry_old[port][index]           = entry_value[port][index];
+        entry_value[port][index]         = data & LABEL_MASK;
+        entry_known[port][index]         = 1'b1;
+        entry_either[port][index]        = 1'b0;
+        entry_valid_unknown[port][index] = cut;
+        entry_changed[port][index]       = now;
       end else if (counter >= 0) begin
         met                      = met_by_write(counter);
         counter_pending[counter] = 1'b0;
         counter_value[counter]   = data - 32'(met);
         counter_slack[counter]   = counter_window[counter] + 32'(met);
-        counter_known[counter]   = 1'b1;
+        counter_known[counter]   = !cut;
       end
     endfunction
 
-    // An access cut by the register reset may or may not have written
-    function void access_abandon(bit write, bit [11:0] address);
+    // An access cut by the register reset may or may not have written. A
+    // label entry then holds its old value or the written one. After a
+    // second such write before the entry is written again, only the valid
+    // bit and the bits that read 0 are checked.
+    function void access_abandon(bit write, bit [11:0] address, bit [31:0] data);
       int counter;
       int port;
       int index;
@@ -946,27 +1071,56 @@ package clos_im_model_pkg;
         port  = int'(address[8:7]);
         index = int'(address[6:0]);
         entry_pending[port][index] = 1'b0;
-        entry_known[port][index]   = 1'b0;
         entry_changed[port][index] = NEVER;
+        if (entry_known[port][index] && !entry_either[port][index]) begin
+          entry_old[port][index]    = entry_value[port][index];
+          entry_value[port][index]  = data & LABEL_MASK;
+          entry_either[port][index] = 1'b1;
+        end else begin
+          entry_known[port][index]  = 1'b0;
+          entry_either[port][index] = 1'b0;
+        end
       end else if (counter >= 0) begin
         counter_pending[counter] = 1'b0;
         counter_known[counter]   = 1'b0;
       end
     endfunction
 
+    // Values that the watched register holds during the access, those from
+    // a core reset on apart from those before it
     function void record_watch();
-      read_choice_t choice;
       if (!watch_active) begin
         return;
       end
-      choice = register_value(watch_address);
-      if (watch_seen.size() == 0 || watch_seen[$] != choice) begin
-        watch_seen.push_back(choice);
+      add_choice(register_value(watch_address));
+      if (either_value(watch_address)) begin
+        add_choice(register_value(watch_address, 1'b1));
       end
     endfunction
 
-    function bit read_matches(bit [31:0] data);
+    function void add_choice(read_choice_t choice);
+      for (int i = watch_cut < 0 ? 0 : watch_cut; i < watch_seen.size(); i++) begin
+        if (watch_seen[i] == choice) begin
+          return;
+        end
+      end
+      watch_seen.push_back(choice);
+    endfunction
+
+    // Which values a read may return: part 0 takes all, 1 only those before
+    // the core reset that met the access, 2 only those from it on
+    function bit in_part(int index, int part);
+      if (watch_cut < 0 || part == 0) begin
+        return 1'b1;
+      end
+      return part == 1 ? index < watch_cut : index >= watch_cut;
+    endfunction
+
+    function bit read_matches(bit [31:0] data, int part = 0);
       foreach (watch_seen[i]) begin
+        if (!in_part(i, part)) begin
+          continue;
+        end
         if (watch_seen[i].mask != 32'hFFFF_FFFF) begin
           if ((data & watch_seen[i].mask) == (watch_seen[i].value & watch_seen[i].mask)) begin
             return 1'b1;
@@ -978,10 +1132,13 @@ package clos_im_model_pkg;
       return 1'b0;
     endfunction
 
-    function string read_choices();
+    function string read_choices(int part = 0);
       string text;
       text = "";
       foreach (watch_seen[i]) begin
+        if (!in_part(i, part)) begin
+          continue;
+        end
         text = {text, $sformatf(" %08h+%0d/%08h", watch_seen[i].value, watch_seen[i].slack, watch_seen[i].mask)};
       end
       return text;

@@ -4,6 +4,9 @@
 
 module clos_im_tb;
 
+  timeunit      1ns;
+  timeprecision 1ps;
+
   import clos_im_model_pkg::*;
 
   // --------------------------------------------------------------------------
@@ -15,6 +18,7 @@ module clos_im_tb;
   localparam realtime SETTLE       = 1.0ns;
   localparam int      REG_LATENCY  = 12;
   localparam int      REG_TIMEOUT  = 400;
+  localparam int      ACK_WINDOW   = 3;
   localparam int      ERROR_LIMIT  = 40;
 
   localparam int GOOD        = 0;
@@ -152,8 +156,18 @@ module clos_im_tb;
   int     worst_access     = 0;
   int     reg_issued       = 0;
   int     reg_finished     = 0;
+  int     back_to_back     = 0;
   int     ready_delay      = 0;
   int     slowest_ready    = 0;
+  string  failed_cases [$];
+
+  realtime core_tick_at     = 0;
+  realtime core_tick_step   = 13.333ns;
+  realtime reg_tick_at      = 0;
+  realtime core_fell_at     = 0;
+  int      edges_since_fall = 0;
+  realtime access_started   = 0;
+  realtime reg_acked_at     = 0;
 
   function automatic void error(string text);
     error_count++;
@@ -178,7 +192,12 @@ module clos_im_tb;
                model.counter_value[link_counter(k, NO_CELL)], model.counter_value[link_counter(k, STORED_ERROR)]);
     end
     $display("ports ready %0d cycles after the core reset pin rose", ready_delay);
-    $display("register accesses %0d, longest %0d register cycles", reg_finished, worst_access);
+    $display("register accesses %0d, longest %0d register cycles, %0d presented back to back",
+             reg_finished, worst_access, back_to_back);
+    $display("slots that only a reassignment served in full %0d", model.reassigned_slots);
+    foreach (failed_cases[i]) begin
+      $display("failed case: %s", failed_cases[i]);
+    end
     $display("ready rose up to %0d cycles after a slot came free", slowest_ready);
     if (error_count == 0 && model.errors.size() == 0) begin
       $display("%s ran %0d core cycles", test_name, cycle);
@@ -364,16 +383,17 @@ module clos_im_tb;
   } grant_plan_t;
 
   grant_plan_t plans [$];
-  bit          slot_auto             = 0;
-  bit          slot_always           = 0;
-  int          slot_budget           = 0;
-  longint      next_slot             = 0;
-  int          slot_rotation         = 0;
-  longint      link_last_sop [LINKS] = '{default: 0};
-  int          link_worst [LINKS]    = '{default: 0};
-  int          link_cells [LINKS]    = '{default: 0};
-  bit          measure_links         = 0;
-  bit          random_grants         = 0;
+  bit          slot_auto                = 0;
+  bit          slot_always              = 0;
+  int          slot_budget              = 0;
+  longint      next_slot                = 0;
+  int          slot_rotation            = 0;
+  longint      link_last_sop [LINKS]    = '{default: 0};
+  int          link_last_buffer [LINKS] = '{default: -1};
+  int          link_worst [LINKS]       = '{default: 0};
+  int          link_cells [LINKS]       = '{default: 0};
+  bit          measure_links            = 0;
+  bit          random_grants            = 0;
 
   function automatic void plan_grant(longint at, int link, int queue, bit slot = 1'b1);
     grant_plan_t plan;
@@ -409,7 +429,7 @@ module clos_im_tb;
       queue[k] = 4'(stim.below(16));
       for (int i = 0; i < QUEUES; i++) begin
         q      = (slot_rotation + 3 * k + i) % QUEUES;
-        buffer = model.pick(k, q, taken, g);
+        buffer = model.free_buffer(k, q, taken, g);
         if (buffer >= 0) begin
           taken[buffer] = 1'b1;
           valid[k]      = 1'b1;
@@ -450,6 +470,65 @@ module clos_im_tb;
         plan.queue[k] = 4'(stim.below(16));
       end
       plans.push_back(plan);
+    end
+  endfunction
+
+  // Grants from a random pairing of links with buffers, each link granted a
+  // queue that its buffer holds, by preference one that other buffers hold
+  // too. Up to eight pairings are drawn, and the first that link order alone
+  // would serve less well than the largest match is taken, else the last.
+  function automatic void crossed_grants(longint g, output bit [3:0] valid, output bit [3:0] queue [LINKS]);
+    int       buffer [PORTS];
+    int       spare;
+    int       shared [$];
+    int       single [$];
+    int       holders;
+    bit [3:0] candidates [LINKS];
+
+    for (int draw = 0; draw < 8; draw++) begin
+      for (int b = 0; b < PORTS; b++) begin
+        buffer[b] = b;
+      end
+      for (int b = PORTS - 1; b > 0; b--) begin
+        spare = stim.below(b + 1);
+        {buffer[b], buffer[spare]} = {buffer[spare], buffer[b]};
+      end
+      valid = 4'h0;
+      for (int k = 0; k < LINKS; k++) begin
+        queue[k] = 4'(stim.below(16));
+        shared.delete();
+        single.delete();
+        for (int q = 0; q < QUEUES; q++) begin
+          if (!model.eligible(buffer[k], q, g)) begin
+            continue;
+          end
+          holders = 0;
+          for (int b = 0; b < PORTS; b++) begin
+            holders += model.eligible(b, q, g);
+          end
+          if (holders > 1) begin
+            shared.push_back(q);
+          end else begin
+            single.push_back(q);
+          end
+        end
+        if (shared.size() > 0) begin
+          queue[k] = 4'(shared[stim.below(shared.size())]);
+          valid[k] = 1'b1;
+        end else if (single.size() > 0) begin
+          queue[k] = 4'(single[stim.below(single.size())]);
+          valid[k] = 1'b1;
+        end
+      end
+
+      for (int k = 0; k < LINKS; k++) begin
+        for (int b = 0; b < PORTS; b++) begin
+          candidates[k][b] = valid[k] && model.eligible(b, queue[k], g);
+        end
+      end
+      if (model.served_in_order(candidates) < model.largest_match(candidates)) begin
+        return;
+      end
     end
   endfunction
 
@@ -511,6 +590,10 @@ module clos_im_tb;
 
     pins            = '0;
     pins.rst_core_n = core_reset_level && !in_test_mode;
+    if (rst_core_n === 1'b1 && !core_reset_level) begin
+      core_fell_at     = $realtime;
+      edges_since_fall = 0;
+    end
     rst_core_n      = core_reset_level;
     test_mode       = in_test_mode;
 
@@ -572,10 +655,14 @@ module clos_im_tb;
     end
     if (!slot && slot_auto && cycle >= next_slot) begin
       slot = 1'b1;
-      choose_grants(cycle, grant_valid, grant_queue);
       next_slot = cycle + SLOT_CYCLES;
-      if (random_grants) begin
-        mix_grants(grant_valid, grant_queue);
+      if (random_grants && stim.below(3) == 0) begin
+        crossed_grants(cycle, grant_valid, grant_queue);
+      end else begin
+        choose_grants(cycle, grant_valid, grant_queue);
+        if (random_grants) begin
+          mix_grants(grant_valid, grant_queue);
+        end
       end
       if (slot_budget > 0) begin
         slot_budget--;
@@ -609,8 +696,12 @@ module clos_im_tb;
     end
   endfunction
 
+  // Payload words carry the ingress port, so word 1 tells the buffer
   function automatic void note_link_cells();
     for (int k = 0; k < LINKS; k++) begin
+      if (lnk_valid[k] === 1'b1 && cycle == link_last_sop[k] + 1) begin
+        link_last_buffer[k] = int'(lnk_data[k][31:28]);
+      end
       if (lnk_sop[k] === 1'b1) begin
         if (measure_links) begin
           if (link_cells[k] > 0 && int'(cycle - link_last_sop[k]) > link_worst[k]) begin
@@ -643,6 +734,10 @@ module clos_im_tb;
       @(posedge clk_core);
       #(SETTLE);
       cycle++;
+      if (core_tick_at > 0) begin
+        core_tick_step = $realtime - core_tick_at;
+      end
+      core_tick_at = $realtime;
       if (checking && !in_test_mode) begin
         check_core_outputs();
         note_link_cells();
@@ -671,7 +766,49 @@ module clos_im_tb;
   // Register port
   // --------------------------------------------------------------------------
 
-  bit ack_seen_last = 0;
+  typedef struct {
+    bit        write;
+    bit [11:0] address;
+    bit [31:0] data;
+    int        gap;
+    bit        keep;
+  } reg_request_t;
+
+  stimulus      reg_stim;
+  reg_request_t reg_requests [$];
+  bit [31:0]    reg_results [$];
+  bit           reg_completed    = 0;
+  bit           reg_idle         = 0;
+  bit           ack_seen_last    = 0;
+  bit           hold_request     = 0;
+
+  // An acknowledge during a core reset is allowed only in the first
+  // ACK_WINDOW register cycles after rst_core_n fell, and only for an access
+  // presented before it fell.
+  function automatic void check_register_pins();
+    if (reg_ack !== 1'b0 && reg_ack !== 1'b1) begin
+      error("reg_ack unknown");
+    end else if (reg_ack && (rst_reg_n !== 1'b1 || reg_cycle <= reg_release)) begin
+      error("reg_ack high in register reset");
+    end else if (reg_ack && ack_seen_last) begin
+      error("reg_ack high for two cycles");
+    end else if (reg_ack && !access_open) begin
+      error("reg_ack without an open access");
+    end else if (reg_ack && !model.core_running()) begin
+      if (edges_since_fall > ACK_WINDOW) begin
+        error($sformatf("reg_ack %0d register cycles after rst_core_n fell, with the core still in reset",
+                        edges_since_fall));
+      end else if (access_started > core_fell_at) begin
+        error("reg_ack in a core reset for an access presented after rst_core_n fell");
+      end
+    end
+    if (reg_ack !== 1'b1 && reg_rdata !== 32'h0) begin
+      error($sformatf("reg_rdata %08h outside reg_ack", reg_rdata));
+    end
+    if (hold_request && reg_req !== 1'b1) begin
+      error("reg_req fell between back-to-back accesses");
+    end
+  endfunction
 
   initial begin
     reg_req   = 1'b0;
@@ -682,21 +819,17 @@ module clos_im_tb;
       @(posedge clk_reg);
       #(SETTLE);
       reg_cycle++;
+      reg_tick_at = $realtime;
+      if ($realtime - SETTLE > core_fell_at) begin
+        edges_since_fall++;
+      end
       if (reg_checking) begin
-        if (reg_ack !== 1'b0 && reg_ack !== 1'b1) begin
-          error("reg_ack unknown");
-        end else if (reg_ack && (rst_reg_n !== 1'b1 || reg_cycle <= reg_release)) begin
-          error("reg_ack high in register reset");
-        end else if (reg_ack && ack_seen_last) begin
-          error("reg_ack high for two cycles");
-        end else if (reg_ack && !access_open) begin
-          error("reg_ack without an access");
-        end
-        if (reg_ack !== 1'b1 && reg_rdata !== 32'h0) begin
-          error($sformatf("reg_rdata %08h outside reg_ack", reg_rdata));
-        end
+        check_register_pins();
       end
       ack_seen_last = reg_ack === 1'b1;
+      if (reg_ack === 1'b1) begin
+        access_open = 1'b0;
+      end
       if (rst_reg_n !== reg_reset_level) begin
         if (reg_reset_level) begin
           reg_release = reg_cycle + RELEASE_DELAY;
@@ -707,92 +840,117 @@ module clos_im_tb;
     end
   end
 
-  // Leaves completed low when a register reset cut the access
-  task automatic reg_access(bit write, bit [11:0] address, bit [31:0] data, output bit completed);
+  task automatic release_request();
+    reg_req     = 1'b0;
+    reg_we      = 1'(reg_stim.word());
+    reg_addr    = 12'(reg_stim.word());
+    reg_wdata   = reg_stim.word();
+    access_open = 1'b0;
+  endtask
+
+  // Leaves completed low when a register reset cut the access. A read that
+  // a core reset met returns the value before the reset if it is
+  // acknowledged in the reset, and the value after it once the window for
+  // such acknowledges has passed.
+  task automatic reg_access(reg_request_t request, output bit completed);
     longint    start;
-    bit        saw_reset;
     bit [31:0] result;
+    int        part;
 
     completed = 1'b0;
     while (!reg_reset_level || reg_cycle < reg_release) @(reg_tick);
 
-    reg_req     = 1'b1;
-    reg_we      = write;
-    reg_addr    = address;
-    reg_wdata   = write ? data : stim.word();
-    access_open = 1'b1;
-    start       = reg_cycle;
-    model.access_begin(write, address, data);
+    reg_req          = 1'b1;
+    reg_we           = request.write;
+    reg_addr         = request.address;
+    reg_wdata        = request.write ? request.data : reg_stim.word();
+    access_open      = 1'b1;
+    access_started   = $realtime;
+    start            = reg_cycle;
+    model.access_begin(request.write, request.address, request.data);
 
     forever begin
       @(reg_tick);
       if (!reg_reset_level) begin
-        model.access_abandon(write, address);
-        reg_req     = 1'b0;
-        access_open = 1'b0;
+        model.access_abandon(request.write, request.address, request.data);
+        release_request();
         return;
       end
       if (reg_ack === 1'b1) begin
         break;
       end
       if (reg_cycle - start > REG_TIMEOUT) begin
-        error($sformatf("register access to %03h never acknowledged", address));
+        error($sformatf("register access to %03h never acknowledged", request.address));
         finish_run();
       end
     end
 
-    saw_reset = model.watch_reset;
-    result    = reg_rdata;
-    if (!model.core_running()) begin
-      error($sformatf("access to %03h acknowledged while the core is in reset", address));
+    reg_acked_at = $realtime;
+    result       = reg_rdata;
+    part         = 0;
+    if (model.watch_cut >= 0) begin
+      if (!model.core_running()) begin
+        part = 1;
+      end else if (edges_since_fall > ACK_WINDOW) begin
+        part = 2;
+      end
     end
-    if (!saw_reset && reg_cycle - start > REG_LATENCY) begin
-      error($sformatf("access to %03h took %0d register cycles", address, reg_cycle - start));
+    if (!model.watch_reset && reg_cycle - start > REG_LATENCY) begin
+      error($sformatf("access to %03h took %0d register cycles", request.address, reg_cycle - start));
     end
-    if (!saw_reset && reg_cycle - start > worst_access) begin
+    if (!model.watch_reset && reg_cycle - start > worst_access) begin
       worst_access = int'(reg_cycle - start);
     end
-    if (!write && !model.read_matches(result)) begin
-      error($sformatf("read of %03h gave %08h, expected one of%s", address, result, model.read_choices()));
+    if (!request.write && !model.read_matches(result, part)) begin
+      error($sformatf("read of %03h gave %08h, expected one of%s", request.address, result, model.read_choices(part)));
     end
-    model.access_end(write, address, data);
+    model.access_end(request.write, request.address, request.data);
+    if (request.keep) begin
+      reg_results.push_back(result);
+    end
     completed = 1'b1;
-
-    @(reg_tick);
-    reg_req     = 1'b0;
-    reg_we      = 1'(stim.word());
-    reg_addr    = 12'(stim.word());
-    reg_wdata   = stim.word();
-    access_open = 1'b0;
   endtask
 
-  // One process makes every access, and the runs queue their requests to it
-  typedef struct {
-    bit        write;
-    bit [11:0] address;
-    bit [31:0] data;
-  } reg_request_t;
-
-  reg_request_t reg_requests [$];
-  bit           reg_completed = 0;
-
+  // One process makes every access, and the runs queue their requests to
+  // it. After each reg_ack it either keeps reg_req high and presents the
+  // next access in the following cycle, or drops reg_req for gap cycles; a
+  // gap of -1 is drawn at random.
   initial begin
     reg_request_t request;
+    int           idle;
     forever begin
+      reg_idle = 1'b1;
       @(reg_tick);
-      if (reg_requests.size() > 0) begin
-        request = reg_requests.pop_front();
-        reg_access(request.write, request.address, request.data, reg_completed);
+      while (reg_requests.size() > 0) begin
+        reg_idle = 1'b0;
+        request  = reg_requests.pop_front();
+        reg_access(request, reg_completed);
         reg_finished++;
+        if (!reg_completed) begin
+          continue;
+        end
+        idle = request.gap;
+        if (idle < 0) begin
+          idle = reg_stim.below(2) == 0 ? 0 : 1 + reg_stim.below(4);
+        end
+        @(reg_tick);
+        if (idle == 0 && reg_requests.size() > 0) begin
+          back_to_back++;
+          continue;
+        end
+        release_request();
+        repeat (idle) @(reg_tick);
       end
     end
   end
 
-  function automatic void reg_start(bit write, bit [11:0] address, bit [31:0] data);
+  function automatic void reg_start(bit write, bit [11:0] address, bit [31:0] data, int gap = -1, bit keep = 1'b0);
     reg_request_t request;
     request.write   = write;
     request.address = address;
     request.data    = data;
+    request.gap     = gap;
+    request.keep    = keep;
     reg_requests.push_back(request);
     reg_issued++;
   endfunction
@@ -809,6 +967,36 @@ module clos_im_tb;
   task automatic reg_check(bit [11:0] address);
     reg_start(1'b0, address, 32'h0);
     reg_wait();
+  endtask
+
+  // A read whose value the run checks itself, besides the model's check
+  task automatic reg_read(bit [11:0] address, output bit [31:0] data);
+    reg_start(1'b0, address, 32'h0, -1, 1'b1);
+    reg_wait();
+    data = next_result(address);
+  endtask
+
+  function automatic bit [31:0] next_result(bit [11:0] address);
+    if (reg_results.size() == 0) begin
+      error($sformatf("read of %03h gave no result", address));
+      return 32'h0;
+    end
+    return reg_results.pop_front();
+  endfunction
+
+  // Waits until the driver is idle and queues one access, which it
+  // presents at the next register tick whose count modulo 4 is phase, and
+  // returns the time of that tick. Four register cycles are fifteen core
+  // cycles, so the phase also fixes where the core clock stands.
+  task automatic present_next(bit write, bit [11:0] address, bit [31:0] data, int gap, int phase,
+                              output realtime at);
+    wait (reg_idle && reg_requests.size() == 0);
+    do begin
+      @(reg_tick);
+    end while ((reg_cycle + 1) % 4 != phase);
+    #(SETTLE);
+    reg_start(write, address, data, gap, !write);
+    at = $realtime - SETTLE + REG_PERIOD;
   endtask
 
   function automatic bit [31:0] entry_image(bit valid, int queue, bit [11:0] label);
@@ -852,6 +1040,51 @@ module clos_im_tb;
       end
     end
     delay = int'(cycle - start);
+  endtask
+
+  // A reset time that lands within 0.1 ns of a sampling tick of either
+  // clock is moved by 0.2 ns, so that no tick samples the pins in the time
+  // step of the reset.
+  function automatic realtime clear_of_ticks(realtime at);
+    realtime phase;
+    for (int pass = 0; pass < 3; pass++) begin
+      phase = at - core_tick_at - core_tick_step * $floor((at - core_tick_at) / core_tick_step);
+      if (phase < 0.1ns || phase > core_tick_step - 0.1ns) begin
+        at += 0.2ns;
+      end
+      phase = at - reg_tick_at - REG_PERIOD * $floor((at - reg_tick_at) / REG_PERIOD);
+      if (phase < 0.1ns || phase > REG_PERIOD - 0.1ns) begin
+        at += 0.2ns;
+      end
+    end
+    return at;
+  endfunction
+
+  // Drops rst_core_n at a time between clock edges and raises it again at
+  // a core tick, hold cycles later
+  task automatic core_reset_at(realtime at, int hold);
+    at = clear_of_ticks(at);
+    if (at > $realtime) begin
+      #(at - $realtime);
+    end
+    core_reset_level = 1'b0;
+    rst_core_n       = 1'b0;
+    core_fell_at     = $realtime;
+    edges_since_fall = 0;
+    model.reset_pin_fell();
+    wait_cycles(hold);
+    core_reset_level = 1'b1;
+  endtask
+
+  task automatic register_reset_at(realtime at, int hold);
+    at = clear_of_ticks(at);
+    if (at > $realtime) begin
+      #(at - $realtime);
+    end
+    reg_reset_level = 1'b0;
+    rst_reg_n       = 1'b0;
+    repeat (hold) @(reg_tick);
+    reg_reset_level = 1'b1;
   endtask
 
   // A random start can leave an internal reset low with no edge on it, and
@@ -1356,6 +1589,130 @@ module clos_im_tb;
   // Run: core_reset
   // --------------------------------------------------------------------------
 
+  // The core reset falls at quarter-cycle steps until three register cycles
+  // after the reg_ack of an access to entry a, from the start of the access
+  // in a whole sweep and from two register cycles before the reg_ack
+  // otherwise. An access to entry b follows. Each pass holds the reset,
+  // presents the next access and chooses its kind in its own way:
+  //
+  //   pass  next access     reset held        access to entry b
+  //   0     back to back    1 to 3 cycles     read
+  //   1     back to back    4 to 22 cycles    read or write
+  //   2     after a gap     1 to 22 cycles    read or write
+  //
+  // Phase sets where the core clock stands when the access is presented.
+  // A label entry keeps all its fields but valid across the reset, so the
+  // run compares the fields and the model checks the valid bit.
+  task automatic core_reset_sweep(bit write, int pass, int phase, bit whole);
+    localparam int        PORT    = 1;
+    localparam int        ENTRY_A = 10;
+    localparam int        ENTRY_B = 11;
+    localparam bit [31:0] FIELDS  = 32'h0000_FFFF;
+
+    bit [31:0] value_a;
+    bit [31:0] value_b;
+    bit [31:0] next_a;
+    bit [31:0] next_b;
+    bit [31:0] result;
+    realtime   at;
+    realtime   span;
+    realtime   offset;
+    bit        write_b;
+    int        gap;
+    int        hold;
+    int        step;
+    int        failed_steps;
+    int        errors_before;
+    realtime   first_failure;
+    string     kind;
+    string     where;
+
+    kind = write ? "write" : "read";
+    note($sformatf("core reset swept across a label %s and the next access, pass %0d, phase %0d", kind, pass, phase));
+    value_b = sweep_value();
+    reg_write(label_address(PORT, ENTRY_B), value_b);
+    value_a = sweep_value();
+    reg_write(label_address(PORT, ENTRY_A), value_a);
+    present_next(write, label_address(PORT, ENTRY_A), value_a, -1, phase, at);
+    reg_wait();
+    if (!write) begin
+      void'(next_result(label_address(PORT, ENTRY_A)));
+    end
+    span = reg_acked_at - at;
+
+    step         = 0;
+    failed_steps = 0;
+    for (offset = whole ? 0.0ns : span - 2 * REG_PERIOD; offset <= span + 3 * REG_PERIOD; offset += core_tick_step / 4) begin
+      errors_before = error_count;
+      write_b = pass > 0 && step % 2 == 1;
+      gap     = pass < 2 ? 0 : 1 + step % 3;
+      case (pass)
+        0       : hold = 1 + step % 3;
+        1       : hold = 4 + 3 * (step % 7);
+        default : hold = step % 2 ? 1 + step % 3 : 4 + 3 * (step % 7);
+      endcase
+      where = $sformatf("core reset %0.3f ns into the %s of entry %0d (pass %0d, phase %0d)", offset, kind, ENTRY_A,
+                        pass, phase);
+
+      // entry a valid again, so that a read tells the values before and after the reset apart
+      if (!write) begin
+        value_a = sweep_value();
+        reg_write(label_address(PORT, ENTRY_A), value_a);
+      end
+      next_a = sweep_value();
+      next_b = sweep_value();
+
+      present_next(write, label_address(PORT, ENTRY_A), next_a, gap, phase, at);
+      reg_start(write_b, label_address(PORT, ENTRY_B), next_b, -1, !write_b);
+      core_reset_at(at + offset, hold);
+      reg_wait();
+      while (!model.core_running()) @(cycle_done);
+
+      if (!write) begin
+        result = next_result(label_address(PORT, ENTRY_A));
+        if ((result & FIELDS) != (value_a & FIELDS)) begin
+          error($sformatf("%s: it read %08h, expected the fields of %08h", where, result, value_a));
+        end
+      end
+      if (!write_b) begin
+        result = next_result(label_address(PORT, ENTRY_B));
+        if ((result & FIELDS) != (value_b & FIELDS)) begin
+          error($sformatf("%s: the next access, a read of entry %0d, gave %08h, expected the fields of %08h",
+                          where, ENTRY_B, result, value_b));
+        end
+      end
+      if (write) begin
+        reg_read(label_address(PORT, ENTRY_A), result);
+        if ((result & FIELDS) != (next_a & FIELDS)) begin
+          error($sformatf("%s: entry %0d reads %08h afterwards, expected the fields of %08h", where, ENTRY_A,
+                          result, next_a));
+        end
+      end
+      if (write_b) begin
+        value_b = next_b;
+        reg_read(label_address(PORT, ENTRY_B), result);
+        if ((result & FIELDS) != (value_b & FIELDS)) begin
+          error($sformatf("%s: entry %0d reads %08h after the next access, a write, expected the fields of %08h",
+                          where, ENTRY_B, result, value_b));
+        end
+      end
+
+      if (error_count > errors_before) begin
+        if (failed_steps == 0) begin
+          first_failure = offset;
+        end
+        failed_steps++;
+      end
+      step++;
+    end
+    $display("core reset swept over %0d steps of %0.3f ns across a %s acknowledged %0.3f ns after it was presented, pass %0d, phase %0d",
+             step, core_tick_step / 4, kind, span, pass, phase);
+    if (failed_steps > 0) begin
+      failed_cases.push_back($sformatf("core reset sweep across a label %s, pass %0d, phase %0d: %0d of %0d steps failed, the first at %0.3f ns",
+                                       kind, pass, phase, failed_steps, step, first_failure));
+    end
+  endtask
+
   task automatic run_core_reset();
     int     least;
     int     bypass_delay;
@@ -1427,6 +1784,14 @@ module clos_im_tb;
     check_counters();
     fill_buffers(least);
 
+    for (int write = 0; write < 2; write++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        core_reset_sweep(1'(write), 0, phase, phase == 0);
+      end
+      core_reset_sweep(1'(write), 1, 1, 1'b1);
+      core_reset_sweep(1'(write), 2, 2, 1'b0);
+    end
+
     // The model stays in reset and the outputs go unchecked in test mode,
     // where the release skips the two synchronizer cycles.
     note("test mode passes the pin reset straight through");
@@ -1457,6 +1822,102 @@ module clos_im_tb;
     reg_reset_level = 1'b0;
     repeat (length) @(reg_tick);
     reg_reset_level = 1'b1;
+  endtask
+
+  int unsigned sweep_serial = 0;
+
+  // Valid label entries, never 0, whose labels repeat only after 4096 values
+  function automatic bit [31:0] sweep_value();
+    sweep_serial++;
+    return entry_image(1'b1, int'(sweep_serial % QUEUES), 12'h400 + 12'(sweep_serial));
+  endfunction
+
+  // The register reset falls at every core-cycle step from one register
+  // cycle before a label write is presented to two after its reg_ack. Only
+  // the written entry may change, to its old or its new value, and the next
+  // write, to another entry with other data, must work. Phase sets where the
+  // core clock stands when the write is presented.
+  task automatic register_reset_sweep(int phase);
+    localparam int PORT  = 2;
+    localparam int FIRST = 20;
+    localparam int COUNT = 6;
+
+    bit [31:0] known [LABEL_ENTRIES];
+    bit        tracked [LABEL_ENTRIES];
+    bit [31:0] value;
+    bit [31:0] next_x;
+    realtime   at;
+    realtime   span;
+    realtime   offset;
+    bit        acked;
+    int        x;
+    int        y;
+    int        step;
+    int        failed_steps;
+    int        errors_before;
+    realtime   first_failure;
+
+    note($sformatf("register reset swept across a label write, phase %0d", phase));
+    for (int i = 0; i < LABEL_ENTRIES; i++) begin
+      tracked[i] = i < labels_in_use || (i >= FIRST && i < FIRST + COUNT);
+      known[i]   = i < labels_in_use ? entry_image(1'b1, standard_queue(PORT, i), standard_label(PORT, i)) : 32'h0;
+    end
+    for (int i = FIRST; i < FIRST + COUNT; i++) begin
+      known[i] = sweep_value();
+      reg_start(1'b1, label_address(PORT, i), known[i]);
+    end
+    reg_wait();
+
+    known[FIRST] = sweep_value();
+    present_next(1'b1, label_address(PORT, FIRST), known[FIRST], -1, phase, at);
+    reg_wait();
+    span = reg_acked_at - at;
+
+    step         = 0;
+    failed_steps = 0;
+    for (offset = 2.0ns - REG_PERIOD; offset <= span + 2 * REG_PERIOD; offset += core_tick_step) begin
+      errors_before = error_count;
+      x      = FIRST + step % COUNT;
+      y      = FIRST + (step + 3) % COUNT;
+      next_x = sweep_value();
+      present_next(1'b1, label_address(PORT, x), next_x, -1, phase, at);
+      register_reset_at(at + offset, 1 + step % 3);
+      reg_wait();
+      acked = reg_completed;
+
+      known[y] = sweep_value();
+      reg_write(label_address(PORT, y), known[y]);
+
+      for (int i = 0; i < LABEL_ENTRIES; i++) begin
+        if (!tracked[i]) begin
+          continue;
+        end
+        reg_read(label_address(PORT, i), value);
+        if (i == x && !(value == next_x || (!acked && value == known[x]))) begin
+          error($sformatf("register reset %0.3f ns into a write of %08h to entry %0d (phase %0d): entry reads %08h, expected %s%08h",
+                          offset, next_x, x, phase, value, acked ? "" : $sformatf("%08h or ", known[x]), next_x));
+        end else if (i != x && value != known[i]) begin
+          error($sformatf("register reset %0.3f ns into a write of %08h to entry %0d (phase %0d): entry %0d reads %08h, expected %08h",
+                          offset, next_x, x, phase, i, value, known[i]));
+        end
+      end
+
+      known[x] = sweep_value();
+      reg_write(label_address(PORT, x), known[x]);
+      if (error_count > errors_before) begin
+        if (failed_steps == 0) begin
+          first_failure = offset;
+        end
+        failed_steps++;
+      end
+      step++;
+    end
+    $display("register reset swept over %0d steps of %0.3f ns across a write acknowledged %0.3f ns after it was presented, phase %0d",
+             step, core_tick_step, span, phase);
+    if (failed_steps > 0) begin
+      failed_cases.push_back($sformatf("register reset sweep across a label write, phase %0d: %0d of %0d steps failed, the first at %0.3f ns",
+                                       phase, failed_steps, step, first_failure));
+    end
   endtask
 
   task automatic run_reg_reset();
@@ -1497,6 +1958,8 @@ module clos_im_tb;
 
     while (stim.busy()) @(cycle_done);
     drain();
+    register_reset_sweep(0);
+    register_reset_sweep(2);
     check_counters();
   endtask
 
@@ -1504,12 +1967,165 @@ module clos_im_tb;
   // Run: collisions
   // --------------------------------------------------------------------------
 
+  localparam int MATCH_ENTRY = 16;
+
+  bit match_entry_set [PORTS][QUEUES];
+
+  // Writes entry MATCH_ENTRY + queue of a port, which leads to that queue,
+  // unless it is written already
+  function automatic void match_entry(int port, int queue);
+    if (!match_entry_set[port][queue]) begin
+      reg_start(1'b1, label_address(port, MATCH_ENTRY + queue), entry_image(1'b1, queue, 12'hC00 + 12'(QUEUES * port + queue)));
+      match_entry_set[port][queue] = 1'b1;
+    end
+  endfunction
+
+  // One slot of the match cases. A fresh case starts from a core reset, so
+  // that it does not rest on the outcome of an earlier one, and moves each
+  // link to its round-robin position with a slot of its own that only that
+  // position's buffer can serve. held[k] gives the buffers that hold one
+  // cell of link k's queue, a queue of -1 leaves the link without a grant,
+  // and chosen[k] is the buffer that link k must read, or -1 for none.
+  task automatic match_case(string title, bit fresh, int position [LINKS], int queue [LINKS], bit [3:0] held [LINKS],
+                            int chosen [LINKS]);
+    bit        placed [PORTS][QUEUES];
+    bit        failed;
+    bit [31:0] count;
+    longint    g;
+    int        q;
+    int        delay;
+    int        no_cell;
+
+    note(title);
+    failed = 1'b0;
+
+    // reset and positions
+    if (fresh) begin
+      core_reset_level = 1'b0;
+      wait_cycles(4);
+      release_core(delay);
+      for (int b = 0; b < PORTS; b++) begin
+        for (int i = 0; i < QUEUES; i++) begin
+          match_entry_set[b][i] = 1'b0;
+        end
+      end
+      for (int k = 0; k < LINKS; k++) begin
+        if (position[k] != LINKS - 1) begin
+          match_entry(position[k], k);
+        end
+      end
+      reg_wait();
+      for (int k = 0; k < LINKS; k++) begin
+        if (position[k] != LINKS - 1) begin
+          stim.push_cell(position[k], 12'(MATCH_ENTRY + k));
+          wait_quiet();
+          plan_grant(cycle + 3, k, k);
+          wait_quiet();
+        end
+      end
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      if (model.last_buffer[k] != position[k]) begin
+        error($sformatf("%s: the model holds link %0d at position %0d", title, k, model.last_buffer[k]));
+      end
+    end
+
+    // label entries, written back to back
+    for (int k = 0; k < LINKS; k++) begin
+      for (int b = 0; b < PORTS; b++) begin
+        if (queue[k] >= 0 && held[k][b]) begin
+          match_entry(b, queue[k]);
+        end
+      end
+    end
+    reg_wait();
+
+    // cells, then no traffic until the slot
+    for (int b = 0; b < PORTS; b++) begin
+      for (int i = 0; i < QUEUES; i++) begin
+        placed[b][i] = 1'b0;
+      end
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      q = queue[k];
+      for (int b = 0; b < PORTS; b++) begin
+        if (q >= 0 && model.fifo[b][q].size() > 0 && !placed[b][q]) begin
+          error($sformatf("%s: buffer %0d already holds queue %0d", title, b, q));
+        end
+      end
+      for (int b = 0; b < PORTS; b++) begin
+        if (q >= 0 && held[k][b] && !placed[b][q]) begin
+          stim.push_cell(b, 12'(MATCH_ENTRY + q));
+          placed[b][q] = 1'b1;
+        end
+      end
+    end
+    wait_quiet();
+
+    // the slot, and counters that start from 0
+    for (int k = 0; k < LINKS; k++) begin
+      reg_start(1'b1, counter_address(link_counter(k, NO_CELL)), 32'h0, 0);
+    end
+    reg_wait();
+    g = cycle + 3;
+    for (int k = 0; k < LINKS; k++) begin
+      if (queue[k] >= 0) begin
+        plan_grant(g, k, queue[k]);
+      end
+    end
+    wait_quiet();
+
+    for (int k = 0; k < LINKS; k++) begin
+      if (link_last_sop[k] == g + FIRST_WORD && link_last_buffer[k] != chosen[k]) begin
+        failed = 1'b1;
+        error($sformatf("%s: link %0d sent a cell of buffer %0d, expected %s", title, k, link_last_buffer[k],
+                        chosen[k] < 0 ? "none" : $sformatf("buffer %0d", chosen[k])));
+      end else if (link_last_sop[k] != g + FIRST_WORD && chosen[k] >= 0) begin
+        failed = 1'b1;
+        error($sformatf("%s: link %0d sent no cell, expected one of buffer %0d", title, k, chosen[k]));
+      end
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      no_cell = queue[k] >= 0 && chosen[k] < 0;
+      reg_read(counter_address(link_counter(k, NO_CELL)), count);
+      if (count != no_cell) begin
+        failed = 1'b1;
+        error($sformatf("%s: link %0d counts %0d grants that found no cell, expected %0d", title, k, count, no_cell));
+      end
+    end
+    if (failed) begin
+      failed_cases.push_back(title);
+    end
+  endtask
+
+  // Queue q is {destination, class}, so the first case holds queue (5, 0) in
+  // buffers 0 and 1 and queue (2, 0) in buffer 0 alone
+  task automatic match_cases();
+    match_case("match: link 0 leaves buffer 0 to link 1, whose queue no other buffer holds", 1'b1,
+               '{3, 3, 3, 3}, '{10, 4, -1, -1}, '{4'b0011, 4'b0001, 4'b0000, 4'b0000}, '{1, 0, -1, -1});
+    match_case("match: three links served only by moving links 0 and 1", 1'b1,
+               '{1, 0, 3, 3}, '{1, 2, 3, -1}, '{4'b1100, 4'b0110, 4'b0010, 4'b0000}, '{3, 2, 1, -1});
+    match_case("match: four links served only by moving links 0, 1 and 2", 1'b1,
+               '{3, 2, 1, 3}, '{7, 8, 11, 12}, '{4'b1001, 4'b0011, 4'b0110, 4'b0100}, '{3, 0, 1, 2});
+    match_case("match: two largest matches, link 0 at position 3 takes buffer 1", 1'b1,
+               '{3, 0, 1, 2}, '{13, 14, 15, 0}, '{4'b1011, 4'b0001, 4'b1110, 4'b0100}, '{1, 0, 3, 2});
+    match_case("match: the same grants, link 0 at position 1 takes buffer 3", 1'b1,
+               '{1, 0, 3, 2}, '{13, 14, 15, 0}, '{4'b1011, 4'b0001, 4'b1110, 4'b0100}, '{3, 0, 1, 2});
+    match_case("match: one cell for three links, links 2 and 3 unmatched, link 1 finds none", 1'b1,
+               '{3, 0, 1, 2}, '{3, 4, 3, 3}, '{4'b0001, 4'b0000, 4'b0001, 4'b0001}, '{0, -1, -1, -1});
+    match_case("match: links 2 and 3 kept their positions", 1'b0,
+               '{0, 0, 1, 2}, '{-1, -1, 12, 12}, '{4'b0000, 4'b0000, 4'b1111, 4'b1111}, '{-1, -1, 2, 3});
+    drain();
+  endtask
+
   task automatic run_collisions();
     longint g;
     longint word0;
     longint mark;
     int     delta;
     int     least;
+
+    match_cases();
 
     for (int p = 0; p < PORTS; p++) begin
       set_entry(p, 0, 1'b1, 5, 12'h500 + 12'(p));
@@ -1608,9 +2224,56 @@ module clos_im_tb;
   // Run: counters
   // --------------------------------------------------------------------------
 
+  // Writes to label entries and counters and reads of them back, every
+  // access presented in the cycle after the previous reg_ack
+  task automatic back_to_back_accesses();
+    bit [11:0] address [8];
+    bit [31:0] value [8];
+    bit [31:0] result;
+
+    address[0] = label_address(0, 5);
+    address[1] = counter_address(ingress_counter(0, CRC_ERROR));
+    address[2] = label_address(1, 17);
+    address[3] = counter_address(link_counter(1, NO_CELL));
+    address[4] = label_address(2, 30);
+    address[5] = counter_address(ingress_counter(3, ACCEPTED));
+    address[6] = label_address(3, LABEL_ENTRIES - 2);
+    address[7] = counter_address(link_counter(2, SENT));
+    foreach (address[i]) begin
+      value[i] = stim.word();
+      if (address[i] < 12'h200) begin
+        value[i] = (value[i] & LABEL_MASK) | 32'h8000_0000;
+      end
+    end
+
+    note("back-to-back writes and reads, reg_req held high throughout");
+    foreach (address[i]) begin
+      reg_start(1'b1, address[i], value[i] ^ 32'h0000_5A5A, 0);
+    end
+    foreach (address[i]) begin
+      reg_start(1'b1, address[i], value[i], 0);
+    end
+    foreach (address[i]) begin
+      reg_start(1'b0, address[i], 32'h0, 0, 1'b1);
+    end
+    wait (access_open);
+    hold_request = 1'b1;
+    reg_wait();
+    hold_request = 1'b0;
+    foreach (address[i]) begin
+      result = next_result(address[i]);
+      if (result != value[i]) begin
+        error($sformatf("back-to-back read of %03h gave %08h, expected %08h", address[i], result, value[i]));
+        failed_cases.push_back($sformatf("back-to-back accesses: %03h read %08h", address[i], result));
+      end
+    end
+  endtask
+
   task automatic run_counters();
     bit [11:0] unmapped [18];
     int        preset [12];
+
+    back_to_back_accesses();
 
     note("label entries of every port");
     for (int p = 0; p < PORTS; p++) begin
@@ -1807,13 +2470,19 @@ module clos_im_tb;
     registers_stopped = 1'b1;
   endtask
 
+  // The label entries share a few queues, so that queues are held in
+  // several buffers and links are often granted queues of the same buffers
   task automatic run_random();
     longint stop;
     longint reset_at;
+    int     shared [5];
 
+    foreach (shared[i]) begin
+      shared[i] = stim.below(16);
+    end
     for (int p = 0; p < PORTS; p++) begin
       for (int j = 0; j < 7; j++) begin
-        random_queue[p][j] = 4'(stim.below(16));
+        random_queue[p][j] = 4'(shared[stim.below(5)]);
         random_label[p][j] = 12'(stim.word());
       end
     end
@@ -1862,11 +2531,15 @@ module clos_im_tb;
     wait (registers_stopped);
     drain();
     check_counters();
+    if (model.reassigned_slots < 5) begin
+      error($sformatf("only %0d slots needed a reassignment to serve the most grants, expected 5 or more",
+                      model.reassigned_slots));
+    end
   endtask
 
   initial begin
     model       = new();
-    cycle_limit = 60000;
+    cycle_limit = 200000;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -1874,6 +2547,7 @@ module clos_im_tb;
       seed = 1;
     end
     stim         = new(seed);
+    reg_stim     = new(seed + 32'h5EED);
     junk_inputs  = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
       source_hold[p] = 0;

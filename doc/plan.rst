@@ -315,18 +315,39 @@ Run                     Purpose
 ``test=workload``       all ports saturated, grants every slot, figures and
                         activity for power
 ``test=latency``        grant to first link word without contention
-``test=capacity``       32 cells per input with no grants, drain and refill
+``test=capacity``       32 cells per input with no grants, drain and refill,
+                        then 32 cells of one queue in each buffer
 ``test=errors``         HEC, label and CRC-32 drops under full load
 ``test=framing``        early start of cell, short cell, words without sop
 ``test=label_rewrite``  label entry rewritten while its cells wait
 ``test=stored_fault``   bit flipped in a bank, inverted CRC-32 on the link
-``test=core_reset``     core reset alone, mid-traffic and mid-cell
-``test=reg_reset``      register reset alone, mid-access and mid-traffic
-``test=collisions``     the cases of interface section 6.3
+``test=core_reset``     core reset alone, mid-traffic and mid-cell, and
+                        swept in quarter-cycle steps across register
+                        reads and writes
+``test=reg_reset``      register reset alone, mid-access and mid-traffic,
+                        and swept in core-cycle steps across a label write
+``test=collisions``     the cases of interface section 6.3, directed match
+                        cases that only a largest match serves, and 1,584
+                        slots over pairs of assignments, with and without
+                        a grant on link 0
 ``test=counters``       register map, counter preset and wrap, writes
-                        against counting
-``test=random``         random traffic, grants, errors and accesses
+                        against counting, back-to-back accesses
+``test=random``         random traffic, grants, errors and accesses, with
+                        grants that link order alone would serve less well
 ======================  ===================================================
+
+The reset sweeps have known limits. They are not a full grid of reset time
+against clock phase: the core-reset sweep covers the whole access at one
+phase of the core clock and the window around ``reg_ack`` at the others,
+and the fault of design review case 14 showed in only 4 of 75 steps of one
+sweep. A counter write cut by either reset may read any value afterwards,
+so the rule that an interrupted write changes only its own register is
+checked for label entries alone, and the register-reset sweep reads back
+only the ten entries of ingress port 2 that it set. A write repeated after
+a core reset is not checked to be repeated only once. The sweeps run
+without cell traffic. The random run requires at least 5 slots that only a
+reassignment serves in full, against 67 seen with seed 1 in its 12,000
+cycles.
 
 The bench prints the figures that the specification's limits hold.
 

@@ -521,6 +521,12 @@ module clos_im_tb;
         end
       end
 
+      // a link left without a grant, so that the others' ties are decided
+      // past an unserved link
+      if (stim.below(4) == 0) begin
+        valid[stim.below(LINKS)] = 1'b0;
+      end
+
       for (int k = 0; k < LINKS; k++) begin
         for (int b = 0; b < PORTS; b++) begin
           candidates[k][b] = valid[k] && model.eligible(b, queue[k], g);
@@ -656,7 +662,7 @@ module clos_im_tb;
     if (!slot && slot_auto && cycle >= next_slot) begin
       slot = 1'b1;
       next_slot = cycle + SLOT_CYCLES;
-      if (random_grants && stim.below(3) == 0) begin
+      if (random_grants && stim.below(2) == 0) begin
         crossed_grants(cycle, grant_valid, grant_queue);
       end else begin
         choose_grants(cycle, grant_valid, grant_queue);
@@ -1172,7 +1178,8 @@ module clos_im_tb;
 
   // Streams good cells into empty buffers with no grants until every port
   // holds ready low, and counts the cells that each port took
-  task automatic fill_buffers(output int least);
+  // A label of -1 draws each cell's label at random
+  task automatic fill_buffers(output int least, input int label = -1);
     int taken [PORTS];
     int first [PORTS];
     bit stalled;
@@ -1183,7 +1190,7 @@ module clos_im_tb;
       end
       first[p] = sop_count[p];
       for (int c = 0; c < CAPACITY + 4; c++) begin
-        stim.push_cell(p, 12'(stim.below(labels_in_use)));
+        stim.push_cell(p, label < 0 ? 12'(stim.below(labels_in_use)) : 12'(label));
       end
     end
     do begin
@@ -1354,6 +1361,11 @@ module clos_im_tb;
     drain();
     fill_buffers(second);
     $display("FIGURE buffer_cells %0d", first < second ? first : second);
+    drain();
+
+    // A third fill links all 32 cells of each buffer into one queue, so that
+    // every next pointer is written and later read
+    fill_buffers(second, 0);
     drain();
     check_cell_counts();
   endtask
@@ -1968,6 +1980,7 @@ module clos_im_tb;
   // --------------------------------------------------------------------------
 
   localparam int MATCH_ENTRY = 16;
+  localparam int PAIR_QUEUE  = 8;
 
   bit match_entry_set [PORTS][QUEUES];
 
@@ -2118,6 +2131,187 @@ module clos_im_tb;
     drain();
   endtask
 
+  // Buffers that the specified rule gives each link, brute force: the most
+  // links served, then link by link the earliest round-robin step, a link
+  // without a buffer counting after every step
+  function automatic void preferred_match(bit [3:0] held [LINKS], int position [LINKS], output int chosen [LINKS]);
+    int best_size;
+    int best_key [LINKS];
+    int size;
+    int key [LINKS];
+    int assignment [LINKS];
+    bit better;
+
+    best_size = -1;
+    foreach (chosen[k]) begin
+      chosen[k]   = -1;
+      best_key[k] = 0;
+    end
+    for (int code = 0; code < 256; code++) begin
+      for (int k = 0; k < LINKS; k++) begin
+        assignment[k] = (code >> (2 * k)) & 3;
+      end
+      if (assignment[0] == assignment[1] || assignment[0] == assignment[2] || assignment[0] == assignment[3] ||
+          assignment[1] == assignment[2] || assignment[1] == assignment[3] || assignment[2] == assignment[3]) begin
+        continue;
+      end
+      size = 0;
+      for (int k = 0; k < LINKS; k++) begin
+        if (held[k][assignment[k]]) begin
+          size++;
+          key[k] = (assignment[k] - position[k] - 1 + 2 * LINKS) % LINKS;
+        end else begin
+          key[k] = LINKS;
+        end
+      end
+      better = size > best_size;
+      if (size == best_size) begin
+        for (int k = 0; k < LINKS; k++) begin
+          if (key[k] != best_key[k]) begin
+            better = key[k] < best_key[k];
+            break;
+          end
+        end
+      end
+      if (better) begin
+        best_size = size;
+        best_key  = key;
+        for (int k = 0; k < LINKS; k++) begin
+          chosen[k] = held[k][assignment[k]] ? assignment[k] : -1;
+        end
+      end
+    end
+  endfunction
+
+  // Pairs of assignments of the four links to the four buffers, each link
+  // holding cells in the two buffers that the pair gives it. A pair that
+  // differs by one cycle of buffers, whose union holds no third full match,
+  // runs with every link granted. Every pair runs with link 0 without a
+  // grant, which moves each decision past an unserved link. The first
+  // setting runs twice in a row and the second four times: the round-robin
+  // positions that each slot leaves then favour another assignment. Cells
+  // left after a slot are drained by further slots.
+  task automatic match_pairs();
+    int       first [LINKS];
+    int       second [LINKS];
+    int       position [LINKS];
+    int       chosen [LINKS];
+    bit [3:0] held [LINKS];
+    int       pairs;
+    int       failures;
+    int       differing;
+    int       length;
+    int       link;
+    int       start;
+    bit       grant_zero;
+    longint   g;
+    bit       left;
+
+    pairs    = 0;
+    failures = 0;
+    for (int k = 0; k < LINKS; k++) begin
+      for (int b = 0; b < PORTS; b++) begin
+        match_entry(b, PAIR_QUEUE + k);
+      end
+    end
+    reg_wait();
+
+    for (int one = 0; one < 256; one++) begin
+      for (int two = one + 1; two < 256; two++) begin
+        for (int k = 0; k < LINKS; k++) begin
+          first[k]  = (one >> (2 * k)) & 3;
+          second[k] = (two >> (2 * k)) & 3;
+        end
+        if (first[0] == first[1] || first[0] == first[2] || first[0] == first[3] || first[1] == first[2] ||
+            first[1] == first[3] || first[2] == first[3] || second[0] == second[1] || second[0] == second[2] ||
+            second[0] == second[3] || second[1] == second[2] || second[1] == second[3] || second[2] == second[3]) begin
+          continue;
+        end
+
+        // one cycle: from the first differing link, each step goes to the
+        // link that holds, in the first assignment, the buffer that the
+        // present link takes in the second
+        differing = 0;
+        start     = -1;
+        for (int k = LINKS - 1; k >= 0; k--) begin
+          if (first[k] != second[k]) begin
+            differing++;
+            start = k;
+          end
+        end
+        length = 0;
+        link   = start;
+        do begin
+          for (int k = 0; k < LINKS; k++) begin
+            if (first[k] == second[link]) begin
+              link = k;
+              break;
+            end
+          end
+          length++;
+        end while (link != start);
+        for (int run = 0; run < 6; run++) begin
+          grant_zero = run < 2;
+          if (grant_zero && length != differing) begin
+            continue;
+          end
+          for (int k = 0; k < LINKS; k++) begin
+            held[k]     = (k == 0 && !grant_zero) ? 4'b0000 : 4'(1 << first[k]) | 4'(1 << second[k]);
+            position[k] = model.last_buffer[k];
+          end
+          preferred_match(held, position, chosen);
+          for (int b = 0; b < PORTS; b++) begin
+            for (int k = 0; k < LINKS; k++) begin
+              if (held[k][b]) begin
+                stim.push_cell(b, 12'(MATCH_ENTRY + PAIR_QUEUE + k));
+              end
+            end
+          end
+          wait_quiet();
+
+          g = cycle + 3;
+          for (int k = 0; k < LINKS; k++) begin
+            if (held[k] != 4'b0000) begin
+              plan_grant(g, k, PAIR_QUEUE + k);
+            end
+          end
+          wait_quiet();
+          pairs++;
+          for (int k = 0; k < LINKS; k++) begin
+            if ((link_last_sop[k] == g + FIRST_WORD ? link_last_buffer[k] : -1) != chosen[k]) begin
+              failures++;
+              error($sformatf("match pair %0d: link %0d read buffer %0d, expected %0d", pairs, k,
+                              link_last_sop[k] == g + FIRST_WORD ? link_last_buffer[k] : -1, chosen[k]));
+            end
+          end
+
+          for (int round = 0; round < 3; round++) begin
+            left = 1'b0;
+            g    = cycle + 3;
+            for (int k = 0; k < LINKS; k++) begin
+              for (int b = 0; b < PORTS; b++) begin
+                if (model.fifo[b][PAIR_QUEUE + k].size() > 0) begin
+                  left = 1'b1;
+                end
+              end
+            end
+            if (!left) begin
+              break;
+            end
+            for (int k = 0; k < LINKS; k++) begin
+              plan_grant(g, k, PAIR_QUEUE + k);
+            end
+            wait_quiet();
+          end
+        end
+      end
+    end
+    $display("match pairs: %0d slots, %0d links read another buffer than the rule gives", pairs, failures);
+    if (failures > 0) begin
+      failed_cases.push_back($sformatf("match pairs: %0d links read another buffer than the rule gives", failures));
+    end
+  endtask
+
   task automatic run_collisions();
     longint g;
     longint word0;
@@ -2126,6 +2320,7 @@ module clos_im_tb;
     int     least;
 
     match_cases();
+    match_pairs();
 
     for (int p = 0; p < PORTS; p++) begin
       set_entry(p, 0, 1'b1, 5, 12'h500 + 12'(p));
@@ -2492,7 +2687,7 @@ module clos_im_tb;
     random_grants = 1'b1;
     next_slot     = cycle + 1;
     slot_auto     = 1'b1;
-    stop          = cycle + 3000;
+    stop          = cycle + 12000;
     reset_at      = cycle + 1200 + stim.below(400);
     fork
       random_registers();

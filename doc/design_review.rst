@@ -169,3 +169,67 @@ fault in them.
 * the link output budget
 * 12 mW per macro for the power grid, against the 2.9 mW that the macro's
   Liberty gives at 75 MHz
+
+3. Second review
+================
+
+A second review of the plan, made after the first layout, worked three more
+cases through it. Each was then tested on the design as it stood, with the
+directed test named below, before any change. The following table gives the
+cases, what the design did, and the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 24 38
+
+   * - No.
+     - Case
+     - Design as it stood
+     - Outcome and test
+   * - 13
+     - The match served links 0 to 3 in order, each taking the next buffer
+       in its round-robin order. With queue (5, 0) in buffers 0 and 1 and
+       queue (2, 0) in buffer 0 only, link 0 granted (5, 0) took buffer 0,
+       and link 1 granted (2, 0) then found no cell, although link 0 could
+       have read buffer 1. The plan left the link order and the pointer
+       update unstated, so the RTL and the reference model could disagree.
+     - failed: the grant was counted as finding no cell
+     - Fixed. The match is the largest one over the slot's grants, decided
+       link by link in round-robin order, and a link that takes no buffer
+       keeps its position (interface 5.1, specification 3.3). The arbiter
+       still matches in one cycle and is proved equal to the link-by-link
+       rule. ``test=collisions`` runs this case and others that only a
+       reassignment serves in full, and ties that the round-robin
+       positions decide.
+   * - 14
+     - A register reset that clears the register side's address and data
+       while the core copies them could write mixed bits to a wrong label
+       entry, and a core reset that clears the read data while its
+       completion crosses could acknowledge a read with zeros.
+     - held for a register reset and for the read data, which cross in
+       registers without reset. Failed for a core reset: it cleared the
+       done level while the request was still high, the core repeated the
+       acknowledged access after the release, and the repeat's done level
+       acknowledged the next access with the wrong data or lost its write.
+     - Fixed. The core side's request synchronizer and done level have no
+       reset, so the done level falls only after the core has seen the
+       request fall (specification 6). Interface 8 states the outcomes: an
+       interrupted write changes only its own register, and a read returns
+       a value that the register held. ``test=reg_reset`` sweeps a register
+       reset across a label write in core-cycle steps, and
+       ``test=core_reset`` sweeps a core reset across reads and writes in
+       quarter-cycle steps.
+   * - 15
+     - The handshake did not say whether ``reg_req`` must fall between
+       accesses. A requester that keeps it high and presents the next
+       access after ``reg_ack`` could hang a four-phase port, or have the
+       next write lost.
+     - held outside resets. The specification required the requester to
+       drop ``reg_req``, which the plan did not, and the core-reset window
+       of case 14 acknowledged accesses that were not open.
+     - Fixed. ``reg_ack`` ends exactly one access, and ``reg_req`` high in
+       any later cycle starts the next (interface 7.1). The fix of case 14
+       keeps the acknowledge cycle from starting an access. Every register
+       access of the bench now either keeps ``reg_req`` high into the next
+       one or drops it, at random, and ``test=counters`` makes 24 accesses
+       back to back.

@@ -426,13 +426,13 @@ Sign-off slack (``slack`` group)       setup +0.660 ns, hold +0.080 ns
 Final cells                            36,552 and 12,890 well taps, 0.430 mm2
 =====================================  =========================================
 
-The following figure shows the routed layout of run 008, without the supply
+The following figure shows the routed layout of run 012, without the supply
 grid (``make flow-picture-routed``).
 
 .. figure:: layout.png
    :width: 100%
 
-   Routed layout of run 008: SRAM grid, keep-out in the northeast corner,
+   Routed layout of run 012: SRAM grid, keep-out in the northeast corner,
    signal wires on met1 to met4.
 
 7.11 Layout targets

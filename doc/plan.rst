@@ -360,15 +360,22 @@ Figure line                         Meaning                           Limit
 ``FIGURE buffer_cells``             least over the four inputs         32
 ==================================  ================================  =======
 
-The mutants of sign-off's draw are all caught but one, which changes no
-output. It inverts the load condition of the ingress port's enqueue slot and
-queue registers, so they load in the cycle that word 15 is transferred
-instead of the one after. Both cycles hold the same slot and label entry,
-because a new slot is taken only in the gap cycle after word 15 and a new
-entry only two cycles after a word 0, and the registers are used only in
-the cycle of the enqueue or drop strobe. This rests on that reasoning and
-on the bench passing with the mutation applied by hand; no committed proof
-covers it.
+The mutants of sign-off's draw are all caught but two (run 012). One is in
+the match arbiter. It forces a single one of the arbiter's pairwise
+comparisons, between two assignments that give link 0 buffer 2 and another
+buffer, to decide at link 0 even when neither serves link 0, so that the
+earlier of the two no longer wins there. It shows only in a slot where both
+assignments are largest, neither serves link 0 and the first of them is the
+best match of all. The pair sweep of ``test=collisions`` (with link 0
+ungranted, every pair run four times in a row) did not reach that slot, and
+it stands as a listed miss. The other changes no output. It inverts the load
+condition of the ingress port's enqueue slot and queue registers, so they
+load in the cycle that word 15 is transferred instead of the one after. Both
+cycles hold the same slot and label entry, because a new slot is taken only
+in the gap cycle after word 15 and a new entry only two cycles after a word
+0, and the registers are used only in the cycle of the enqueue or drop
+strobe. This rests on that reasoning and on the bench passing with the
+mutation applied by hand; no committed proof covers it.
 
 The project's own scripts cover what sign-off does not measure: the scan
 shift simulation through every chain with the test-mode exit sequence, the

@@ -83,3 +83,6 @@ verification section). The drop is fed over all 103 met5 pin shapes, so it
 leaves out the chip's own share. The metal density of the GDS was not
 checked, and no metal fill is inserted. The reset sweeps' limits are listed
 in the verification section of the specification.
+
+CI's ``.ci/run`` then passed on a clean clone of commit feaf16e with an
+empty home folder in 11 minutes 14 seconds, the match proof included.

@@ -3,7 +3,8 @@
 kind = "block"
 kit  = "sky130hd"
 
-# planned size 36,000 placed cells; the ceiling is twice that
+# about 36,000 placed cells are planned; cells is set at twice that, since
+# synthesis settings alone move the count by half
 cells = 72000
 
 [limits]
@@ -84,3 +85,10 @@ max    = 7
 figure = "bench_buffer_cells"
 min    = 32
 max    = 32
+
+# outline frozen with the RTL: 1,987.66 x 1,419.84 um (1.4:1), from 45%
+# utilization of the area that macros, halos and the keep-out leave free
+[[goal]]
+figure = "die_area_um2"
+min    = 2822000
+max    = 2822300

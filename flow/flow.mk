@@ -34,7 +34,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_sync = cmp -s $(1) $(2) || cp $(1) $(2)
 
 .PHONY: flow-inputs flow-floorplan flow-place flow-report flow-picture flow-check flow-check-cases
-.PHONY: flow-cts flow-route flow-eco flow-final flow-spef flow-clocks flow-clocks-cases flow-picture-routed views
+.PHONY: flow-cts flow-route flow-eco flow-final flow-spef flow-clocks flow-clocks-cases flow-picture-routed views flow-paths
 
 flow-inputs: $(FLOW_KIT)/kit.mk
 	@test -f $(FLOW_NETLIST) || { echo "flow: no netlist $(FLOW_NETLIST)"; exit 1; }
@@ -196,3 +196,13 @@ flow-check-cases: flow-place
 	    || { echo "case $$name: no FAIL on $$item"; exit 1; }; \
 	  grep "^FAIL" $(FLOW_WORK)/cases/$$name.log | sed "s/^/case $$name: /"; \
 	done
+
+# Worst functional paths with input pins, for the split of cells and wires
+flow-paths: flow-spef
+	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final_slow.sdc
+	sed 's/sky130_fd_sc_hd__ss_100C_1v60/sky130_fd_sc_hd__ff_n40C_1v95/g' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_final_fast.sdc
+	for corner in slow fast; do \
+	  $(call flow_run,scripts/report_paths.tcl,6_paths_$$corner,CORNERS=$$corner) || exit 1; \
+	  grep -q "^report_paths: " $(call flow_log,6_paths_$$corner) || exit 1; \
+	done
+	python3 scripts/worst_paths.py --flow $(FLOW_REPORTS)

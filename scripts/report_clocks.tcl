@@ -118,6 +118,107 @@ foreach corner $corners {
   }
 }
 
+# ----------------------------------------------------------------------------
+# SRAM clock pins against their registers
+# ----------------------------------------------------------------------------
+# Each macro's clock pins are set against the clock pins of the registers
+# that launch into its inputs and capture its read data. A positive
+# difference means the macro is clocked after those registers.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk_core \^\) r ([-\d.]+):([-\d.]+)} $text -> first last]} {
+    return {}
+  }
+  return [list $first $last]
+}
+
+# Registers are found by walking the netlist through combinational cells.
+proc is_register {master} {
+  regexp {__(s?e?df[a-z]|dlx|dlr|s?dlclkp)} [$master getName]
+}
+
+proc walk_registers {iterms direction} {
+  set found   {}
+  set visited {}
+  set queue   $iterms
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue iterm]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach other [$net getITerms] {
+      set wanted [expr {$direction eq "back" ? [$other isOutputSignal] : [$other isInputSignal]}]
+      if {!$wanted} {
+        continue
+      }
+      set inst [$other getInst]
+      if {[is_register [$inst getMaster]]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {($direction eq "back" && [$next isInputSignal]) || ($direction ne "back" && [$next isOutputSignal])} {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return [lmap name [dict keys $found] {get_pins -quiet "$name/CLK"}]
+}
+
+out ""
+out [format "%-26s %-6s %-11s %9s %-11s %9s %-11s" Macro Corner "Clock, ns" Launching "Clock, ns" Capturing "Clock, ns"]
+set srams [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"]
+foreach corner $corners {
+  if {$corner ni $loaded} {
+    continue
+  }
+  set worst_launch  {}
+  set worst_capture {}
+  foreach sram $srams {
+    set name    [get_full_name $sram]
+    set inst    [[ord::get_db_block] findInst $name]
+    set inputs  [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {clk0 clk1} ? $iterm : [continue]}}]
+    set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    set launch  [walk_registers $inputs back]
+    set capture [walk_registers $outputs forward]
+    set macro   {}
+    foreach pin [get_pins -of_objects $sram -filter "name == clk0 || name == clk1"] {
+      lappend macro {*}[clock_arrival $pin $corner]
+    }
+    set rows {}
+    foreach group [list $launch $capture] {
+      set arrivals {}
+      foreach pin $group {
+        lappend arrivals {*}[clock_arrival $pin $corner]
+      }
+      if {[llength $group] == 0 || [llength $arrivals] != 2 * [llength $group]} {
+        fail "$name at $corner: [llength $group] registers, [llength $arrivals] arrivals"
+        set arrivals {0 0}
+      }
+      lappend rows [llength $group] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+    }
+    if {[llength $macro] != 4} {
+      fail "no clock arrival at $name at $corner"
+      continue
+    }
+    lassign $rows launch_count launch_min launch_max capture_count capture_min capture_max
+    set macro_min [tcl::mathfunc::min {*}$macro]
+    set macro_max [tcl::mathfunc::max {*}$macro]
+    out [format "%-26s %-6s %5.3f-%5.3f %9d %5.3f-%5.3f %9d %5.3f-%5.3f" $name $corner $macro_min $macro_max \
+      $launch_count $launch_min $launch_max $capture_count $capture_min $capture_max]
+    lappend worst_launch  [expr {$macro_max - $launch_min}] [expr {$macro_min - $launch_max}]
+    lappend worst_capture [expr {$macro_max - $capture_min}] [expr {$macro_min - $capture_max}]
+  }
+  if {[llength $worst_launch] > 0} {
+    out [format "%-26s %-6s macro after launch %.3f to %.3f ns, after capture %.3f to %.3f ns" all $corner \
+      [tcl::mathfunc::min {*}$worst_launch] [tcl::mathfunc::max {*}$worst_launch] \
+      [tcl::mathfunc::min {*}$worst_capture] [tcl::mathfunc::max {*}$worst_capture]]
+  }
+}
+
 close $report
 if {[llength $failures] > 0} {
   error "report_clocks: [llength $failures] failures"

@@ -9,6 +9,7 @@ SIGNOFF_CONFIG := signoff/clos_im.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/abstract.mk
 include tools/scan.mk
 include tools/sim.mk
 
@@ -82,7 +83,8 @@ match-proof-cut:
 # ----------------------------------------------------------------------------
 
 # The project's own checks of what sign-off does not measure
-own-checks: kit-check match-proof match-proof-cut reset-check flow-check flow-check-cases flow-clocks flow-clocks-cases scan-sim scan-sim-cut
+own-checks: kit-check match-proof match-proof-cut reset-check flow-check flow-check-cases flow-clocks flow-clocks-cases scan-sim scan-sim-cut \
+            views-abstract-cases
 
 signoff: route flow-clocks views flow-picture-routed
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/clos_im; status=$$?; \

@@ -146,6 +146,7 @@ views: flow-spef
 	for corner in slow fast; do \
 	  $(call flow_run,flow/views.tcl,views_$$corner,CORNERS=$$corner VIEWS_DIR=$(FLOW_VIEWS)) || exit 1; \
 	done
+	$(MAKE) --no-print-directory views-abstract
 	cp $(FLOW_GDS) $(FLOW_VIEWS)/clos_im.gds
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/clos_im.v
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_VIEWS)/clos_im.sdc

@@ -15,7 +15,3 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -corner $corner -library_name clos_im_$corner $::env(VIEWS_DIR)/clos_im_$corner.lib
-
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/clos_im.lef
-}

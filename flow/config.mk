@@ -143,7 +143,7 @@ export SKIP_REPORT_METRICS = 1
 FLOW_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_DIR)/config.mk $(wildcard $(FLOW_RESULTS)/constraints.sha256)
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL)
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/pin_order.txt
 $(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 $(FLOW_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)

@@ -256,6 +256,40 @@ The core clock enters at the middle of the south edge, so its tree starts
 central to the SRAM grid. The register port and its clock sit under the
 south-west corner, beside the label tables that it writes.
 
+7.6.1 Pin-order file
+~~~~~~~~~~~~~~~~~~~~
+
+The place of every signal pin is held in ``flow/pin_order.txt``, the one
+source of pin places for the layout and the hand-off. The file has a row
+for each signal pin, and the supply pins are not in it. The rows of an edge
+are in the order of the edge, north to south on the west and east edges and
+west to east on the south edge. The file was written from the floorplan DEF
+by ``scripts/write_pin_order.py``, and a pin is moved by editing its row.
+The following table gives its columns.
+
+=============  ==============================================================
+Column         Contents
+=============  ==============================================================
+``pin``        port name, with the bit of a bus (``ing0_data[0]``)
+``edge``       ``west``, ``east``, ``south`` or ``north``
+``layer``      pin layer (met2 or met3)
+``centre_um``  centre of the pin along its edge, in um from the outline's
+               lower left corner
+=============  ==============================================================
+
+``flow/pins.tcl`` reads the file in the floorplan stage and places each pin
+at its centre with ``place_pin``. It stops the flow when a signal port has no
+row, or when a row names no signal port or repeats one. A centre must lie on
+a routing track of its layer (x = 0.23 + 0.46 k um on met2, y = 0.34 + 0.68 k
+um on met3), because the placer moves a pin to the nearest free track.
+
+The floorplan check (item ``pin_order``) compares the layout with the file.
+Every signal pin must be on the edge and layer of its row, in the order of
+the file along its edge, and within 0.005 um of its centre. The pins are
+fixed from the floorplan stage on, and the file gives the centres to
+0.01 um, so the tolerance takes up only rounding, and a pin moved by one
+track fails.
+
 7.7 Power grid
 --------------
 
@@ -323,8 +357,10 @@ utilization          cells without taps, fill and decap over the free area;
                      at most 47% (45% plus 2 points) once
                      ``FLOORPLAN_FROZEN`` is 1, reported before
 region density       reported for each region of section 7.5
-pins                 sides and order of section 7.6, signal pins on met1 to
-                     met4
+pin sides            sides and groups in the order of section 7.6, signal
+                     pins on met1 to met4
+pin order            edge, layer, order and centre of every signal pin as the
+                     pin-order file gives them (section 7.6.1)
 routing layers       ``MIN_ROUTING_LAYER`` met1, ``MAX_ROUTING_LAYER`` met4,
                      rails and straps on met1, met4 and met5 only, supply pins
                      on met5
@@ -335,10 +371,22 @@ scan chains          eight chains, each traced from ``scan_in[i]`` through the
                      only buffers and inverters between flops
 ===================  =========================================================
 
-``make flow-check-cases`` builds two bad layouts from the placed DEF with
-``tests/cases/bad_floorplan.tcl``, one with an SRAM turned a quarter (R90)
-and one with ``ing0_data[0]`` moved to the east edge, and requires the check
-to fail each on its own rule.
+``make flow-check-routed`` runs the same check on the final DEF. The final
+stage deletes the routing obstructions before it writes that DEF, so there
+the obstructions over the keep-out are reported as not checked, and the
+routes in the keep-out are checked instead.
+
+``make flow-check-cases`` builds three bad layouts from the placed DEF with
+``tests/cases/bad_floorplan.tcl`` and requires the check to fail each on its
+own rule. The following table gives the cases.
+
+=============  ==================================================  =====================
+Case           Fault                                               Rule that must fail
+=============  ==================================================  =====================
+``macro_r90``  an SRAM turned a quarter (R90)                      SRAM orientation
+``pin_swap``   ``ing1_data[4]`` and ``ing1_data[5]`` swapped       pin order
+``pin_side``   ``ing0_data[0]`` moved to the east edge             pin sides
+=============  ==================================================  =====================
 
 7.9 Clock trees
 ---------------

@@ -33,7 +33,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Copies a file unless the target already holds the same bytes
 flow_sync = cmp -s $(1) $(2) || cp $(1) $(2)
 
-.PHONY: flow-inputs flow-floorplan flow-place flow-report flow-picture flow-check flow-check-cases
+.PHONY: flow-inputs flow-floorplan flow-place flow-report flow-picture flow-check flow-check-routed flow-check-cases
 .PHONY: flow-cts flow-route flow-eco flow-final flow-spef flow-clocks flow-clocks-cases flow-picture-routed views
 
 flow-inputs: $(FLOW_KIT)/kit.mk
@@ -174,20 +174,31 @@ flow-picture-routed: flow-final
 	convert $(FLOW_REPORTS)/routed_large.png -resize 900x -colors 64 PNG8:doc/layout.png
 	@ls -l doc/layout.png
 
+FLOW_PIN_ORDER = $(abspath flow/pin_order.txt)
+
 flow_check = CHECK_LEFS="$(FLOW_LEFS)" CHECK_DEF=$(1) CHECK_CONFIG=$(FLOW_CONFIG) \
-  CHECK_NETLIST=$(FLOW_NETLIST) $(OPENROAD_BIN) -no_init -exit scripts/check_floorplan.tcl
+  CHECK_NETLIST=$(FLOW_NETLIST) CHECK_PIN_ORDER=$(FLOW_PIN_ORDER) $(2) \
+  $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
+flow_check_report = grep -E "^(PASS|FAIL|NOTE|NOT CHECKED|check_floorplan)" $(1)
 
 flow-check: flow-place
 	@mkdir -p $(FLOW_REPORTS)
 	$(call flow_check,$(FLOW_PLACED)) > $(FLOW_REPORTS)/check_floorplan.txt 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|NOTE|NOT CHECKED|check_floorplan)" $(FLOW_REPORTS)/check_floorplan.txt; exit $$status
+	  status=$$?; $(call flow_check_report,$(FLOW_REPORTS)/check_floorplan.txt); exit $$status
+
+# The final stage deletes the routing obstructions before it writes its DEF,
+# so the check is told that it reads the final layout.
+flow-check-routed: flow-final
+	@mkdir -p $(FLOW_REPORTS)
+	$(call flow_check,$(FLOW_RESULTS)/6_final.def,CHECK_FINAL=1) > $(FLOW_REPORTS)/check_floorplan_routed.txt 2>&1; \
+	  status=$$?; $(call flow_check_report,$(FLOW_REPORTS)/check_floorplan_routed.txt); exit $$status
 
 # Each bad layout must fail the check, on the item that it breaks.
 flow-check-cases: flow-place
 	@mkdir -p $(FLOW_WORK)/cases
 	CASE_LEFS="$(FLOW_LEFS)" CASE_DEF=$(FLOW_PLACED) CASE_DIR=$(FLOW_WORK)/cases \
-	  $(OPENROAD_BIN) -no_init -exit tests/cases/bad_floorplan.tcl > $(FLOW_WORK)/cases/cases.log 2>&1
-	@for case in macro_r90:sram_orientation pin_side:pin_sides; do \
+	  $(PNR_EXE) -no_init -exit tests/cases/bad_floorplan.tcl > $(FLOW_WORK)/cases/cases.log 2>&1
+	@for case in macro_r90:sram_orientation pin_swap:pin_order pin_side:pin_sides; do \
 	  name=$${case%%:*}; item=$${case##*:}; \
 	  if $(call flow_check,$(FLOW_WORK)/cases/$$name.def) > $(FLOW_WORK)/cases/$$name.log 2>&1; then \
 	    echo "case $$name: the check passed a bad layout"; exit 1; \

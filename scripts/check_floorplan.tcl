@@ -24,6 +24,7 @@ set scan_chain_count    8
 set signal_layers       {met1 met2 met3 met4}
 set supply_layers       {met1 met4 met5}
 set supply_pin_layer    met5
+set pin_tolerance       0.005
 set max_routing_layer   met4
 set min_routing_layer   met1
 set clock_gate_master   sky130_fd_sc_hd__sdlclkp_*
@@ -131,16 +132,35 @@ proc bbox_of {object} {
   return [box_of [$object getBBox]]
 }
 
+# Routed shapes of a signal net, vias apart, as {layer x1 y1 x2 y2}
+proc route_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set walker [odb::dbWireShapeItr]
+  set shape  [odb::dbShape]
+  $walker begin $wire
+  while {[$walker next $shape]} {
+    if {![$shape isVia]} {
+      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-foreach name {CHECK_LEFS CHECK_DEF CHECK_CONFIG CHECK_NETLIST} {
+foreach name {CHECK_LEFS CHECK_DEF CHECK_CONFIG CHECK_NETLIST CHECK_PIN_ORDER} {
   if {![info exists ::env($name)]} {
     puts "FAIL inputs: $name is not set"
     exit 1
   }
 }
-foreach path [concat $::env(CHECK_LEFS) [list $::env(CHECK_DEF) $::env(CHECK_CONFIG) $::env(CHECK_NETLIST)]] {
+foreach path [concat $::env(CHECK_LEFS) [list $::env(CHECK_DEF) $::env(CHECK_CONFIG) $::env(CHECK_NETLIST) \
+                                            $::env(CHECK_PIN_ORDER)]] {
   if {![file readable $path]} {
     puts "FAIL inputs: cannot read $path"
     exit 1
@@ -279,7 +299,12 @@ foreach layer [$tech getLayers] {
     lappend open_layers [$layer getName]
   }
 }
-if {[llength $open_layers] == 0} {
+# The final stage deletes every routing obstruction before it writes its
+# DEF, so there the routes themselves are checked (keepout_wires).
+set final [expr {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL) == 1}]
+if {$final && [llength [$block getObstructions]] == 0} {
+  report {NOT CHECKED} keepout_obstructions "the final DEF holds no routing obstructions, since the final stage deletes them"
+} elseif {[llength $open_layers] == 0} {
   report PASS keepout_obstructions "routing obstructions cover the keep-out on every routing layer"
 } else {
   report FAIL keepout_obstructions "no obstruction over the keep-out on [join $open_layers {, }]"
@@ -306,13 +331,9 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set shapes [$wire getShapes]
-    foreach shape $shapes {
-      if {[overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $keepout]} {
-        lappend intruders "[$net getName] routing"
-      }
+  foreach shape [route_shapes $net] {
+    if {[overlaps [lrange $shape 1 4] $keepout]} {
+      lappend intruders "[$net getName] on [lindex $shape 0] [box_text [lrange $shape 1 4]]"
     }
   }
 }
@@ -529,6 +550,8 @@ if {[dict size $sram_places] == [dict size $places]} {
 # ----------------------------------------------------------------------------
 set keepout_y1 [lindex $keepout 1]
 set pin_box [dict create]
+set pin_place [dict create]
+set signal_ports {}
 set problems {}
 set layer_problems {}
 foreach bterm [$block getBTerms] {
@@ -537,6 +560,7 @@ foreach bterm [$block getBTerms] {
   if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
     continue
   }
+  lappend signal_ports $name
   set shapes {}
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -569,6 +593,8 @@ foreach bterm [$block getBTerms] {
       break
     }
   }
+  set centre [expr {$side in {west east} ? ($y1 + $y2) / 2.0 : ($x1 + $x2) / 2.0}]
+  dict set pin_place $name [list $side $layer [um $centre]]
   if {$wanted eq ""} {
     lappend problems "$name has no side in the specification"
   } elseif {$side ne $wanted} {
@@ -645,9 +671,96 @@ if {[llength $problems] == 0} {
   foreach {title axis groups} $orders {
     lappend titles $title
   }
-  report PASS pin_order [join $titles {; }]
+  report PASS pin_groups [join $titles {; }]
 } else {
-  report FAIL pin_order [join $problems {; }]
+  report FAIL pin_groups [join $problems {; }]
+}
+
+# ----------------------------------------------------------------------------
+# Pin-order file
+# ----------------------------------------------------------------------------
+# West and east edges run north to south in the file, south and north west
+# to east. Pins are fixed from the floorplan on, and the file gives their
+# centres on the track grid to 0.01 um, so the tolerance takes up only the
+# rounding of its values. A pin moved by one track (0.46 um on met2, 0.68 um
+# on met3) fails.
+set order_name [file tail $::env(CHECK_PIN_ORDER)]
+set file_pins  [dict create]
+set file_edges [dict create]
+set problems {}
+set order [open $::env(CHECK_PIN_ORDER)]
+foreach line [split [read $order] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+(west|east|south|north)\s+(met\d)\s+([\d.]+)\s*$} $line -> name edge layer centre]} {
+    lappend problems "unparsed line '$line' in $order_name"
+  } elseif {[dict exists $file_pins $name]} {
+    lappend problems "$name is listed twice in $order_name"
+  } else {
+    dict set file_pins $name [list $edge $layer $centre]
+    dict lappend file_edges $edge $name
+  }
+}
+close $order
+
+# Edge, layer and centre of each pin
+dict for {name place} $pin_place {
+  if {![dict exists $file_pins $name]} {
+    lappend problems "$name is not in $order_name"
+    continue
+  }
+  lassign $place side layer centre
+  lassign [dict get $file_pins $name] file_edge file_layer file_centre
+  if {$side ne $file_edge} {
+    lappend problems "$name is on the $side edge, not $file_edge"
+  } elseif {$layer ne $file_layer} {
+    lappend problems "$name is on $layer, not $file_layer"
+  } elseif {abs($centre - $file_centre) > $pin_tolerance} {
+    lappend problems [format "%s is at %.3f um, not %.2f um" $name $centre $file_centre]
+  }
+}
+dict for {name place} $file_pins {
+  if {$name ni $signal_ports} {
+    lappend problems "$name in $order_name is no signal port of the layout"
+  } elseif {![dict exists $pin_place $name]} {
+    lappend problems "$name has no single pin shape to compare"
+  }
+}
+
+# Order along each edge, in the file and in the layout
+dict for {edge names} $file_edges {
+  set descending [expr {$edge in {west east}}]
+  set direction  [expr {$descending ? "-decreasing" : "-increasing"}]
+  set previous ""
+  foreach name $names {
+    set centre [lindex [dict get $file_pins $name] 2]
+    if {$previous ne "" && ($descending ? $centre >= $previous_centre : $centre <= $previous_centre)} {
+      lappend problems "$name follows $previous in $order_name but is not beyond it along the $edge edge"
+    }
+    set previous $name
+    set previous_centre $centre
+  }
+  set placed {}
+  foreach name $names {
+    if {[dict exists $pin_place $name] && [lindex [dict get $pin_place $name] 0] eq $edge} {
+      lappend placed [list $name [lindex [dict get $pin_place $name] 2]]
+    }
+  }
+  set listed [lmap entry $placed {lindex $entry 0}]
+  set sorted [lmap entry [lsort -real -index 1 $direction $placed] {lindex $entry 0}]
+  for {set i 0} {$i < [llength $listed]} {incr i} {
+    if {[lindex $sorted $i] ne [lindex $listed $i]} {
+      lappend problems "[lindex $sorted $i] is pin [expr {$i + 1}] along the $edge edge, where $order_name has [lindex $listed $i]"
+      break
+    }
+  }
+}
+set counts [lmap edge [lsort [dict keys $file_edges]] {format "%s %d" $edge [llength [dict get $file_edges $edge]]}]
+if {[llength $problems] == 0} {
+  report PASS pin_order "[dict size $pin_place] signal pins ([join $counts {, }]) on the edge and layer, in the order and within $pin_tolerance um of the centre given in $order_name"
+} else {
+  report FAIL pin_order "[llength $problems] faults: [join [lrange $problems 0 4] {; }]"
 }
 
 # ----------------------------------------------------------------------------
@@ -679,13 +792,8 @@ foreach net [$block getNets] {
       }
     }
   } else {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {![$shape isVia]} {
-          lappend signal_wire_layers [[$shape getTechLayer] getName]
-        }
-      }
+    foreach shape [route_shapes $net] {
+      lappend signal_wire_layers [lindex $shape 0]
     }
   }
 }

@@ -164,7 +164,7 @@ flow-picture: flow-place
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" \
 	  PICTURE_DEF=$(FLOW_PLACED) PICTURE_PNG=$(FLOW_REPORTS)/placed_large.png \
 	  $(OPENROAD_BIN) -no_init -exit flow/picture.tcl > $(FLOW_REPORTS)/placed_png.log 2>&1
-	convert $(FLOW_REPORTS)/placed_large.png -resize 640x -colors 64 PNG8:doc/placed.png
+	convert $(FLOW_REPORTS)/placed_large.png -resize 640x -colors 64 -strip PNG8:doc/placed.png
 
 # The routed picture goes to the documents, small enough to be committed.
 flow-picture-routed: flow-final
@@ -172,7 +172,7 @@ flow-picture-routed: flow-final
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" \
 	  PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(FLOW_REPORTS)/routed_large.png \
 	  $(OPENROAD_BIN) -no_init -exit flow/picture.tcl > $(FLOW_REPORTS)/routed_png.log 2>&1
-	convert $(FLOW_REPORTS)/routed_large.png -resize 900x -colors 64 PNG8:doc/layout.png
+	convert $(FLOW_REPORTS)/routed_large.png -resize 900x -colors 64 -strip PNG8:doc/layout.png
 	@ls -l doc/layout.png
 
 FLOW_PIN_ORDER = $(abspath flow/pin_order.txt)

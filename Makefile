@@ -10,6 +10,7 @@ SIGNOFF_CONFIG := signoff/clos_im.toml
 include tools/tools.mk
 include flow/flow.mk
 include flow/abstract.mk
+include flow/models.mk
 include tools/scan.mk
 include tools/sim.mk
 
@@ -84,7 +85,7 @@ match-proof-cut:
 
 # The project's own checks of what sign-off does not measure
 own-checks: kit-check match-proof match-proof-cut reset-check flow-check flow-check-cases flow-clocks flow-clocks-cases scan-sim scan-sim-cut \
-            views-abstract-cases flow-check-routed
+            views-abstract-cases flow-check-routed views-check-sdc-cut views-check-model-cut
 
 signoff: route flow-clocks views flow-picture-routed
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/clos_im; status=$$?; \

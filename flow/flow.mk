@@ -135,22 +135,18 @@ flow-clocks-cases: flow-place
 	fi
 	@grep "^FAIL" $(call flow_log,3_clocks_case) | sed "s/^/case placed: /"
 
-# Each timing model is written in a session that loads its corner alone.
-FLOW_VIEW_FILES = clos_im.gds clos_im.lef clos_im.v clos_im.sdc \
-                  $(foreach corner,slow fast,clos_im_$(corner).lib clos_im_$(corner).spef)
+# The abstract, the timing models with the netlist and the hand-off
+# constraints come from their own rules (flow/abstract.mk, flow/models.mk),
+# each with its checks.
+FLOW_VIEW_FILES = clos_im.gds clos_im.lef clos_im.v \
+                  $(foreach corner,slow fast,clos_im_$(corner).lib clos_im_$(corner).spef) \
+                  $(foreach mode,func shift,$(foreach corner,slow fast,clos_im_$(mode)_$(corner).sdc))
 
 views: flow-spef
 	@mkdir -p $(FLOW_VIEWS)
 	rm -f $(addprefix $(FLOW_VIEWS)/,$(FLOW_VIEW_FILES))
-	grep -v "^set_driving_cell" $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_final_views.sdc
-	for corner in slow fast; do \
-	  $(call flow_run,flow/views.tcl,views_$$corner,CORNERS=$$corner VIEWS_DIR=$(FLOW_VIEWS)) || exit 1; \
-	done
-	$(MAKE) --no-print-directory views-abstract
+	$(MAKE) --no-print-directory views-abstract views-models views-sdc views-check-sdc views-check-model
 	cp $(FLOW_GDS) $(FLOW_VIEWS)/clos_im.gds
-	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/clos_im.v
-	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_VIEWS)/clos_im.sdc
-	for corner in slow fast; do cp $(FLOW_RESULTS)/6_final_$$corner.spef $(FLOW_VIEWS)/clos_im_$$corner.spef; done
 	@for file in $(FLOW_VIEW_FILES); do \
 	  test -s $(FLOW_VIEWS)/$$file || { echo "views: no $$file"; exit 1; }; \
 	done

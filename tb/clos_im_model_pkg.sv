@@ -269,6 +269,9 @@ package clos_im_model_pkg;
     bit [31:0]   counter_value [COUNTERS];
     bit [31:0]   counter_slack [COUNTERS];
     bit          counter_known [COUNTERS];
+    bit          counter_either [COUNTERS];
+    bit [31:0]   counter_old [COUNTERS];
+    bit [31:0]   counter_old_slack [COUNTERS];
     bit          counter_pending [COUNTERS];
     bit [31:0]   counter_window [COUNTERS];
     longint      fixed_cycle [COUNTERS];
@@ -347,12 +350,15 @@ package clos_im_model_pkg;
       request_slot = -NEVER;
       previous_request_slot = -NEVER;
       for (int c = 0; c < COUNTERS; c++) begin
-        counter_value[c]  = 32'h0;
-        counter_slack[c]  = 32'h0;
-        counter_known[c]  = 1'b1;
-        counter_window[c] = 32'h0;
-        fixed_cycle[c]    = -NEVER;
-        fixed_count[c]    = 0;
+        counter_value[c]     = 32'h0;
+        counter_slack[c]     = 32'h0;
+        counter_known[c]     = 1'b1;
+        counter_either[c]    = 1'b0;
+        counter_old[c]       = 32'h0;
+        counter_old_slack[c] = 32'h0;
+        counter_window[c]    = 32'h0;
+        fixed_cycle[c]       = -NEVER;
+        fixed_count[c]       = 0;
       end
       events.delete();
       if (watch_active) begin
@@ -830,6 +836,9 @@ package clos_im_model_pkg;
     // makes at that edge and no earlier
     function void count(int counter, longint cycle, bit fixed);
       counter_value[counter]++;
+      if (counter_either[counter]) begin
+        counter_old[counter]++;
+      end
       if (counter_pending[counter]) begin
         counter_window[counter]++;
       end
@@ -932,8 +941,9 @@ package clos_im_model_pkg;
     // Register port
     // ------------------------------------------------------------------------
 
-    // A label entry that an abandoned write may or may not have changed
-    // holds the written value or the one before it, which other selects
+    // A register that an abandoned write may or may not have changed, or a
+    // counter whose write a core reset met, holds one of two values, and
+    // other selects the one before the write
     function read_choice_t register_value(bit [11:0] address, bit other = 1'b0);
       read_choice_t choice;
       int           port;
@@ -957,8 +967,8 @@ package clos_im_model_pkg;
           end
         end
       end else if (counter >= 0) begin
-        choice.value = counter_value[counter];
-        choice.slack = counter_slack[counter];
+        choice.value = other ? counter_old[counter] : counter_value[counter];
+        choice.slack = other ? counter_old_slack[counter] : counter_slack[counter];
         if (!counter_known[counter]) begin
           choice.mask = 32'h0;
         end
@@ -967,6 +977,11 @@ package clos_im_model_pkg;
     endfunction
 
     function bit either_value(bit [11:0] address);
+      int counter;
+      counter = decode_counter(address);
+      if (counter >= 0) begin
+        return counter_either[counter];
+      end
       return address < 12'h200 && int'(address[6:0]) < LABEL_ENTRIES &&
              entry_either[int'(address[8:7])][int'(address[6:0])];
     endfunction
@@ -1020,7 +1035,8 @@ package clos_im_model_pkg;
     // that a read accepts. Those that it may count before only widen the
     // window. A write that a core reset met may have been made before the
     // reset, which then cleared a label entry's valid bit and the counters,
-    // or again after the release.
+    // or again after the release. A counter then holds either its count
+    // since the release or the written value.
     function void access_end(bit write, bit [11:0] address, bit [31:0] data);
       int counter;
       int port;
@@ -1045,22 +1061,27 @@ package clos_im_model_pkg;
         entry_valid_unknown[port][index] = cut;
         entry_changed[port][index]       = now;
       end else if (counter >= 0) begin
-        met                      = met_by_write(counter);
-        counter_pending[counter] = 1'b0;
-        counter_value[counter]   = data - 32'(met);
-        counter_slack[counter]   = counter_window[counter] + 32'(met);
-        counter_known[counter]   = !cut;
+        met                        = met_by_write(counter);
+        counter_pending[counter]   = 1'b0;
+        counter_old[counter]       = counter_value[counter];
+        counter_old_slack[counter] = counter_slack[counter];
+        counter_either[counter]    = cut;
+        counter_value[counter]     = data - 32'(met);
+        counter_slack[counter]     = counter_window[counter] + 32'(met);
+        counter_known[counter]     = 1'b1;
       end
     endfunction
 
-    // An access cut by the register reset may or may not have written. A
-    // label entry then holds its old value or the written one. After a
-    // second such write before the entry is written again, only the valid
-    // bit and the bits that read 0 are checked.
+    // An access cut by the register reset may or may not have written. The
+    // register then holds its old value or the written one, a counter with
+    // the increments since. After a second such write before the register
+    // is written again, a label entry is checked only in its valid bit and
+    // the bits that read 0, and a counter not at all.
     function void access_abandon(bit write, bit [11:0] address, bit [31:0] data);
       int counter;
       int port;
       int index;
+      int met;
 
       watch_active = 1'b0;
       if (!write) begin
@@ -1082,7 +1103,17 @@ package clos_im_model_pkg;
         end
       end else if (counter >= 0) begin
         counter_pending[counter] = 1'b0;
-        counter_known[counter]   = 1'b0;
+        if (counter_known[counter] && !counter_either[counter]) begin
+          met                        = met_by_write(counter);
+          counter_old[counter]       = counter_value[counter];
+          counter_old_slack[counter] = counter_slack[counter];
+          counter_value[counter]     = data - 32'(met);
+          counter_slack[counter]     = counter_window[counter] + 32'(met);
+          counter_either[counter]    = 1'b1;
+        end else begin
+          counter_known[counter]  = 1'b0;
+          counter_either[counter] = 1'b0;
+        end
       end
     endfunction
 

@@ -1028,6 +1028,34 @@ module clos_im_tb;
     end
   endtask
 
+  // Readback order: the label entries port by port, then the counters
+  localparam int REGISTERS = PORTS * LABEL_ENTRIES + COUNTERS;
+
+  int readback_next = 0;
+
+  function automatic bit [11:0] register_address(int number);
+    if (number < PORTS * LABEL_ENTRIES) begin
+      return label_address(number / LABEL_ENTRIES, number % LABEL_ENTRIES);
+    end
+    return counter_address(number - PORTS * LABEL_ENTRIES);
+  endfunction
+
+  // Reads count registers from readback_next on, back to back with reg_req
+  // held high, and leaves the comparison with the model to reg_access
+  task automatic read_back(string where, int count = REGISTERS);
+    int errors_before;
+    errors_before = error_count;
+    for (int i = 0; i < count; i++) begin
+      reg_start(1'b0, register_address(readback_next), 32'h0, 0);
+      readback_next = (readback_next + 1) % REGISTERS;
+    end
+    reg_wait();
+    if (error_count > errors_before) begin
+      error($sformatf("%s: %0d of %0d registers read back differ from the model", where,
+                      error_count - errors_before, count));
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Common steps
   // --------------------------------------------------------------------------
@@ -1131,6 +1159,17 @@ module clos_im_tb;
         set_entry(p, j, 1'b1, standard_queue(p, j), standard_label(p, j));
       end
     end
+  endtask
+
+  // Every entry above those in use gets a valid value of its own, so that a
+  // readback compares all its fields
+  task automatic fill_labels();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = labels_in_use; i < LABEL_ENTRIES; i++) begin
+        reg_start(1'b1, label_address(p, i), sweep_value(), 0);
+      end
+    end
+    reg_wait();
   endtask
 
   task automatic wait_quiet(int limit = 4000);
@@ -1614,12 +1653,14 @@ module clos_im_tb;
   //
   // Phase sets where the core clock stands when the access is presented.
   // A label entry keeps all its fields but valid across the reset, so the
-  // run compares the fields and the model checks the valid bit.
+  // run compares the fields and the model checks the valid bit. Each step
+  // also reads back the next SHARE registers in turn.
   task automatic core_reset_sweep(bit write, int pass, int phase, bit whole);
     localparam int        PORT    = 1;
     localparam int        ENTRY_A = 10;
     localparam int        ENTRY_B = 11;
     localparam bit [31:0] FIELDS  = 32'h0000_FFFF;
+    localparam int        SHARE   = 4;
 
     bit [31:0] value_a;
     bit [31:0] value_b;
@@ -1708,6 +1749,7 @@ module clos_im_tb;
                           where, ENTRY_B, result, value_b));
         end
       end
+      read_back(where, SHARE);
 
       if (error_count > errors_before) begin
         if (failed_steps == 0) begin
@@ -1726,11 +1768,18 @@ module clos_im_tb;
   endtask
 
   task automatic run_core_reset();
-    int     least;
-    int     bypass_delay;
-    longint start;
+    int        least;
+    int        bypass_delay;
+    longint    start;
+    realtime   at;
+    bit [31:0] value;
+
+    // the readbacks in the sweeps take the run past the usual watchdog
+    cycle_limit = 300000;
 
     standard_labels();
+    fill_labels();
+    read_back("after the power-up reset");
     for (int p = 0; p < PORTS; p++) begin
       for (int c = 0; c < 24; c++) begin
         stim.push_cell(p, 12'(stim.below(4)));
@@ -1757,9 +1806,7 @@ module clos_im_tb;
     source_hold[1] = model.release_cycle;
     stim.push_cell(1, 12'h1);
     reg_wait();
-    reg_check(label_address(3, 0));
-    reg_check(label_address(0, 1));
-    check_counters(ingress_counter(0, ACCEPTED), ingress_counter(0, FRAMING_ERROR));
+    read_back("after a core reset in mid-cell and mid-traffic");
 
     note("labels lost their valid bits");
     standard_labels();
@@ -1783,7 +1830,18 @@ module clos_im_tb;
     stim.push_cell(2, 12'h2);
     while (!model.core_running()) @(cycle_done);
     reg_check(label_address(2, 2));
-    check_counters(ingress_counter(2, ACCEPTED), ingress_counter(2, FRAMING_ERROR));
+    read_back("after a core reset in a request sequence");
+
+    note("counter writes cut by the core reset before and after they take effect");
+    for (int late = 0; late < 2; late++) begin
+      present_next(1'b1, counter_address(ingress_counter(2, HEC_ERROR)), 32'hC0DE_0000 + late, 0, 1, at);
+      core_reset_at(at + (late ? 200.0ns : 60.0ns), 3);
+      reg_wait();
+      while (!model.core_running()) @(cycle_done);
+      read_back($sformatf("after a core reset %s a counter write took effect", late ? "after" : "before"));
+      reg_read(counter_address(ingress_counter(2, HEC_ERROR)), value);
+      note($sformatf("the counter reads %08h", value));
+    end
 
     standard_labels();
     for (int p = 0; p < PORTS; p++) begin
@@ -1824,6 +1882,7 @@ module clos_im_tb;
     reg_reset_level = 1'b1;
     release_core(bypass_delay);
     wait_cycles(2);
+    read_back("after the resets in and out of test mode");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1848,14 +1907,17 @@ module clos_im_tb;
   // cycle before a label write is presented to two after its reg_ack. Only
   // the written entry may change, to its old or its new value, and the next
   // write, to another entry with other data, must work. Phase sets where the
-  // core clock stands when the write is presented.
+  // core clock stands when the write is presented. Each step reads back the
+  // sweep's entries and the next SHARE registers in turn, so that a register
+  // changed by a step is found within a few steps, and the sweep ends with
+  // a readback of every register.
   task automatic register_reset_sweep(int phase);
     localparam int PORT  = 2;
     localparam int FIRST = 20;
     localparam int COUNT = 6;
+    localparam int SHARE = 32;
 
     bit [31:0] known [LABEL_ENTRIES];
-    bit        tracked [LABEL_ENTRIES];
     bit [31:0] value;
     bit [31:0] next_x;
     realtime   at;
@@ -1868,12 +1930,9 @@ module clos_im_tb;
     int        failed_steps;
     int        errors_before;
     realtime   first_failure;
+    string     where;
 
     note($sformatf("register reset swept across a label write, phase %0d", phase));
-    for (int i = 0; i < LABEL_ENTRIES; i++) begin
-      tracked[i] = i < labels_in_use || (i >= FIRST && i < FIRST + COUNT);
-      known[i]   = i < labels_in_use ? entry_image(1'b1, standard_queue(PORT, i), standard_label(PORT, i)) : 32'h0;
-    end
     for (int i = FIRST; i < FIRST + COUNT; i++) begin
       known[i] = sweep_value();
       reg_start(1'b1, label_address(PORT, i), known[i]);
@@ -1892,26 +1951,35 @@ module clos_im_tb;
       x      = FIRST + step % COUNT;
       y      = FIRST + (step + 3) % COUNT;
       next_x = sweep_value();
+      where  = $sformatf("register reset %0.3f ns into a write of %08h to entry %0d of port %0d (phase %0d)",
+                         offset, next_x, x, PORT, phase);
       present_next(1'b1, label_address(PORT, x), next_x, -1, phase, at);
       register_reset_at(at + offset, 1 + step % 3);
       reg_wait();
       acked = reg_completed;
 
+      // the sweep's entries, then a share of all registers
+      for (int i = FIRST; i < FIRST + COUNT; i++) begin
+        reg_start(1'b0, label_address(PORT, i), 32'h0, 0, 1'b1);
+      end
+      reg_wait();
+      for (int i = FIRST; i < FIRST + COUNT; i++) begin
+        value = next_result(label_address(PORT, i));
+        if (i == x && !(value == next_x || (!acked && value == known[x]))) begin
+          error($sformatf("%s: entry reads %08h, expected %s%08h", where, value,
+                          acked ? "" : $sformatf("%08h or ", known[x]), next_x));
+        end else if (i != x && value != known[i]) begin
+          error($sformatf("%s: entry %0d reads %08h, expected %08h", where, i, value, known[i]));
+        end
+      end
+      read_back(where, SHARE);
+
+      // the next write
       known[y] = sweep_value();
       reg_write(label_address(PORT, y), known[y]);
-
-      for (int i = 0; i < LABEL_ENTRIES; i++) begin
-        if (!tracked[i]) begin
-          continue;
-        end
-        reg_read(label_address(PORT, i), value);
-        if (i == x && !(value == next_x || (!acked && value == known[x]))) begin
-          error($sformatf("register reset %0.3f ns into a write of %08h to entry %0d (phase %0d): entry reads %08h, expected %s%08h",
-                          offset, next_x, x, phase, value, acked ? "" : $sformatf("%08h or ", known[x]), next_x));
-        end else if (i != x && value != known[i]) begin
-          error($sformatf("register reset %0.3f ns into a write of %08h to entry %0d (phase %0d): entry %0d reads %08h, expected %08h",
-                          offset, next_x, x, phase, i, value, known[i]));
-        end
+      reg_read(label_address(PORT, y), value);
+      if (value != known[y]) begin
+        error($sformatf("%s: the next write, to entry %0d, reads back %08h, expected %08h", where, y, value, known[y]));
       end
 
       known[x] = sweep_value();
@@ -1930,10 +1998,19 @@ module clos_im_tb;
       failed_cases.push_back($sformatf("register reset sweep across a label write, phase %0d: %0d of %0d steps failed, the first at %0.3f ns",
                                        phase, failed_steps, step, first_failure));
     end
+    read_back($sformatf("after the register-reset sweep, phase %0d", phase));
   endtask
 
   task automatic run_reg_reset();
+    realtime   at;
+    realtime   cut_times [3];
+    bit [31:0] value;
+
+    cut_times = '{40.0ns, 60.0ns, 200.0ns};
+
     standard_labels();
+    fill_labels();
+    read_back("after the power-up reset");
     for (int p = 0; p < PORTS; p++) begin
       for (int c = 0; c < 40; c++) begin
         stim.push_cell(p, 12'(stim.below(4)));
@@ -1952,27 +2029,43 @@ module clos_im_tb;
       error("register access survived the register reset");
     end
     reg_check(label_address(0, 1));
+    read_back("after a register reset that cut a read");
 
     note("a write cut by the reset, then written again and read back");
     reg_start(1'b1, label_address(3, 30), entry_image(1'b1, 9, 12'h3A5));
     repeat (3) @(reg_tick);
     register_reset(2);
     reg_wait();
+    read_back("after a register reset that cut a label write");
     set_entry(3, 30, 1'b1, 12, 12'h5A3);
     reg_check(label_address(3, 30));
+
+    // The request is sampled about 49 ns after the time that present_next
+    // returns, so the reset at 60 ns leaves a request pulse shorter than a
+    // core cycle, which the core may or may not take.
+    note("counter writes cut by the reset before the request, just after it and after the write");
+    for (int cut = 0; cut < 3; cut++) begin
+      present_next(1'b1, counter_address(ingress_counter(1, CRC_ERROR)), 32'hC0DE_0010 + cut, 0, 1, at);
+      register_reset_at(at + cut_times[cut], 2);
+      reg_wait();
+      read_back($sformatf("after a register reset %0.0f ns into a counter write", cut_times[cut]));
+      reg_read(counter_address(ingress_counter(1, CRC_ERROR)), value);
+      note($sformatf("the counter reads %08h", value));
+    end
 
     note("idle and long resets while cells flow");
     register_reset(1);
     reg_check(counter_address(link_counter(1, SENT)));
+    read_back("after an idle register reset");
     wait_cycles(40);
     register_reset(20);
     reg_check(counter_address(ingress_counter(2, ACCEPTED)));
+    read_back("after a long register reset");
 
     while (stim.busy()) @(cycle_done);
     drain();
     register_reset_sweep(0);
     register_reset_sweep(2);
-    check_counters();
   endtask
 
   // --------------------------------------------------------------------------

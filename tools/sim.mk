@@ -6,7 +6,7 @@ SIM_DIR        := build/sim
 KIT_CELL_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODEL     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
-.PHONY: reset-check
+.PHONY: reset-check reg-reset-cut
 
 # ----------------------------------------------------------------------------
 # Four-state reset check
@@ -24,3 +24,26 @@ reset-check:
 	cd $(SIM_DIR) && $(SIM_EXE) sim -f reset_check.f --top reset_check_tb --seed 1 > reset_check.log 2>&1; \
 	    status=$$?; grep -E '^(unknown|reset check)' reset_check.log; \
 	    test $$status -eq 0 && grep -q '^reset check passed' reset_check.log
+
+# ----------------------------------------------------------------------------
+# Register-reset run on RTL whose register reset clears a label entry
+# ----------------------------------------------------------------------------
+
+RESET_CUT_DIR   := $(SIM_DIR)/reg_reset_cut
+RESET_CUT_PATCH := tests/faults/label_cleared_by_reg_reset.patch
+
+# Passes only if the run fails on its closing line and the readback after a
+# register reset reports the cleared entry.
+reg-reset-cut:
+	@rm -rf $(RESET_CUT_DIR) && mkdir -p $(RESET_CUT_DIR)
+	cp -r rtl $(RESET_CUT_DIR)/rtl
+	patch -s -p1 -d $(RESET_CUT_DIR) < $(RESET_CUT_PATCH)
+	@{ echo "+define+FUNCTIONAL"; echo "+define+UNIT_DELAY="; \
+	   echo "-v $(KIT_CELL_MODEL)/primitives.v"; echo "-v $(KIT_CELL_MODEL)/sky130_fd_sc_hd.v"; \
+	   echo "$(CURDIR)/tb/sram_fault_pkg.sv"; echo "$(CURDIR)/tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"; \
+	   for file in $(RTL_FILES); do echo "$$file"; done; \
+	   echo "$(CURDIR)/tb/clos_im_model_pkg.sv"; echo "$(CURDIR)/tb/clos_im_tb.sv"; } > $(RESET_CUT_DIR)/bench.f
+	cd $(RESET_CUT_DIR) && $(SIM_EXE) sim -f bench.f --top clos_im_tb --seed 1 --threads 4 +test=reg_reset \
+	    > reg_reset.log 2>&1; status=$$?; grep -m 2 '^ERROR' reg_reset.log; grep '^BENCH' reg_reset.log; \
+	    test $$status -ne 0 && grep -q '^BENCH FAIL reg_reset' reg_reset.log \
+	    && grep -q 'after a register reset .* registers read back differ from the model' reg_reset.log

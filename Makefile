@@ -82,7 +82,7 @@ match-proof-cut:
 # ----------------------------------------------------------------------------
 
 # The project's own checks of what sign-off does not measure
-own-checks: kit-check match-proof match-proof-cut reset-check flow-check flow-check-cases flow-clocks flow-clocks-cases scan-sim scan-sim-cut
+own-checks: kit-check match-proof match-proof-cut reset-check reg-reset-cut flow-check flow-check-cases flow-clocks flow-clocks-cases scan-sim scan-sim-cut
 
 signoff: route flow-clocks views flow-picture-routed
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/clos_im; status=$$?; \

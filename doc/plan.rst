@@ -321,11 +321,12 @@ Run                     Purpose
 ``test=framing``        early start of cell, short cell, words without sop
 ``test=label_rewrite``  label entry rewritten while its cells wait
 ``test=stored_fault``   bit flipped in a bank, inverted CRC-32 on the link
-``test=core_reset``     core reset alone, mid-traffic and mid-cell, and
-                        swept in quarter-cycle steps across register
-                        reads and writes
-``test=reg_reset``      register reset alone, mid-access and mid-traffic,
-                        and swept in core-cycle steps across a label write
+``test=core_reset``     core reset alone, mid-traffic, mid-cell and across
+                        counter writes, and swept in quarter-cycle steps
+                        across register reads and writes
+``test=reg_reset``      register reset alone, mid-access, mid-traffic and
+                        across counter writes, and swept in core-cycle
+                        steps across a label write
 ``test=collisions``     the cases of interface section 6.3, directed match
                         cases that only a largest match serves, and 1,584
                         slots over pairs of assignments, with and without
@@ -336,18 +337,46 @@ Run                     Purpose
                         grants that link order alone would serve less well
 ======================  ===================================================
 
+Both reset runs first write every label entry that carries no traffic with a
+valid value of its own, so that every field of every entry is known. After
+the power-up reset, after each directed reset and after the resets in and
+out of test mode, the bench reads back all 160 label entries and all 32
+counters, presented back to back, and compares them with the model. The
+model holds what interface section 8 gives. A core reset clears every valid
+bit and every counter and keeps the other fields, and a register reset
+changes no register. The interface does not say whether an event in the last
+cycles before a core reset is still counted after the release, and the model
+takes such a count as lost.
+
+A write that a register reset cuts leaves its register at the old or the
+written value, with the increments since in a counter. A counter write that
+a core reset cuts leaves either the count since the release, when the write
+was made before the reset and cleared by it, or the written value, when it
+was made after the release. The directed cases cut a counter write with the
+core reset at two points of the access and with the register reset at three,
+and each outcome is seen. A register reset that clears one label entry
+(``tests/faults/label_cleared_by_reg_reset.patch``) passed the bench before
+these readbacks, and now fails ``test=reg_reset`` at the readback after the
+first register reset of the run (``make reg-reset-cut``).
+
 The reset sweeps have known limits. They are not a full grid of reset time
 against clock phase: the core-reset sweep covers the whole access at one
-phase of the core clock and the window around ``reg_ack`` at the others,
-and the fault of design review case 14 showed in only 4 of 75 steps of one
-sweep. A counter write cut by either reset may read any value afterwards,
-so the rule that an interrupted write changes only its own register is
-checked for label entries alone, and the register-reset sweep reads back
-only the ten entries of ingress port 2 that it set. A write repeated after
-a core reset is not checked to be repeated only once. The sweeps run
-without cell traffic. The random run requires at least 5 slots that only a
-reassignment serves in full, against 67 seen with seed 1 in its 12,000
-cycles.
+phase of the core clock and the window around ``reg_ack`` at the others, and
+the fault of design review case 14 showed in only 4 of 75 steps of one
+sweep. A full readback after each of their 1,140 resets would make the bench
+many times longer, so the sweeps read back a share. Each step of the
+register-reset sweep reads the six entries that the sweep writes and the
+next 32 registers in turn, and the sweep ends with a full readback. No other
+register is written during that sweep, so a register that any step changes
+is found, at worst five steps later. Each step of the core-reset sweep reads
+the next four registers in turn, which reaches each register after about 22
+of the 1,080 resets. A field that a step changes is found by the full
+readback after the sweeps, but a valid bit or a counter that a step sets is
+cleared by the next reset and shows only if that step's share holds it. The
+sweeps cut label reads and writes only, and run without cell traffic. A
+write repeated after a core reset is not checked to be repeated only once.
+The random run requires at least 5 slots that only a reassignment serves in
+full, against 67 seen with seed 1 in its 12,000 cycles.
 
 The bench prints the figures that the specification's limits hold.
 

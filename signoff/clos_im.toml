@@ -139,3 +139,8 @@ name    = "ready_reset_lost"
 patch   = "tests/faults/ready_reset_lost.patch"
 command = "make reset-check"
 says    = "reset check failed"
+
+[[fault]]
+name  = "label_cleared_by_reg_reset"
+patch = "tests/faults/label_cleared_by_reg_reset.patch"
+fails = "bench:run/test=reg_reset"

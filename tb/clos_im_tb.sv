@@ -144,6 +144,7 @@ module clos_im_tb;
   bit          junk_inputs = 0;
   longint      cycle       = 0;
   longint      cycle_limit = 0;
+  bit          full_readback;
   event        cycle_done;
 
   bit     core_reset_level = 0;
@@ -1654,7 +1655,8 @@ module clos_im_tb;
   // Phase sets where the core clock stands when the access is presented.
   // A label entry keeps all its fields but valid across the reset, so the
   // run compares the fields and the model checks the valid bit. Each step
-  // also reads back the next SHARE registers in turn.
+  // also reads back the next SHARE registers in turn, or every register
+  // with +full_readback.
   task automatic core_reset_sweep(bit write, int pass, int phase, bit whole);
     localparam int        PORT    = 1;
     localparam int        ENTRY_A = 10;
@@ -1749,7 +1751,7 @@ module clos_im_tb;
                           where, ENTRY_B, result, value_b));
         end
       end
-      read_back(where, SHARE);
+      read_back(where, full_readback ? REGISTERS : SHARE);
 
       if (error_count > errors_before) begin
         if (failed_steps == 0) begin
@@ -1775,7 +1777,7 @@ module clos_im_tb;
     bit [31:0] value;
 
     // the readbacks in the sweeps take the run past the usual watchdog
-    cycle_limit = 300000;
+    cycle_limit = full_readback ? 20000000 : 300000;
 
     standard_labels();
     fill_labels();
@@ -1910,7 +1912,8 @@ module clos_im_tb;
   // core clock stands when the write is presented. Each step reads back the
   // sweep's entries and the next SHARE registers in turn, so that a register
   // changed by a step is found within a few steps, and the sweep ends with
-  // a readback of every register.
+  // a readback of every register. With +full_readback every step reads back
+  // every register.
   task automatic register_reset_sweep(int phase);
     localparam int PORT  = 2;
     localparam int FIRST = 20;
@@ -1972,7 +1975,7 @@ module clos_im_tb;
           error($sformatf("%s: entry %0d reads %08h, expected %08h", where, i, value, known[i]));
         end
       end
-      read_back(where, SHARE);
+      read_back(where, full_readback ? REGISTERS : SHARE);
 
       // the next write
       known[y] = sweep_value();
@@ -2005,6 +2008,11 @@ module clos_im_tb;
     realtime   at;
     realtime   cut_times [3];
     bit [31:0] value;
+
+    // every step of the sweeps reads back every register
+    if (full_readback) begin
+      cycle_limit = 20000000;
+    end
 
     cut_times = '{40.0ns, 60.0ns, 200.0ns};
 
@@ -2826,8 +2834,9 @@ module clos_im_tb;
   endtask
 
   initial begin
-    model       = new();
-    cycle_limit = 200000;
+    model         = new();
+    cycle_limit   = 200000;
+    full_readback = $test$plusargs("full_readback");
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end

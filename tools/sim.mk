@@ -47,3 +47,29 @@ reg-reset-cut:
 	    > reg_reset.log 2>&1; status=$$?; grep -m 2 '^ERROR' reg_reset.log; grep '^BENCH' reg_reset.log; \
 	    test $$status -ne 0 && grep -q '^BENCH FAIL reg_reset' reg_reset.log \
 	    && grep -q 'after a register reset .* registers read back differ from the model' reg_reset.log
+
+# ----------------------------------------------------------------------------
+# Reset runs with a readback of every register after every reset
+# ----------------------------------------------------------------------------
+
+# The sign-off bench reads back part of the registers after each reset of
+# the sweeps, to keep its run time. These runs read back all of them after
+# every reset, side by side.
+READBACK_DIR := $(SIM_DIR)/full_readback
+
+.PHONY: reset-readback
+reset-readback:
+	@rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)
+	@{ echo "+define+FUNCTIONAL"; echo "+define+UNIT_DELAY="; \
+	   echo "-v $(KIT_CELL_MODEL)/primitives.v"; echo "-v $(KIT_CELL_MODEL)/sky130_fd_sc_hd.v"; \
+	   echo "$(CURDIR)/tb/sram_fault_pkg.sv"; echo "$(CURDIR)/tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"; \
+	   for file in $(RTL_FILES); do echo "$(CURDIR)/$$file"; done; \
+	   echo "$(CURDIR)/tb/clos_im_model_pkg.sv"; echo "$(CURDIR)/tb/clos_im_tb.sv"; } > $(READBACK_DIR)/bench.f
+	cd $(READBACK_DIR) && for test in core_reset reg_reset; do \
+	    $(SIM_EXE) sim -f bench.f --top clos_im_tb --seed 1 +test=$$test +full_readback > $$test.log 2>&1 & \
+	  done; wait
+	@status=0; for test in core_reset reg_reset; do \
+	  grep -m 3 '^ERROR' $(READBACK_DIR)/$$test.log; grep '^BENCH' $(READBACK_DIR)/$$test.log \
+	    || echo "reset-readback: $$test ended without its closing line"; \
+	  grep -q "^BENCH PASS" $(READBACK_DIR)/$$test.log || status=1; \
+	done; exit $$status

@@ -46,7 +46,7 @@ signoff-ci:
 signoff-early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED) --out build/signoff/early
 
-check: signoff-ci place flow-check equivalence-placed signoff-early reset-check match-proof
+check: signoff-ci place flow-check equivalence-placed signoff-early reset-check reset-readback match-proof
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist, with scan
@@ -84,7 +84,7 @@ match-proof-cut:
 # ----------------------------------------------------------------------------
 
 # The project's own checks of what sign-off does not measure
-own-checks: kit-check match-proof match-proof-cut reset-check reg-reset-cut flow-check flow-check-cases \
+own-checks: kit-check match-proof match-proof-cut reset-check reg-reset-cut reset-readback flow-check flow-check-cases \
             flow-clocks flow-clocks-cases scan-sim scan-sim-cut views-abstract-cases flow-check-routed \
             views-check-sdc-cut views-check-model-cut
 

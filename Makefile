@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/scan.mk
 include tools/sim.mk
+include tools/proof.mk
 
 # ----------------------------------------------------------------------------
 # Entry points
@@ -55,34 +56,11 @@ equivalence-placed: flow-place
 	$(MAKE) equivalence NETLIST=$(FLOW_RESULTS)/3_place.v
 
 # ----------------------------------------------------------------------------
-# Match arbiter against its rule stated link by link
-# ----------------------------------------------------------------------------
-
-MATCH_DIR   := build/match
-MATCH_PROOF  = read_slang $(1) tests/match_rule.sv --top match_arbiter --top match_rule; \
-               proc; async2sync; opt_clean; \
-               equiv_make match_rule match_arbiter equiv; hierarchy -top equiv; \
-               equiv_simple -seq 1; equiv_induct -seq 1; equiv_status -assert
-
-.PHONY: match-proof match-proof-cut
-match-proof:
-	@mkdir -p $(MATCH_DIR)
-	yosys -q -l $(MATCH_DIR)/proof.log -p '$(call MATCH_PROOF,rtl/match_arbiter.sv)'
-	grep 'Equivalence successfully proven' $(MATCH_DIR)/proof.log
-
-# The arbiter with its preference reversed must fail the proof
-match-proof-cut:
-	@mkdir -p $(MATCH_DIR)/cut
-	patch -s -o $$(realpath $(MATCH_DIR)/cut)/match_arbiter.sv rtl/match_arbiter.sv tests/faults/match_preference_reversed.patch
-	! yosys -q -l $(MATCH_DIR)/cut/proof.log -p '$(call MATCH_PROOF,$(MATCH_DIR)/cut/match_arbiter.sv)'
-	grep 'unproven .equiv cells' $(MATCH_DIR)/cut/proof.log
-
-# ----------------------------------------------------------------------------
 # Full rebuild and sign-off
 # ----------------------------------------------------------------------------
 
 # The project's own checks of what sign-off does not measure
-own-checks: kit-check match-proof match-proof-cut reset-check flow-check flow-check-cases flow-clocks flow-clocks-cases scan-sim scan-sim-cut
+own-checks: kit-check match-proof match-proof-cut match-proof-mutant enqueue-proof enqueue-proof-cut reset-check flow-check flow-check-cases flow-clocks flow-clocks-cases scan-sim scan-sim-cut
 
 signoff: route flow-clocks views flow-picture-routed
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/clos_im; status=$$?; \

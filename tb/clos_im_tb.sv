@@ -2128,6 +2128,8 @@ module clos_im_tb;
                '{3, 0, 1, 2}, '{3, 4, 3, 3}, '{4'b0001, 4'b0000, 4'b0001, 4'b0001}, '{0, -1, -1, -1});
     match_case("match: links 2 and 3 kept their positions", 1'b0,
                '{0, 0, 1, 2}, '{-1, -1, 12, 12}, '{4'b0000, 4'b0000, 4'b1111, 4'b1111}, '{-1, -1, 2, 3});
+    match_case("match: link 0 without a grant, link 1 decides before link 2", 1'b1,
+               '{1, 0, 3, 2}, '{-1, 0, 2, 8}, '{4'b0000, 4'b0011, 4'b0110, 4'b1110}, '{-1, 1, 2, 3});
     drain();
   endtask
 

@@ -360,22 +360,76 @@ Figure line                         Meaning                           Limit
 ``FIGURE buffer_cells``             least over the four inputs         32
 ==================================  ================================  =======
 
-The mutants of sign-off's draw are all caught but two (run 012). One is in
-the match arbiter. It forces a single one of the arbiter's pairwise
-comparisons, between two assignments that give link 0 buffer 2 and another
-buffer, to decide at link 0 even when neither serves link 0, so that the
-earlier of the two no longer wins there. It shows only in a slot where both
-assignments are largest, neither serves link 0 and the first of them is the
-best match of all. The pair sweep of ``test=collisions`` (with link 0
-ungranted, every pair run four times in a row) did not reach that slot, and
-it stands as a listed miss. The other changes no output. It inverts the load
-condition of the ingress port's enqueue slot and queue registers, so they
-load in the cycle that word 15 is transferred instead of the one after. Both
-cycles hold the same slot and label entry, because a new slot is taken only
-in the gap cycle after word 15 and a new entry only two cycles after a word
-0, and the registers are used only in the cycle of the enqueue or drop
-strobe. This rests on that reasoning and on the bench passing with the
-mutation applied by hand; no committed proof covers it.
+The mutants of sign-off's draw were all caught but two in run 012. The
+following table gives the answer to each. Both are planted by patches in
+``tests/faults/``.
+
+=============  ===========================================  ==============================
+Mutant         Change                                       Answer
+=============  ===========================================  ==============================
+26, all        In the comparison of assignment 12 with      directed case in
+               assignment 0 that decides ``best[12]``,      ``test=collisions``
+               link 1 is passed over when neither serves
+               link 0 (``match_link1_skipped.patch``)
+107, control   The enqueue queue register of ingress port   proof that no output of the
+               2 loads in every cycle but the one after     port and its queue manager
+               word 15 (``enqueue_load_inverted.patch``)    changes
+=============  ===========================================  ==============================
+
+Assignment 0 gives links 0 to 3 buffers 0, 1, 2 and 3, and assignment 12 gives
+them buffers 2, 0, 1 and 3. Under mutant 26 the comparison that should
+decide at link 1 decides at link 2, so assignment 12 can come first as well
+as the rule's choice, and both are taken at once. The match proof on the
+patched arbiter fails in Yosys (``Found 2 unproven $equiv cells``, at
+``pick[1][0]`` and ``pick[2][1]``) and in the equivalence checker
+(``make match-proof-mutant``, which passes only on that failure with a trace).
+A bounded search from reset on a miter of the rule and the patched arbiter
+(Yosys ``miter -equiv``, then ``sat -seq 4 -set-at 1 in_rst_n 0 -prove
+trigger 0``, which printed ``SAT proof finished - model found: FAIL!``) gave
+the slot in the following table, reached by one earlier slot that moves the
+pointers. The pair sweep runs these two assignments with
+link 0 ungranted, but never had link 1 pointing at buffer 0 while link 2
+pointed away from buffer 1, which the slot needs.
+
+======  ================  ======================  ===============
+Link    Pointer (last     Buffers that hold the   Buffer by the
+        buffer taken)     granted queue           rule
+======  ================  ======================  ===============
+0       1                 no grant                none
+1       0                 0, 1                    1
+2       3                 1, 2                    2
+3       2                 1, 2, 3                 3
+======  ================  ======================  ===============
+
+The patched arbiter dequeues buffers 0 to 3 in that slot where the rule
+dequeues buffers 1 to 3. The case "match: link 0 without a grant, link 1
+decides before link 2" of ``test=collisions`` sets up this slot and checks it
+against the model. The collisions run on the patched RTL passed before the
+case was added, and now ends with ``BENCH FAIL collisions: 3605 errors``, the
+first in the next request entry and on ``lnk1_data``. On the RTL it ends with
+``BENCH PASS``. Sign-off's mutant check on this testbench
+(``signoff run signoff/clos_im.toml --only design,bench,mutants``) catches
+mutant 26 in ``test=collisions``, with 30 of 30 of the draw and 19 of 20 in
+control logic caught, and all 16 bench items passed.
+
+Mutant 107 changes a port of ``ingress_port``, since ``enqueue_queue`` follows
+the label entry between cells, but only the queue manager reads that port and
+only with ``enqueue_valid``. At the enqueue strobe the mutated register holds
+the entry of the cycle in which word 15 was transferred, one cycle older than
+the real one, and the two are the same because a new entry is taken only two
+cycles after a word 0. The proof therefore takes the port together with its
+queue manager (``tests/ingress_queues.sv``), whose ports are those that the
+rest of the block sees of one buffer, with the label table's outputs and the
+dequeue requests left free. ``make enqueue-proof`` pairs every net of the two
+copies by name but the enqueue queue and the nets that carry it, and proves
+the pairs equal by induction over six cycles (Yosys ``equiv_simple -seq 6``
+and ``equiv_induct -seq 6``, 85 s). It prints ``Equivalence successfully
+proven!`` for 1,255 pairs. The induction holds from every state in which the
+paired registers agree, reset included. A copy that loads the queue
+one cycle late fails the same proof with 17 unproven pairs (``make
+enqueue-proof-cut``). The equivalence checker gave no answer on this pair
+within its budget (Wynyard-IM tools, section 4.2). Sign-off's mutant check
+still lists mutant 107 as a survivor, since its own proof does not decide it.
 
 The project's own scripts cover what sign-off does not measure: the scan
 shift simulation through every chain with the test-mode exit sequence, the
@@ -386,7 +440,11 @@ view reaches the generated kit.
 
 The match arbiter is proved equal to a statement of its rule that decides
 link by link (``tests/match_rule.sv``), for every grant, queue state and
-round-robin position, by Yosys's equivalence passes (``make match-proof``).
-Both were written by the arbiter's author and share the table of the 24
-assignments, so the testbench's reference model, written apart from the RTL,
-is the independent check of the rule itself.
+round-robin position, by the equivalence checker (``make match-proof``). The
+arbiter is synthesized for the check, and its netlist is proved equal both to
+its own RTL and to the rule, register by register. The arbiter with its
+preference reversed fails the proof (``make match-proof-cut``). The rule and
+the arbiter were written by the arbiter's author and share the table of the
+24 assignments, so the testbench's reference model, written apart from the
+RTL, is the independent check of the rule itself. The checker's verdicts are
+listed in Wynyard-IM tools, section 4.1.

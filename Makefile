@@ -22,9 +22,10 @@ include tools/proof.mk
 .PHONY: help check place route signoff model own-checks
 
 help:
-	@echo "make check     CI: lock, design, bench, mutants, flow to placement, equivalence, early sign-off, match proof"
+	@echo "make check     CI: lock, design, bench, mutants, flow to placement, equivalence, early sign-off, reset checks, match proof"
 	@echo "make place     kit, synthesis and the flow through global placement"
-	@echo "make signoff   everything to GDS, the whole sign-off run and the project's own checks"
+	@echo "make signoff   everything to GDS and the views, the whole sign-off run and the project's own checks"
+	@echo "make views     hand-off views and their checks: GDS, LEF, Liberty, netlist, SPEF and SDC"
 	@echo "make model     protocol models (outside CI)"
 
 place: kit synth flow-place
@@ -66,6 +67,9 @@ own-checks: kit-check match-proof match-proof-cut match-proof-mutant enqueue-pro
             reset-check reg-reset-cut reset-readback flow-check flow-check-cases flow-clocks flow-clocks-cases \
             scan-sim scan-sim-cut views-abstract-cases flow-check-routed views-check-sdc-cut views-check-model-cut
 
-signoff: route flow-clocks views flow-picture-routed
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/clos_im; status=$$?; \
+# SIGNOFF_ARGS takes --record or --release
+SIGNOFF_ARGS ?=
+
+signoff: route flow-clocks flow-paths views flow-picture-routed
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/clos_im; status=$$?; \
 	  $(MAKE) own-checks || status=1; exit $$status

@@ -121,15 +121,15 @@ flow-spef: flow-final
 
 # Insertion delay and skew of each clock at each corner, from the final layout
 flow-clocks: flow-spef
-	$(call flow_run,scripts/report_clocks.tcl,6_clocks,CLOCKS_DB=6_final.odb CLOCKS_SDC=6_final.sdc CLOCKS_SPEF_DIR=$(FLOW_RESULTS))
+	$(call flow_run,scripts/report_clocks.tcl,6_clocks,CLOCKS_DB=6_final.odb CLOCKS_SDC=6_final.sdc CLOCKS_SPEF_DIR=$(FLOW_RESULTS) CLOCKS_REPORT=clocks.rpt)
 	@grep -q "^report_clocks: " $(call flow_log,6_clocks) \
 	  || { grep -E "^FAIL|Error" $(call flow_log,6_clocks); exit 1; }
 	@cat $(FLOW_REPORTS)/clocks.rpt
 
 # The placed layout has ideal clocks and no parasitics, so the report must
-# fail on it.
+# fail on it. Its table goes to a file of its own.
 flow-clocks-cases: flow-place
-	@if $(call flow_run,scripts/report_clocks.tcl,3_clocks_case,CLOCKS_DB=3_place.odb CLOCKS_SDC=3_place.sdc CLOCKS_SPEF_DIR=$(FLOW_RESULTS)/none) \
+	@if $(call flow_run,scripts/report_clocks.tcl,3_clocks_case,CLOCKS_DB=3_place.odb CLOCKS_SDC=3_place.sdc CLOCKS_SPEF_DIR=$(FLOW_RESULTS)/none CLOCKS_REPORT=clocks_case.rpt) \
 	  && grep -q "^report_clocks: " $(call flow_log,3_clocks_case); then \
 	  echo "case placed: the clock report passed a layout without trees"; exit 1; \
 	fi

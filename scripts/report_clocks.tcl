@@ -8,7 +8,7 @@ load_design $::env(CLOCKS_DB) $::env(CLOCKS_SDC)
 set clocks   {clk_core clk_reg}
 set corners  {slow fast}
 set failures {}
-set report   [open $::env(REPORTS_DIR)/clocks.rpt w]
+set report   [open $::env(REPORTS_DIR)/$::env(CLOCKS_REPORT) w]
 
 proc fail {text} {
   upvar 1 failures failures
@@ -169,7 +169,7 @@ proc walk_registers {iterms direction} {
 }
 
 out ""
-out [format "%-26s %-6s %-11s %9s %-11s %9s %-11s" Macro Corner "Clock, ns" Launching "Clock, ns" Capturing "Clock, ns"]
+out [format "%-26s %-6s %-11s %9s %-11s %9s %-11s" Macro Corner "Clock, ns" Launching "Their clock" Capturing "Their clock"]
 set srams [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"]
 foreach corner $corners {
   if {$corner ni $loaded} {

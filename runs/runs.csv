@@ -12,3 +12,4 @@ run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 010-mutants,2026-12-20,sign-off (function checks),,,,,,,,counter tests catch the repeated-write mutant; 19 of 20 control mutants
 011-largest-match,2026-12-20,GDS,0.533,0,0.096,0,0,,,largest-match arbiter (32046 synthesized cells); density limit 30% east of C1's upper half; sign-off slack electrical clocks pass
 012-review-signoff,2026-12-20,sign-off,0.655,0,0.085,0,0,439906,36565,whole sign-off PASS after the second review; largest match; handshake kept through a core reset
+013-closing,2026-12-20,sign-off,0.655,0,0.085,0,0,439906,36565,whole sign-off PASS with the die-area goal; pending list empty; mutant 26 caught by a directed match case; views with their checks

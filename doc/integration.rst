@@ -1,0 +1,253 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst  Chip integration notes of clos_im
+.. ----------------------------------------------------------------------------
+
+=========================================
+Wynyard-IM input module: integration
+=========================================
+
+1. Block
+========
+
+``clos_im`` is delivered as one hardened block in sky130hd, laid out flat on
+an outline of 1,987.66 x 1,419.84 um (2.822 mm2). The block is L-shaped: the
+northeast corner, 397.53 um wide and 354.96 um high, holds nothing of the
+block on any layer and is reserved for the die's process and total-dose
+monitor. The block routes signals on met1 to met4 and carries its supply
+on met4 and met5, with its supply pins on met5. Figures in this document
+come from the closing sign-off run (run 013) unless another run is named.
+
+2. Pins
+=======
+
+2.1 Sides and order
+-------------------
+
+Every signal pin is listed, by edge and in order along the edge, with its
+layer and its centre, in the pin-order file ``flow/pin_order.txt``. The pin
+script places the pins from that file, and the floorplan check compares the
+routed layout with it. The following table summarizes the edges.
+
+==========================  =====  ======  =======  =========================================
+Edge                        Layer  Inputs  Outputs  Signals, in order
+==========================  =====  ======  =======  =========================================
+West, north to south        met3   136     4        ingress ports 0 to 3, each ``valid``,
+                                                    ``sop``, ``data`` from bit 0, ``ready``
+East, below the keep-out,   met3   21      152      grants 0 to 3, ``gnt_slot``, requests,
+north to south                                      links 0 to 3
+South, west to east         met2   60      41       register port and ``clk_reg``,
+                                                    ``rst_reg_n``, scan and test pins,
+                                                    ``clk_core``, ``rst_core_n``
+==========================  =====  ======  =======  =========================================
+
+Pins are evenly spaced within each group and lie on the routing grid
+(met2 pitch 0.46 um, met3 pitch 0.68 um). Each pin reaches the die edge.
+
+2.2 Abstract
+------------
+
+The abstract ``clos_im.lef`` gives the signal pins on their edge layers,
+``VDD`` and ``VSS`` on met5, and obstructions on li1 and met1 to met5 as
+two rectangles each (the L shape), which leave the keep-out free. The kit's
+technology LEF has no OVERLAP layer, and OpenROAD drops the obstructions
+that follow an OVERLAP shape (ODB-0176), so the L shape is stated by the
+obstructions alone. The obstructions cover the block's own pins, as is
+usual for an abstract of a hardened block.
+
+Every signal pin carries antenna data taken from the layout: each input its
+gate area (``ANTENNAGATEAREA``, the sum over the cell pins on its net,
+0.126 to 3.96 um2) and each output its diffusion area
+(``ANTENNADIFFAREA``, 0.34 to 2.67 um2), with partial metal and cut areas.
+Inputs that have a repair diode inside the block also carry its diffusion
+area. The chip's router must keep the wire on each input within the
+antenna ratio for the given gate area.
+
+3. Supplies
+===========
+
+The block has one supply, ``VDD`` at 1.8 V, and ``VSS``. The supply pins
+are the block's horizontal met5 straps, which the chip's met5 straps must
+meet at the same pitch and offsets. The following table gives them in
+outline coordinates.
+
+=====  ======  ========  ========================  =====================================
+Net    Width   Pitch     Centres                   Extent in x
+=====  ======  ========  ========================  =====================================
+VSS    1.60    27.20 um  y = 19.04 + 27.20 k um,   5.52 to 1,982.14 um below the keep-out
+       um                k = 0 to 51               (39 straps), 5.52 to 1,588.16 um
+                                                   beside it (13 straps)
+VDD    1.60    27.20 um  y = 32.64 + 27.20 k um,   5.52 to 1,982.14 um below the keep-out
+       um                k = 0 to 50               (38 straps), 5.52 to 1,588.16 um
+                                                   beside it (13 straps)
+=====  ======  ========  ========================  =====================================
+
+The eight SRAM macros take their supply (``vccd1``, ``vssd1``) from the same
+nets, through met4 bars along their edges joined to the met5 straps inside
+the block. They need no separate supply pin.
+
+The static drop in the block is 0.074% on VDD and 0.073% on VSS (run 013),
+with every met5 strap taken as a source. Of the 3% of the supply allowed on
+each rail, 2.93% (52.7 mV at 1.8 V) is therefore left to the chip's grid
+between its bumps and the block's met5 straps. The figure rests on the
+SRAM's typical-only view and is an estimate.
+
+4. Keep-out
+===========
+
+The keep-out spans x = 1,589.76 to 1,987.66 um and y = 1,063.52 to
+1,419.84 um. The block has no cell, wire, strap, pin or obstruction there
+on any layer, and its abstract leaves it free. It is reserved for the die's
+process and total-dose monitor, which is the only block that the plan
+places there. The block's met5 straps beside it end 1.6 um short of its
+west edge.
+
+5. Clocks
+=========
+
+5.1 Insertion delay
+-------------------
+
+Each clock has its own tree inside the block, from its south pin. The
+following table gives the clock arrival at the block's registers for each
+clock and corner, with the spread of the arrivals, from the project's clock
+report on the layout of run 013 (``make flow-clocks``). The chip balances
+its trees against these figures.
+
+=========  ======================  ========  ============  ============  ==========
+Clock      Corner                  Sinks     Minimum       Maximum       Spread
+=========  ======================  ========  ============  ============  ==========
+clk_core   ss, 1.60 V, 100 C       7,612     2.279 ns      2.779 ns      0.500 ns
+clk_core   ff, 1.95 V, -40 C       7,612     0.849 ns      1.045 ns      0.196 ns
+clk_reg    ss, 1.60 V, 100 C       83        0.896 ns      1.031 ns      0.135 ns
+clk_reg    ff, 1.95 V, -40 C       83        0.333 ns      0.378 ns      0.045 ns
+=========  ======================  ========  ============  ============  ==========
+
+The SRAM clock pins are on the ``clk_core`` tree and are reached within
+the register spread (2.283 to 2.663 ns slow, 0.858 to 0.995 ns fast).
+Sign-off measures the skew of the registers at the ports against their mean
+arrival as 0.122 ns for ``clk_core`` and 0.025 ns for ``clk_reg`` at the slow
+corner (run 013).
+
+5.2 Port budgets
+----------------
+
+The timing budgets at the pins are those of the interface specification
+(section 2), counted from the mean clock arrival at the block's registers.
+The hand-off constraints write that reference point out as numbers: each
+input delay is its budget plus the clock arrival at the register nearest
+the mean, and each output delay its budget less that arrival. The following
+table gives the arrivals, which hold for this layout only.
+
+=========  ======================  ==========  ==========  ==========
+Clock      Corner                  Early       Late        Mean
+=========  ======================  ==========  ==========  ==========
+clk_core   ss, 1.60 V, 100 C       2.410 ns    2.664 ns    2.537 ns
+clk_core   ff, 1.95 V, -40 C       0.903 ns    0.998 ns    0.950 ns
+clk_reg    ss, 1.60 V, 100 C       0.916 ns    1.012 ns    0.964 ns
+clk_reg    ff, 1.95 V, -40 C       0.340 ns    0.376 ns    0.358 ns
+=========  ======================  ==========  ==========  ==========
+
+A chip tree that reaches the block's clock pin earlier than the chip's own
+registers by about the mean arrival keeps the block's budgets aligned with
+the chip's clock.
+
+6. Resets and test mode
+=======================
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own clock domain, two cycles after the pin
+rises. The chip may assert either at any time. At power-up both must be low
+until both clocks run, and ``clk_core`` must run for at least three cycles
+before the first register access, so that the register port's handshake
+levels settle (specification, section 6). What a reset of one domain alone
+clears is given in the interface specification (section 8).
+
+``test_mode`` and ``scan_en`` must be held low in functional operation. In
+test mode the reset synchronizers pass the pin resets, the SRAM chip selects
+are held inactive, and with ``scan_en`` high every register shifts at up to
+20 MHz on both clocks. To leave test mode, both resets must be low before
+``test_mode`` falls and stay low for at least four cycles of their own clock
+after it (interface specification, section 9).
+
+7. Scan
+=======
+
+The block has eight scan chains. Each chain is shifted from ``scan_in[n]``
+to ``scan_out[n]`` on the rising edge of its clock with ``scan_en`` high.
+The following table gives the chains, as traced by the floorplan check on
+the routed layout.
+
+=======  ========  ===============  ================
+Chain    Clock     Flip-flops       Ports
+=======  ========  ===============  ================
+0 to 5   clk_core  1,085 each       ``scan_in[n]``,
+                                    ``scan_out[n]``
+6        clk_core  1,086            ``scan_in[6]``,
+                                    ``scan_out[6]``
+7        clk_reg   83               ``scan_in[7]``,
+                                    ``scan_out[7]``
+=======  ========  ===============  ================
+
+Chains 0 to 6 need 1,086 shift cycles and chain 7 needs 83. The scan
+ports have a budget of 10 ns each way in shift mode.
+
+8. Views
+========
+
+The views are built by ``make views`` into ``build/views`` and are not kept
+in the repository. Each timing model and each constraint file is written in
+a session that loads its corner alone. The following table lists them.
+
+===============================  =========================================  ==================
+File                             Contents                                   Corners
+===============================  =========================================  ==================
+``clos_im.gds``                  layout, with pin shapes on drawing
+``clos_im.lef``                  abstract (section 2.2)
+``clos_im.v``                    netlist with scan and antenna diodes
+``clos_im_slow.spef``            parasitics                                 ss, max RC
+``clos_im_fast.spef``            parasitics                                 ff, min RC
+``clos_im_slow.lib``             timing model, mode func                    ss, 1.60 V, 100 C
+``clos_im_fast.lib``             timing model, mode func                    ff, 1.95 V, -40 C
+``clos_im_func_slow.sdc``,       constraints of mode func, one file a       ss and ff
+``clos_im_func_fast.sdc``        corner
+``clos_im_shift_slow.sdc``,      constraints of mode shift, one file a      ss and ff
+``clos_im_shift_fast.sdc``       corner
+===============================  =========================================  ==================
+
+The constraint files stand alone: they hold plain constraints only, name no
+path and source nothing. Each reads without a warning in a fresh timing
+session with the netlist, its parasitics and the kit's Liberty of its
+corner, and gives the same slacks as the project's own mode files.
+
+The timing models are written in mode ``func`` and also hold the scan pins,
+whose arcs hold in shift mode too. ``scan_en`` and ``test_mode`` have no
+arcs. The arcs carry no derate, so the chip must time the model with the
+block's 5% derate on cell delays, as the constraint files set it. The model
+cannot follow the resets' bound, which ignores clock latency, so
+``rst_core_n`` and ``rst_reg_n`` must be timed on the flat netlist. The
+worst setup and hold slack of every port group from each model lies within
+0.020 ns of the flat layout at the same corner (``make views-check-model``).
+
+9. Metal fill and antennas
+==========================
+
+No metal fill is inserted and the metal density was not checked. The chip
+must fill the block's area and check density on the whole die. The block
+passes sign-off's antenna check on its own wires (run 013), and the
+abstract gives the antenna areas that the chip's wires to the pins add to.
+
+10. Estimates and unchecked items
+=================================
+
+The SRAM macros have a typical-only timing view. Every timing figure on a
+path through an SRAM, the block's power and its static drop are estimates,
+and the timing models mark such arcs in their headers. The following were
+not checked:
+
+* metal density and fill;
+* the drop with the chip's own grid and bumps, since every met5 strap was
+  taken as a source;
+* the abstract in a chip-level placement or power grid, and an OVERLAP
+  layer for the L shape, which the kit's technology LEF lacks;
+* the reset pins in the timing models, whose bound the models can't hold,
+  so the resets must be timed on the flat netlist.

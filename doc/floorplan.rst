@@ -290,6 +290,11 @@ fixed from the floorplan stage on, and the file gives the centres to
 0.01 um, so the tolerance takes up only rounding, and a pin moved by one
 track fails.
 
+The pins did not move when the pin script began to read the file: the PINS
+section of the floorplan DEF (1,767 lines) is the same byte for byte as
+that of the former script, which placed the pins by group, and so are the
+whole floorplan, placed and routed DEFs.
+
 7.7 Power grid
 --------------
 

@@ -13,3 +13,4 @@ run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 011-largest-match,2026-12-20,GDS,0.533,0,0.096,0,0,,,largest-match arbiter (32046 synthesized cells); density limit 30% east of C1's upper half; sign-off slack electrical clocks pass
 012-review-signoff,2026-12-20,sign-off,0.655,0,0.085,0,0,439906,36565,whole sign-off PASS after the second review; largest match; handshake kept through a core reset
 013-closing,2026-12-20,sign-off,0.655,0,0.085,0,0,439906,36565,whole sign-off PASS with the die-area goal; pending list empty; mutant 26 caught by a directed match case; views with their checks
+014-release,2026-12-20,sign-off (release),0.655,0,0.085,0,0,439906,36565,release 1.0 from a clean clone of 3174d7f: make signoff with --release; SIGNOFF PASS 31 passed with record

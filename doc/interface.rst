@@ -294,6 +294,8 @@ Case                                               Outcome
 label write in the cycle after word 0 of a cell    the cell uses the old entry, later cells the new
 is transferred (the cycle the port reads it)
 counter write and an increment, same cycle          the write wins, the increment is lost
+increment of a counter at 0xFFFFFFFF               the counter stays at 0xFFFFFFFF (release 1.1;
+                                                   release 1.0 wraps to 0)
 cell queued and the last cell of that queue         both happen: the queue then holds the new cell only
 dequeued, same edge
 a dropped cell's slot and a read's slot freed,     both slots return to the free mask
@@ -357,7 +359,12 @@ Bits     Field
 11:0     outgoing label
 =======  ========================
 
-The counters are 32 bits, wrap modulo 2^32, and can be written.
+The counters are 32 bits and can be written. From release 1.1 a counter
+stops at 0xFFFFFFFF, and an event that finds it there leaves it unchanged. A
+register write sets any value, so a write of 0 starts a stopped counter again.
+Telemetry samples the counters at a low rate and could not tell a counter
+that wrapped from one that counted little, which is why release 1.1 stops
+them. Release 1.0 counters wrap modulo 2^32.
 
 ===  ==========================  =========================================
 i    Ingress port counter        Link counter

@@ -50,7 +50,7 @@ endif
 # Synthesis
 # ----------------------------------------------------------------------------
 
-SYNTH_DIR     := build/synth
+SYNTH_DIR     ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_SDC     ?= constraints/flow.sdc
 SYNTH_THREADS ?= 4

@@ -306,8 +306,8 @@ channel limits of run 007, places 35,730 cells (run 008).
 The testbench (``tb/``) is self-checking. Its reference model is written from
 this specification and the interface document, and predicts every link word,
 every request entry, ``ing<p>_ready`` and every counter. The bench compares
-all outputs in every cycle. It has twelve runs, which the following table
-lists.
+all outputs in every cycle. Release 1.0 has twelve runs, and release 1.1
+adds ``test=counter_stop``. The following table lists them.
 
 ======================  ===================================================
 Run                     Purpose
@@ -331,8 +331,12 @@ Run                     Purpose
                         cases that only a largest match serves, and 1,584
                         slots over pairs of assignments, with and without
                         a grant on link 0
-``test=counters``       register map, counter preset and wrap, writes
-                        against counting, back-to-back accesses
+``test=counters``       register map, counter presets, which wrap in
+                        release 1.0 and stop in release 1.1, writes against
+                        counting, back-to-back accesses
+``test=counter_stop``   release 1.1 only: every counter stopped, started
+                        again by a write of 0, and written in the cycle of
+                        one of its own events
 ``test=random``         random traffic, grants, errors and accesses, with
                         grants that link order alone would serve less well
 ======================  ===================================================
@@ -376,6 +380,59 @@ sweeps cut label reads and writes only, and run without cell traffic. A
 write repeated after a core reset is not checked to be repeated only once.
 The random run requires at least 5 slots that only a reassignment serves in
 full, against 67 seen with seed 1 in its 12,000 cycles.
+
+From release 1.1 a counter stops at 0xFFFFFFFF (interface section 7.2). The
+model keeps every count without the stop and clips the range of values that
+a read accepts at 0xFFFFFFFF, because a stopping counter holds the lesser of
+its count since the last write and the stop. A read near the stop therefore
+accepts exactly the values that the interface allows, and never a wrapped
+one. ``test=counter_stop`` takes the 32 counters in turn. Each is written
+0xFFFFFFFE and must read 0xFFFFFFFF after two of its events, then written 0
+and must read 1 after one more. Each is then written in the same core cycle
+as one of its own events, and every read must give the written value or one
+more. The following table gives how each counter's event meets the write.
+
+==========================================  ==========================================
+Counters                                    Event against the write
+==========================================  ==========================================
+cells accepted, HEC errors, label misses    word 15 of one cell, swept in core-cycle
+and CRC-32 errors of each port              steps from 3 cycles before ``reg_req``
+                                            rises to 3 after ``reg_ack``
+framing errors of each port                 a stray word in every cycle of the access,
+                                            at each of the four register phases
+cells sent and stored-check failures of     the grant of a queued cell, swept in the
+each link                                   same steps
+grants that found no cell of each link      a grant of an empty queue, swept in the
+                                            same steps
+==========================================  ==========================================
+
+Each sweep takes 26 steps and must see both outcomes, the written value and
+one more, which shows that it crossed the write. The following table gives
+the results of the run with seed 1 on the release 1.1 RTL and on faulty
+copies of it. The patches in ``eco/faults/`` apply to the patched copy.
+
+=================================  ============================================
+RTL                                ``test=counter_stop``
+=================================  ============================================
+release 1.1                        ``BENCH PASS``, 84,834 core cycles, 3 s with
+                                   the simulator on four threads
+release 1.0                        ``BENCH FAIL counter_stop: 64 errors``, every
+                                   counter reads 0 after 0xFFFFFFFE and two
+                                   events
+``counters_wrap.patch``            ``BENCH FAIL counter_stop: 64 errors``, as
+                                   release 1.0
+``counter_event_wins.patch``       ``BENCH FAIL counter_stop: 92 errors``, a
+                                   write lost to an event at every counter
+``counter_write_and_event.patch``  ``BENCH PASS``
+=================================  ============================================
+
+A counter that takes both the write and the increment of the same cycle
+passes the run. At the pins it reads like a counter whose write takes effect
+one cycle earlier, which the interface allows, so no read tells the two
+apart. The run was made at the default core period only. The sweeps keep
+the register tick near the middle of a core cycle, since the two clocks drift
+slowly against each other in simulation, and a sweep in which the tick moves
+by a quarter cycle fails.
 
 The bench prints the figures that the specification's limits hold.
 

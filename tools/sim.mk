@@ -2,7 +2,8 @@
 # sim.mk  Simulator runs of the project's own checks
 # ----------------------------------------------------------------------------
 
-SIM_DIR        := build/sim
+SIM_DIR        ?= build/sim
+SIM_BENCH      ?= tb
 KIT_CELL_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODEL     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
@@ -64,7 +65,7 @@ reset-readback:
 	   echo "-v $(KIT_CELL_MODEL)/primitives.v"; echo "-v $(KIT_CELL_MODEL)/sky130_fd_sc_hd.v"; \
 	   echo "$(CURDIR)/tb/sram_fault_pkg.sv"; echo "$(CURDIR)/tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"; \
 	   for file in $(RTL_FILES); do echo "$(CURDIR)/$$file"; done; \
-	   echo "$(CURDIR)/tb/clos_im_model_pkg.sv"; echo "$(CURDIR)/tb/clos_im_tb.sv"; } > $(READBACK_DIR)/bench.f
+	   echo "$(CURDIR)/$(SIM_BENCH)/clos_im_model_pkg.sv"; echo "$(CURDIR)/$(SIM_BENCH)/clos_im_tb.sv"; } > $(READBACK_DIR)/bench.f
 	cd $(READBACK_DIR) && for test in core_reset reg_reset; do \
 	    $(SIM_EXE) sim -f bench.f --top clos_im_tb --seed 1 +test=$$test +full_readback > $$test.log 2>&1 & \
 	  done; wait

@@ -99,7 +99,7 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 # The checker refuses paths through a link and inputs in its own folder, so
 # it runs in the real build folder, with its inputs one folder below.
 NETLIST   ?= $(SYNTH_NETLIST)
-EQUIV_DIR := $(realpath build)/synth/eqcheck
+EQUIV_DIR := $(realpath build)/$(patsubst build/%,%,$(SYNTH_DIR))/eqcheck
 
 .PHONY: equivalence
 equivalence: $(NETLIST) $(KIT_LIB_SLOW) $(KIT_SRAM_LIB)

@@ -64,7 +64,6 @@
       "+test=reg_reset",
       "+test=collisions",
       "+test=counters",
-      "+test=counter_stop",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"

@@ -1,4 +1,4 @@
-Counters stop at 0xFFFFFFFF in the reference model, and test=counter_stop checks the stop of release 1.1
+Counters stop at 0xFFFFFFFF in the reference model, and test=counters also runs the stop checks of release 1.1 (test=counter_stop alone)
 
 --- a/tb/clos_im_model_pkg.sv
 +++ b/tb/clos_im_model_pkg.sv
@@ -512,10 +512,15 @@ Counters stop at 0xFFFFFFFF in the reference model, and test=counter_stop checks
    // Run: random
    // --------------------------------------------------------------------------
  
-@@ -2866,6 +3202,7 @@
+@@ -2865,7 +3201,11 @@
+       "core_reset"    : run_core_reset();
        "reg_reset"     : run_reg_reset();
        "collisions"    : run_collisions();
-       "counters"      : run_counters();
+-      "counters"      : run_counters();
++      "counters"      : begin
++        run_counters();
++        run_counter_stop();
++      end
 +      "counter_stop"  : run_counter_stop();
        "random"        : run_random();
        default         : error($sformatf("no run named %s", test_name));

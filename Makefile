@@ -14,6 +14,7 @@ include flow/models.mk
 include tools/scan.mk
 include tools/sim.mk
 include tools/proof.mk
+include eco/eco1.mk
 
 # ----------------------------------------------------------------------------
 # Entry points
@@ -22,10 +23,11 @@ include tools/proof.mk
 .PHONY: help check place route signoff model own-checks
 
 help:
-	@echo "make check     CI: lock, design, bench, mutants, flow to placement, equivalence, early sign-off, reset checks, match proof"
+	@echo "make check     CI: lock, design, bench, mutants, flow to placement, equivalence, early sign-off, reset checks, match proof, and the ECO's lock, design and bench"
 	@echo "make place     kit, synthesis and the flow through global placement"
-	@echo "make signoff   everything to GDS and the views, the whole sign-off run and the project's own checks"
-	@echo "make views     hand-off views and their checks: GDS, LEF, Liberty, netlist, SPEF and SDC"
+	@echo "make signoff   releases 1.0 and 1.1 to GDS and views, both sign-off runs and the project's own checks"
+	@echo "make views     hand-off views of release 1.1 and their checks: GDS, LEF, Liberty, netlist, SPEF and SDC"
+	@echo "make views-1.0 the same views of release 1.0"
 	@echo "make model     protocol models (outside CI)"
 
 place: kit synth flow-place
@@ -48,7 +50,13 @@ signoff-ci:
 signoff-early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED) --out build/signoff/early
 
-check: signoff-ci place flow-check equivalence-placed signoff-early reset-check reset-readback match-proof
+# The ECO of release 1.1: its lock, design description and bench on the
+# patched copy
+.PHONY: signoff-ci-eco
+signoff-ci-eco: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco1
+
+check: signoff-ci signoff-ci-eco place flow-check equivalence-placed signoff-early reset-check reset-readback match-proof
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist, with scan
@@ -70,6 +78,15 @@ own-checks: kit-check match-proof match-proof-cut match-proof-mutant enqueue-pro
 # SIGNOFF_ARGS takes --record or --release
 SIGNOFF_ARGS ?=
 
-signoff: route flow-clocks flow-paths views flow-picture-routed
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/clos_im; status=$$?; \
-	  $(MAKE) own-checks || status=1; exit $$status
+ECO_CONFIG := signoff/clos_im_eco1.toml
+
+# Release 1.0 is rebuilt to GDS and its views, then the ECO of release 1.1
+# runs on its routed database. Both sign-off runs and both sets of own
+# checks run even when one fails.
+signoff: route flow-clocks flow-paths views-1.0 eco-final views eco-picture
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/clos_im || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/clos_im_eco1 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
+	exit $$status

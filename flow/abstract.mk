@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # Included by the top Makefile after flow/flow.mk.
 
-ABSTRACT_WORK     = $(FLOW_WORK)/abstract
+ABSTRACT_WORK     = $(FLOW_WORK)/abstract/$(FLOW_VARIANT)
 ABSTRACT_DB       = $(FLOW_RESULTS)/6_final.odb
 ABSTRACT_DEF      = $(FLOW_RESULTS)/6_final.def
 ABSTRACT_LEF      = $(FLOW_VIEWS)/clos_im.lef
@@ -30,7 +30,7 @@ abstract_read = \
   grep -hiE "warning|error|^abstract_read" $(2)_openroad.log $(2)_klayout.log; \
   test $$status -eq 0 && ! grep -qiE "warning|error" $(2)_openroad.log $(2)_klayout.log
 
-views-abstract: flow-final
+views-abstract: $(FLOW_FINAL)
 	@mkdir -p $(ABSTRACT_WORK) $(FLOW_VIEWS)
 	rm -f $(ABSTRACT_LEF)
 	@$(call abstract_write,$(ABSTRACT_LEF),$(ABSTRACT_OVERLAP),$(ABSTRACT_WORK)/abstract.log)

@@ -34,7 +34,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_sync = cmp -s $(1) $(2) || cp $(1) $(2)
 
 .PHONY: flow-inputs flow-floorplan flow-place flow-report flow-picture flow-check flow-check-routed flow-check-cases
-.PHONY: flow-cts flow-route flow-eco flow-final flow-spef flow-clocks flow-clocks-cases flow-picture-routed views flow-paths
+.PHONY: flow-cts flow-route flow-eco flow-final flow-spef flow-clocks flow-clocks-cases flow-picture-routed views-variant flow-paths
 
 flow-inputs: $(FLOW_KIT)/kit.mk
 	@test -f $(FLOW_NETLIST) || { echo "flow: no netlist $(FLOW_NETLIST)"; exit 1; }
@@ -102,7 +102,11 @@ flow-report: flow-place
 # Parasitics, clocks and hand-off views
 # ----------------------------------------------------------------------------
 FLOW_SPEF  = $(foreach corner,slow fast,$(FLOW_RESULTS)/6_final_$(corner).spef)
-FLOW_VIEWS = $(abspath build/views)
+FLOW_VIEWS = $(abspath build/views/$(FLOW_VARIANT))
+
+# The rules below read a final layout, which a variant may make by a rule of
+# its own (an ECO).
+FLOW_FINAL ?= flow-final
 
 # Scripts run through the stock run target, which loads the corners. Each use
 # below also checks for the files or lines that its script must leave.
@@ -116,7 +120,7 @@ $(FLOW_SPEF) &: $(FLOW_RESULTS)/6_final.odb flow/extract.tcl
 	  test -s $$file || { echo "extract: no $$file"; tail -5 $(call flow_log,6_extract); exit 1; }; \
 	done
 
-flow-spef: flow-final
+flow-spef: $(FLOW_FINAL)
 	@$(MAKE) --no-print-directory $(FLOW_SPEF)
 
 # Insertion delay and skew of each clock at each corner, from the final layout
@@ -142,7 +146,7 @@ FLOW_VIEW_FILES = clos_im.gds clos_im.lef clos_im.v \
                   $(foreach corner,slow fast,clos_im_$(corner).lib clos_im_$(corner).spef) \
                   $(foreach mode,func shift,$(foreach corner,slow fast,clos_im_$(mode)_$(corner).sdc))
 
-views: flow-spef
+views-variant: flow-spef
 	@mkdir -p $(FLOW_VIEWS)
 	rm -f $(addprefix $(FLOW_VIEWS)/,$(FLOW_VIEW_FILES))
 	$(MAKE) --no-print-directory views-abstract views-models views-sdc views-check-sdc views-check-model
@@ -163,7 +167,7 @@ flow-picture: flow-place
 	convert $(FLOW_REPORTS)/placed_large.png -resize 640x -colors 64 -strip PNG8:doc/placed.png
 
 # The routed picture goes to the documents, small enough to be committed.
-flow-picture-routed: flow-final
+flow-picture-routed: $(FLOW_FINAL)
 	@mkdir -p $(FLOW_REPORTS)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" \
 	  PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(FLOW_REPORTS)/routed_large.png \
@@ -185,7 +189,7 @@ flow-check: flow-place
 
 # The final stage deletes the routing obstructions before it writes its DEF,
 # so the check is told that it reads the final layout.
-flow-check-routed: flow-final
+flow-check-routed: $(FLOW_FINAL)
 	@mkdir -p $(FLOW_REPORTS)
 	$(call flow_check,$(FLOW_RESULTS)/6_final.def,CHECK_FINAL=1) > $(FLOW_REPORTS)/check_floorplan_routed.txt 2>&1; \
 	  status=$$?; $(call flow_check_report,$(FLOW_REPORTS)/check_floorplan_routed.txt); exit $$status

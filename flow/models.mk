@@ -7,7 +7,7 @@
 MODELS_CORNERS := slow fast
 MODELS_MODES   := func shift
 MODELS_THREADS ?= 4
-MODELS_WORK     = $(FLOW_WORK)/models
+MODELS_WORK     = $(FLOW_WORK)/models/$(FLOW_VARIANT)
 MODELS_NETLIST  = $(FLOW_VIEWS)/clos_im.v
 MODELS_LIBERTY  = $(foreach corner,$(MODELS_CORNERS),$(FLOW_VIEWS)/clos_im_$(corner).lib)
 MODELS_SPEF     = $(foreach corner,$(MODELS_CORNERS),$(FLOW_VIEWS)/clos_im_$(corner).spef)

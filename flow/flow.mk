@@ -37,6 +37,7 @@ flow_sync = cmp -s $(1) $(2) || cp $(1) $(2)
 .PHONY: flow-cts flow-route flow-eco flow-final flow-spef flow-clocks flow-clocks-cases flow-picture-routed views-variant flow-paths
 
 flow-inputs: $(FLOW_KIT)/kit.mk
+	@test "$(FLOW_FINAL)" = flow-final || { echo "flow: variant $(FLOW_VARIANT) is made by $(FLOW_FINAL), not by the flow's stages"; exit 1; }
 	@test -f $(FLOW_NETLIST) || { echo "flow: no netlist $(FLOW_NETLIST)"; exit 1; }
 	@test -f $(FLOW_SDC) || { echo "flow: no constraints $(FLOW_SDC)"; exit 1; }
 	@mkdir -p $(FLOW_RESULTS)

@@ -14,8 +14,10 @@ an outline of 1,987.66 x 1,419.84 um (2.822 mm2). The block is L-shaped: the
 northeast corner, 397.53 um wide and 354.96 um high, holds nothing of the
 block on any layer and is reserved for the die's process and total-dose
 monitor. The block routes signals on met1 to met4 and carries its supply
-on met4 and met5, with its supply pins on met5. Figures in this document
-come from the closing sign-off run (run 013) unless another run is named.
+on met4 and met5, with its supply pins on met5. This document describes
+release 1.1, whose changes against release 1.0 are listed in section 11.
+Figures in this document come from the sign-off run of the ECO of release
+1.1 (run 015) unless another run is named.
 
 2. Pins
 =======
@@ -110,20 +112,20 @@ west edge.
 Each clock has its own tree inside the block, from its south pin. The
 following table gives the clock arrival at the block's registers for each
 clock and corner, with the spread of the arrivals, from the project's clock
-report on the layout of run 013 (``make flow-clocks``). The chip balances
-its trees against these figures.
+report on the layout of release 1.1 (run 015, ``make own-checks-eco``). The
+chip balances its trees against these figures.
 
 =========  ======================  ========  ============  ============  ==========
 Clock      Corner                  Sinks     Minimum       Maximum       Spread
 =========  ======================  ========  ============  ============  ==========
-clk_core   ss, 1.60 V, 100 C       7,612     2.279 ns      2.779 ns      0.500 ns
-clk_core   ff, 1.95 V, -40 C       7,612     0.849 ns      1.045 ns      0.196 ns
-clk_reg    ss, 1.60 V, 100 C       83        0.896 ns      1.031 ns      0.135 ns
-clk_reg    ff, 1.95 V, -40 C       83        0.333 ns      0.378 ns      0.045 ns
+clk_core   ss, 1.60 V, 100 C       7,612     2.281 ns      2.781 ns      0.500 ns
+clk_core   ff, 1.95 V, -40 C       7,612     0.849 ns      1.046 ns      0.197 ns
+clk_reg    ss, 1.60 V, 100 C       83        0.917 ns      1.064 ns      0.147 ns
+clk_reg    ff, 1.95 V, -40 C       83        0.341 ns      0.385 ns      0.044 ns
 =========  ======================  ========  ============  ============  ==========
 
 The SRAM clock pins are on the ``clk_core`` tree and are reached within
-the register spread (2.283 to 2.663 ns slow, 0.858 to 0.995 ns fast).
+the register spread (2.285 to 2.670 ns slow, 0.859 to 0.997 ns fast).
 Sign-off measures the skew of the registers at the ports against their mean
 arrival as 0.122 ns for ``clk_core`` and 0.025 ns for ``clk_reg`` at the slow
 corner (run 013).
@@ -136,15 +138,15 @@ The timing budgets at the pins are those of the interface specification
 The hand-off constraints write that reference point out as numbers: each
 input delay is its budget plus the clock arrival at the register nearest
 the mean, and each output delay its budget less that arrival. The following
-table gives the arrivals, which hold for this layout only.
+table gives the arrivals of release 1.1, which hold for its layout only.
 
 =========  ======================  ==========  ==========  ==========
 Clock      Corner                  Early       Late        Mean
 =========  ======================  ==========  ==========  ==========
-clk_core   ss, 1.60 V, 100 C       2.410 ns    2.664 ns    2.537 ns
-clk_core   ff, 1.95 V, -40 C       0.903 ns    0.998 ns    0.950 ns
-clk_reg    ss, 1.60 V, 100 C       0.916 ns    1.012 ns    0.964 ns
-clk_reg    ff, 1.95 V, -40 C       0.340 ns    0.376 ns    0.358 ns
+clk_core   ss, 1.60 V, 100 C       2.419 ns    2.673 ns    2.546 ns
+clk_core   ff, 1.95 V, -40 C       0.905 ns    1.000 ns    0.953 ns
+clk_reg    ss, 1.60 V, 100 C       0.937 ns    1.036 ns    0.986 ns
+clk_reg    ff, 1.95 V, -40 C       0.346 ns    0.382 ns    0.364 ns
 =========  ======================  ==========  ==========  ==========
 
 A chip tree that reaches the block's clock pin earlier than the chip's own
@@ -194,9 +196,11 @@ ports have a budget of 10 ns each way in shift mode.
 8. Views
 ========
 
-The views are built by ``make views`` into ``build/views`` and are not kept
-in the repository. Each timing model and each constraint file is written in
-a session that loads its corner alone. The following table lists them.
+The views of release 1.1 are built from the ECO's layout by ``make views``
+into ``build/views/eco1``, and those of release 1.0 by ``make views-1.0``
+into ``build/views/base``. They are not kept in the repository. Each timing
+model and each constraint file is written in a session that loads its corner
+alone. The following table lists them.
 
 ===============================  =========================================  ==================
 File                             Contents                                   Corners
@@ -251,3 +255,35 @@ not checked:
   layer for the L shape, which the kit's technology LEF lacks;
 * the reset pins in the timing models, whose bound the models can't hold,
   so the resets must be timed on the flat netlist.
+
+11. Releases
+============
+
+The following table gives each release with the commit and the sign-off run
+that released it. A release's views come only from its own layout.
+
+=======  =========  ===========  ===========  ========================================
+Release  Commit     Run          Views        Change
+=======  =========  ===========  ===========  ========================================
+1.0      3174d7f    014          views-1.0    first release
+1.1      RELEASE11  016          views        statistics counters stop at 0xFFFFFFFF
+=======  =========  ===========  ===========  ========================================
+
+Release 1.1 changes only the 32 statistics counters. From 1.1 a counter
+stops at 0xFFFFFFFF, where release 1.0 wrapped to 0 (interface sections 6.3
+and 7.2). Register writes, addresses, latency and throughput are those of
+release 1.0. The change was made as an ECO on the routed layout of release
+1.0, which kept every port, pin shape, pin order, the outline, the clock
+tree and the place of every cell that still serves (run 015).
+
+For the chip nothing changes at the pins. The abstract of 1.1 has the same
+pins, shapes, obstructions and supply straps as that of 1.0, and differs
+only in the antenna areas of 11 input pins (seven data pins of ingress
+port 3, three of ``reg_addr`` and ``scan_in[7]``), whose nets the router
+took a new way. The timing models, netlist, parasitics and hand-off constraints
+are re-issued from the ECO's layout, and the chip must replace every view
+of 1.0 with that of 1.1. The largest change of a port's timing between the
+two layouts is 0.058 ns, in the setup slack of the register port's inputs
+(26.15 ns), and the clock arrivals of section 5.1 moved by at most
+0.033 ns.
+

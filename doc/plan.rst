@@ -276,7 +276,16 @@ The RTL is frozen at the commit that declares it in the README. Later changes
 to the RTL need a reason from a report, a review or a failing test. The
 second review of the plan (design review, section 3) changed the match
 arbiter and the register side of the register port after the freeze. The
-outline did not change. The
+outline did not change.
+
+Release 1.0 is frozen as a whole: its RTL, bench, constraints and flow
+rebuild its routed layout. Release 1.1, in which the counters stop
+(interface section 7.2), is an ECO on that layout. Its RTL and bench
+changes are patches in ``eco/`` that apply to a copy, the registers whose
+cones changed are found by comparing the two synthesized netlists, and the
+patched cones are copied into the routed database with every released cell
+held in place (run 015). The counters' cones, 4,365 gates after synthesis,
+add about 1,200 cells to the layout, all in the west band. The
 frozen outline is 1,987.66 x 1,419.84 um (2.822 mm2), with a core of
 1,976.62 x 1,408.96 um (2.785 mm2), derived in section 7.1 from the measured
 cell area.
@@ -306,8 +315,10 @@ channel limits of run 007, places 35,730 cells (run 008).
 The testbench (``tb/``) is self-checking. Its reference model is written from
 this specification and the interface document, and predicts every link word,
 every request entry, ``ing<p>_ready`` and every counter. The bench compares
-all outputs in every cycle. Release 1.0 has twelve runs, and release 1.1
-adds ``test=counter_stop``. The following table lists them.
+all outputs in every cycle. It has twelve runs, which the following table
+lists. In release 1.1 ``test=counters`` goes on into the checks of
+``test=counter_stop``, which can also run alone, so that the sign-off bench
+keeps its twelve runs.
 
 ======================  ===================================================
 Run                     Purpose
@@ -410,6 +421,8 @@ Each sweep takes 26 steps and must see both outcomes, the written value and
 one more, which shows that it crossed the write. The following table gives
 the results of the run with seed 1 on the release 1.1 RTL and on faulty
 copies of it. The patches in ``eco/faults/`` apply to the patched copy.
+The sign-off configuration of release 1.1 plants the first two and requires
+``test=counters`` to fail on each.
 
 =================================  ============================================
 RTL                                ``test=counter_stop``

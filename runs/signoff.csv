@@ -16,3 +16,20 @@ clos_im,setup_slack_ns,0.655253
 clos_im,synth_cells,31893
 clos_im,timed_endpoints,40420
 clos_im,wire_length_um,2.65004e+06
+clos_im_eco1,bench_buffer_cells,32
+clos_im_eco1,bench_grant_latency_cycles,6
+clos_im_eco1,bench_ingress_cycles_per_cell,17
+clos_im_eco1,bench_link_cycles_per_cell,16
+clos_im_eco1,cell_area_um2,445281
+clos_im_eco1,core_area_um2,2.78498e+06
+clos_im_eco1,die_area_um2,2.82216e+06
+clos_im_eco1,excepted_endpoints,6240
+clos_im_eco1,exceptions,12
+clos_im_eco1,hold_slack_ns,0.084753
+clos_im_eco1,max_delays_ns,63.333
+clos_im_eco1,period_ns,13.333
+clos_im_eco1,power_mw,155.89
+clos_im_eco1,setup_slack_ns,0.655253
+clos_im_eco1,synth_cells,33630
+clos_im_eco1,timed_endpoints,40420
+clos_im_eco1,wire_length_um,2.72241e+06

@@ -15,3 +15,4 @@ run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 013-closing,2026-12-20,sign-off,0.655,0,0.085,0,0,439906,36565,whole sign-off PASS with the die-area goal; pending list empty; mutant 26 caught by a directed match case; views with their checks
 014-release,2026-12-20,sign-off (release),0.655,0,0.085,0,0,439906,36565,release 1.0 from a clean clone of 3174d7f: make signoff with --release; SIGNOFF PASS 31 passed with record
 015-eco1,2026-12-20,sign-off (ECO of release 1.1),0.655,0,0.085,45,0,445281,39429,counter stop as an ECO on the routed layout of 1.0: 3704 cells added and 2515 removed and 0 moved; overflow is the incremental global route's and detailed routing cleared it; cells counted in the routed layout; SIGNOFF PASS clos_im_eco1 31 passed with record
+016-release,2026-12-20,sign-off (release of 1.0 and 1.1),0.655,0,0.085,45,0,445281,39429,release 1.1 from a clean clone of bf59c04: make signoff with --release; SIGNOFF PASS clos_im 31 passed and clos_im_eco1 32 passed with record; figures of runs 014 and 015

@@ -266,7 +266,7 @@ that released it. A release's views come only from its own layout.
 Release  Commit     Run          Views        Change
 =======  =========  ===========  ===========  ========================================
 1.0      3174d7f    014          views-1.0    first release
-1.1      bf59c04  016          views        statistics counters stop at 0xFFFFFFFF
+1.1      bf59c04    016          views        statistics counters stop at 0xFFFFFFFF
 =======  =========  ===========  ===========  ========================================
 
 Release 1.1 changes only the 32 statistics counters. From 1.1 a counter

@@ -61,7 +61,7 @@ synth: $(SYNTH_NETLIST)
 
 # The netlist follows the content of its inputs, not their dates: the stamp
 # is rewritten only when the digest of the inputs and settings changes.
-SYNTH_INPUTS := $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl \
+SYNTH_INPUTS := $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_EXTRA_INPUTS) tools/synth.tcl \
                 $(KIT_LIB_SLOW) $(KIT_SRAM_LIB) $(KIT_TECH_LEF)
 SYNTH_STAMP  := $(SYNTH_DIR)/inputs.sha256
 
@@ -77,6 +77,7 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	mkdir -p $(SYNTH_DIR)
 	@echo "$(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log"
 	@SYNTH_OUT=$(SYNTH_DIR) \
+	DESIGN_DIR=$(CURDIR)/constraints \
 	SYNTH_TOP=$(DESIGN_TOP) \
 	SYNTH_SDC=$(SYNTH_SDC) \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
@@ -89,7 +90,7 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	RTL_FILES="$(RTL_FILES)" \
 	RTL_INCLUDES="$(RTL_INCLUDES)" \
 	$(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	    || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 
 # ----------------------------------------------------------------------------

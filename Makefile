@@ -15,6 +15,7 @@ include tools/scan.mk
 include tools/sim.mk
 include tools/proof.mk
 include eco/eco1.mk
+include grade/grade.mk
 
 # ----------------------------------------------------------------------------
 # Entry points

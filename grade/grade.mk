@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# grade.mk  Release 2.0: the 90 MHz grade of clos_im, a new layout
+# ----------------------------------------------------------------------------
+
+GRADE_NAME    := 90mhz
+GRADE_SRC     := build/grade/src
+GRADE_SYNTH   := build/grade/synth
+GRADE_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch $(wildcard grade/grade_rtl.patch)
+GRADE_DESIGN  := grade/design.json
+GRADE_SDC_DIR := constraints/90mhz
+GRADE_CONFIG  := signoff/clos_im_90mhz.toml
+
+# ----------------------------------------------------------------------------
+# Patched copy: the function of release 1.1 and the grade's own change
+# ----------------------------------------------------------------------------
+
+.PHONY: grade-sources grade-synth
+grade-sources: $(GRADE_SRC)/patched.sha256
+
+$(GRADE_SRC)/patched.sha256: $(wildcard rtl/*.sv tb/*.sv) $(GRADE_PATCHES)
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r rtl tb $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do \
+	  patch -s -p1 -d $(GRADE_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(GRADE_SRC) && sha256sum rtl/*.sv tb/*.sv > patched.sha256
+
+# ----------------------------------------------------------------------------
+# Variables of the grade's builds
+# ----------------------------------------------------------------------------
+# The rules of the 75 MHz build run again on the grade's RTL, constraints,
+# layout and bench, each with folders of its own.
+GRADE_RESULTS = $(FLOW_WORK)/results/sky130hd/clos_im/$(GRADE_NAME)
+GRADE_VARS = FLOW_VARIANT=$(GRADE_NAME) FLOW_CONFIG=$(abspath flow/config_90mhz.mk) \
+             FLOW_NETLIST=$(abspath $(GRADE_SYNTH))/clos_im.v FLOW_SDC=$(abspath $(GRADE_SDC_DIR))/flow.sdc \
+             FLOW_SDC_ALL="$(abspath $(wildcard constraints/*.sdc $(GRADE_SDC_DIR)/*.sdc))" \
+             DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_SYNTH) SYNTH_SDC=$(GRADE_SDC_DIR)/flow.sdc \
+             SYNTH_EXTRA_INPUTS="$(wildcard $(GRADE_SDC_DIR)/*.sdc)" \
+             SCAN_RESULTS=$(GRADE_RESULTS) SCAN_SIM_DIR=build/scan/sim_$(GRADE_NAME) \
+             SIM_DIR=build/sim/$(GRADE_NAME) SIM_BENCH=$(GRADE_SRC)/tb
+
+grade-synth: grade-sources
+	$(MAKE) --no-print-directory synth $(GRADE_VARS)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+.PHONY: grade-place grade-report grade-route
+grade-place: kit grade-synth
+	@$(MAKE) --no-print-directory flow-place $(GRADE_VARS)
+
+grade-report: grade-place
+	@$(MAKE) --no-print-directory flow-report $(GRADE_VARS)
+
+grade-route: grade-place
+	@$(MAKE) --no-print-directory flow-final $(GRADE_VARS)

@@ -219,3 +219,20 @@ flow-paths: flow-spef
 	  grep -q "^report_paths: " $(call flow_log,6_paths_$$corner) || exit 1; \
 	done
 	python3 scripts/worst_paths.py --flow $(FLOW_REPORTS)
+
+# Worst slack of each endpoint class (scripts/endpoint_classes.py) on one
+# stage's database, on placement estimates, global routes or the extracted
+# parasitics of the final layout
+CLASSES_STAGE      ?= 4_1_cts
+CLASSES_PARASITICS ?= placement
+CLASSES_OUT         = $(FLOW_REPORTS)/classes_$(CLASSES_STAGE)
+
+.PHONY: flow-classes
+flow-classes:
+	@mkdir -p $(FLOW_REPORTS)
+	$(call flow_run,scripts/report_classes.tcl,classes_$(CLASSES_STAGE),CLASSES_DB=$(CLASSES_STAGE).odb \
+	  CLASSES_SDC=$(if $(filter 6_final,$(CLASSES_STAGE)),6_final.sdc,$(patsubst 4_1_cts,4_cts,$(CLASSES_STAGE)).sdc) \
+	  CLASSES_SPEF_DIR=$(CLASSES_PARASITICS) CLASSES_OUT=$(CLASSES_OUT))
+	@grep -q "^report_classes: " $(call flow_log,classes_$(CLASSES_STAGE)) \
+	  || { grep -E "Error|ERROR" $(call flow_log,classes_$(CLASSES_STAGE)) | tail -5; exit 1; }
+	python3 scripts/endpoint_classes.py $(CLASSES_OUT)

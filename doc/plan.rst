@@ -546,3 +546,148 @@ the arbiter were written by the arbiter's author and share the table of the
 24 assignments, so the testbench's reference model, written apart from the
 RTL, is the independent check of the rule itself. The checker's verdicts are
 listed in Wynyard-IM tools, section 4.1.
+
+11. The 90 MHz grade
+====================
+
+11.1 Grade and drop-in rules
+----------------------------
+
+Release 2.0 is a faster grade of the block, ``clos_im_90mhz``, for a switch
+that runs its modules at 90 MHz (2.88 Gb/s a port). It is a drop-in
+replacement for the 75 MHz macro of release 1.1, so the chip can swap one
+abstract for the other without moving a wire. It keeps the function of
+release 1.1, every port and its cycle behaviour, the register map, the
+outline, the keep-out, the signal pins with their shapes and order, and the
+met5 supply straps with their nets, pitch, offset and width. Only the core
+clock in mode ``func`` changes, to 11.111 ns at ss 1.60 V 100 C with the
+same uncertainty (0.4 ns setup, 0.05 ns hold) and 5% on-chip variation.
+Scan shift and the register clock stay at 20 MHz.
+
+Throughput and latency are counted in core cycles and do not change: 17
+cycles a cell at ingress, 16 a cell on a link, 32 cells a buffer and 6
+cycles from grant to first link word. The testbench of release 1.1 judges
+the grade unchanged, at the grade's period. Logic may move between pipeline
+stages and across the grant and port registers, but no cycle is added.
+Placement, the macro positions inside their columns, the clock tree, the
+met4 straps and the routing are free, since the grade is a new layout.
+
+The RTL of releases 1.0 and 1.1 stays as released. A change that the grade
+needs is a patch of its own (``grade/``), applied to a copy that already
+carries the counter patch of release 1.1, and every netlist of the grade is
+proved equal to that copy.
+
+11.2 Port budgets
+-----------------
+
+The central modules and the decoders move to the same grade, so each
+budget at a core-clock port keeps its share of the period. It is the 75 MHz
+budget times 75/90, rounded up to 10 ps. The same rule gives the grade the
+budgets that are the specification's own: the ready output, and the scan
+ports in mode ``func``, where ``scan_out`` still carries chain data. Their
+10 ns at 75 MHz would leave a scan-out path 0.711 ns at 11.111 ns, less
+than the 0.85 ns of clock-to-output and output buffer at ss. The budgets of
+the grade are given in the following table.
+
+==============================  ==========  ==========  ====================
+Ports                           75 MHz      90 MHz      Clock
+==============================  ==========  ==========  ====================
+``ing*`` inputs                 5.3 ns      4.42 ns     ``clk_core``
+``ing*_ready``                  7.3 ns      6.09 ns     ``clk_core``
+``gnt*``                        7.3 ns      6.09 ns     ``clk_core``
+``lnk*``                        7.3 ns      6.09 ns     ``clk_core``
+``req_*``                       6.7 ns      5.59 ns     ``clk_core``
+``scan_in[6:0]``, ``scan_out[6:0]``  10 ns  8.34 ns     ``clk_core``
+``scan_in[7]``, ``scan_out[7]`` 10 ns       10 ns       ``clk_reg``
+``reg_*``                       20 ns       20 ns       ``clk_reg``
+==============================  ==========  ==========  ====================
+
+In mode ``shift`` every port keeps its 75 MHz budget, since shift runs at
+20 MHz in both grades. Budgets count from the mean clock arrival at the
+block's registers, as in section 6.
+
+11.3 Clock arrivals
+-------------------
+
+The chip balances its tree against the block's mean clock arrival at its
+port registers (integration notes, section 5.2), and a port budget counted
+from the block's own mean cannot show a shift of that mean. The grade keeps
+the arrivals of release 1.1 within 0.05 ns, as goals on the sign-off
+figures of the mean arrival, which the following table gives.
+
+==========  =====================  ==================
+Clock       Corner                 Mean arrival
+==========  =====================  ==================
+clk_core    ss, 1.60 V, 100 C      2.546 +- 0.05 ns
+clk_core    ff, 1.95 V, -40 C      0.953 +- 0.05 ns
+clk_reg     ss, 1.60 V, 100 C      0.986 +- 0.05 ns
+clk_reg     ff, 1.95 V, -40 C      0.364 +- 0.05 ns
+==========  =====================  ==================
+
+A later ff mean of 0.097 ns would turn the worst port hold of release 1.1
+(+0.085 ns at ``ing2_data[3]``) into a miss in the chip. Skew inside the
+block may serve timing only at registers that are not port registers, or
+within the sign-off limit of 3% of the period or 0.5 ns around the mean.
+
+11.4 Timing by class
+--------------------
+
+The grade is closed by endpoint class, each at its cause. The classes and
+their expected slack at 90 MHz, from the 75 MHz layout less the 2.222 ns
+that the period loses (1.111 ns on a half-cycle path), are the following.
+
+=========================================  ==========  ===================
+Class                                      75 MHz      90 MHz, expected
+=========================================  ==========  ===================
+Single-cycle match                         +0.655 ns   -1.57 ns
+Match to the queue heads                   +2.365 ns   +0.14 ns
+SRAM read data, half-cycle capture         +3.637 ns   +2.53 ns
+Address and write buses to two banks       +4.537 ns   +2.32 ns
+Crossbar gather from eight banks           +5.436 ns   +3.21 ns
+=========================================  ==========  ===================
+
+The counter stop logic of release 1.1, the CRC paths and the ports are
+classes of their own, taken from the first placement of the grade. The
+baseline run synthesizes the function of release 1.1 for 11.111 ns and
+places it on the released floorplan. The match must still complete in one
+cycle. Its answers, in order of cost, are an earlier clock at the grant
+registers (capped by their role as port registers, about 0.8 ns at most),
+logic that reads what does not change within the cycle computed a cycle
+early, and a shallower formulation of the largest-match choice that gives
+the same result in every case. The match registers cannot take a later
+clock, since the match-to-heads path keeps about 0.14 ns. Any form of the
+match is proved against the rule (section 10), and hold at the ports is
+rechecked after any change at the grant registers.
+
+11.5 Spare cells
+----------------
+
+As a new base layout, the grade carries spare cells for later metal-only
+changes. They stand in clusters of inverters, buffers, two-input gates,
+multiplexers and flip-flops with reset, about 1% of the placed cells in
+all, on a grid over the standard-cell area such that every point of it
+has a cluster within 200 um. They are placed after global placement, so
+that no scan chain takes them, and every input is tied through a tie cell
+of the cluster, so that no spare output moves. Their names begin with
+``spare_`` and give the cluster's place, so that a later change finds them
+by name. The cell and utilization figures of the grade count them apart
+from the function.
+
+11.6 Power and drop
+-------------------
+
+Power at 90 MHz is expected near 187 mW (155.9 mW times 90/75), an
+estimate, as every SRAM-based figure is. The sign-off drop assumes 14.4 mW
+for each SRAM macro, 12 mW at 75 MHz scaled with the clock. The drop limit
+stays the specification's 3% per rail. Release 1.1's grid would drop about
+0.089% at that power, and the integration notes give the grade's figure and
+the share that it leaves to the chip's grid.
+
+11.7 Builds
+-----------
+
+Both grades build from one checkout. The grade's constraints stand in
+``constraints/90mhz/`` and read the files that both grades share, its
+layout settings in ``flow/config_90mhz.mk`` start from those of the 75 MHz
+block, and its results go to a layout variant of their own, so that the
+75 MHz releases rebuild to the figures of their release runs.

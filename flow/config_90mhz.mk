@@ -15,12 +15,12 @@ export SDC_FILE        = $(PROJECT_DIR)/constraints/90mhz/flow.sdc
 export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints/90mhz
 
 # ----------------------------------------------------------------------------
-# Floorplan
+# Global route
 # ----------------------------------------------------------------------------
-export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan_90mhz.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers_90mhz.tcl
 
 # ----------------------------------------------------------------------------
 # Stage inputs that the stock rules leave out
 # ----------------------------------------------------------------------------
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_DIR)/config_90mhz.mk
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/floorplan_90mhz.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/route_layers.tcl $(FLOW_DIR)/route_layers_90mhz.tcl

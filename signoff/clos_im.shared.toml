@@ -1,18 +1,6 @@
 # ----------------------------------------------------------------------------
-# clos_im.shared.toml  Modes, macro, ports and crossings of both builds
+# clos_im.shared.toml  Macro, ports and crossings of every build
 # ----------------------------------------------------------------------------
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # SRAM macro
@@ -31,13 +19,8 @@ name   = ["*/addr0", "*/addr1", "*/wmask0"]
 reason = "the SRAM view limits its address and mask pins to 0.04 ns, which no cell meets; they are held to the SDC's limit of 0.5 ns"
 
 # ----------------------------------------------------------------------------
-# Port budgets the specification adds to the limits
+# Port budgets the specification adds to the limits, in shift mode
 # ----------------------------------------------------------------------------
-
-[[timing.port]]
-name      = "ing*_ready"
-modes     = ["func", "shift"]
-output_ns = [0.0, 7.3]
 
 [[timing.port]]
 name     = "ing*"
@@ -64,16 +47,6 @@ name      = "reg_*"
 modes     = ["shift"]
 input_ns  = [0.0, 20.0]
 output_ns = [0.0, 20.0]
-
-[[timing.port]]
-name     = "scan_in*"
-modes    = ["func", "shift"]
-input_ns = [0.0, 10.0]
-
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["func", "shift"]
-output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name   = "clk_*"

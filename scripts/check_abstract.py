@@ -5,7 +5,8 @@
 
 import argparse
 import sys
-from pathlib import Path
+
+from abstract_lef import LefError, microns, read_lef
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -16,129 +17,6 @@ SUPPLY_PINS    = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER   = "met5"
 NEEDED_AREA    = {"INPUT": ("ANTENNAGATEAREA",), "OUTPUT": ("ANTENNADIFFAREA",),
                   "INOUT": ("ANTENNAGATEAREA", "ANTENNADIFFAREA")}
-
-SECTIONS = {"MACRO", "PIN", "PORT", "OBS", "UNITS"}
-
-
-class LefError(Exception):
-    pass
-
-
-# ----------------------------------------------------------------------------
-# LEF reader
-# ----------------------------------------------------------------------------
-# Statements end in ';', sections open with their keyword and close with END,
-# and END carries a name except after PORT and OBS.
-def tokens(text):
-    for line in text.splitlines():
-        line = line.split("#", 1)[0]
-        for token in line.replace(";", " ; ").split():
-            yield token
-
-
-def statements(text):
-    stream = tokens(text)
-    stack = []
-    for token in stream:
-        if token == "END":
-            if not stack:
-                name = next(stream, None)
-                if name != "LIBRARY":
-                    raise LefError(f"END {name} outside any section")
-                return
-            section, name = stack.pop()
-            if section not in ("PORT", "OBS"):
-                closing = next(stream, None)
-                if closing != name:
-                    raise LefError(f"END {closing} closes {section} {name}")
-            yield ("END", section, name)
-            continue
-        if token in SECTIONS:
-            name = token if token in ("PORT", "OBS", "UNITS") else next(stream, None)
-            stack.append((token, name))
-            yield ("BEGIN", token, name)
-            continue
-        words = [token]
-        for word in stream:
-            if word == ";":
-                break
-            words.append(word)
-        else:
-            raise LefError(f"statement {' '.join(words)} has no ';'")
-        yield ("STATEMENT", stack[-1][0] if stack else "", words)
-    raise LefError("no END LIBRARY")
-
-
-def numbers(words, dbu):
-    values = words[1:]
-    if values and values[0] == "MASK":
-        values = values[2:]
-    try:
-        return [round(float(value) * dbu) for value in values]
-    except ValueError:
-        raise LefError(f"{' '.join(words)}: coordinates expected")
-
-
-def read_lef(path):
-    macro = {"pins": {}, "obstructions": [], "dbu": 1000}
-    pin = None
-    layer = None
-    for kind, section, value in statements(Path(path).read_text()):
-        if kind == "BEGIN":
-            if section == "MACRO":
-                if "name" in macro:
-                    raise LefError(f"second macro {value}")
-                macro["name"] = value
-            elif section == "PIN":
-                pin = macro["pins"].setdefault(value, {"name": value, "shapes": [], "antenna": []})
-            layer = None
-            continue
-        if kind == "END":
-            if section == "PIN":
-                pin = None
-            continue
-
-        words = value
-        keyword = words[0]
-        if section == "UNITS" and keyword == "DATABASE":
-            macro["dbu"] = int(float(words[2]))
-        elif section in ("", "UNITS"):
-            continue
-        elif section == "MACRO" and keyword == "SIZE":
-            if len(words) != 4 or words[2] != "BY":
-                raise LefError(f"SIZE {' '.join(words[1:])}")
-            macro["size"] = (round(float(words[1]) * macro["dbu"]), round(float(words[3]) * macro["dbu"]))
-        elif section == "MACRO" and keyword in ("CLASS", "FOREIGN", "ORIGIN", "SYMMETRY", "SITE", "PROPERTY"):
-            continue
-        elif section == "PIN" and keyword in ("DIRECTION", "USE", "SHAPE"):
-            pin[keyword.lower()] = words[1]
-        elif section == "PIN" and keyword.startswith("ANTENNA"):
-            pin["antenna"].append(keyword)
-        elif section in ("PORT", "OBS") and keyword == "LAYER":
-            layer = words[1]
-        elif section in ("PORT", "OBS") and keyword in ("RECT", "POLYGON"):
-            if layer is None:
-                raise LefError(f"{keyword} before any LAYER")
-            points = numbers(words, macro["dbu"])
-            if keyword == "RECT":
-                if len(points) != 4:
-                    raise LefError(f"RECT with {len(points)} numbers")
-                x1, y1, x2, y2 = points
-                points = [x1, y1, x2, y1, x2, y2, x1, y2]
-            if len(points) < 6 or len(points) % 2:
-                raise LefError(f"POLYGON with {len(points)} numbers")
-            polygon = list(zip(points[0::2], points[1::2]))
-            if section == "PORT":
-                pin["shapes"].append((layer, polygon))
-            else:
-                macro["obstructions"].append((layer, polygon))
-        elif section == "PORT" and keyword == "CLASS":
-            continue
-        else:
-            raise LefError(f"unexpected statement in {section}: {' '.join(words)}")
-    if "size" not in macro:
-        raise LefError("no MACRO with a SIZE")
-    return macro
 
 
 # ----------------------------------------------------------------------------
@@ -223,10 +101,6 @@ def clip(polygon, region):
 
 def area(points):
     return abs(sum(a[0] * b[1] - b[0] * a[1] for a, b in zip(points, points[1:] + points[:1]))) / 2
-
-
-def microns(value, dbu):
-    return f"{value / dbu:.2f}"
 
 
 # ----------------------------------------------------------------------------

@@ -287,19 +287,19 @@ def compare_supply(new, old):
     # Straps of the chip land where the reference has them
     shorts = Counter()
     for name, boxes in ours.items():
-        for box in boxes:
-            for other, reference_boxes in theirs.items():
-                if other != name and any(overlaps(box, reference) for reference in reference_boxes):
+        for other, reference_boxes in theirs.items():
+            for reference in reference_boxes:
+                if other != name and any(overlaps(box, reference) for box in boxes):
                     shorts[(name, other)] += 1
     for (name, other), count in sorted(shorts.items()):
-        failures.append(f"{count} {name} straps lie on {other} straps of the reference, "
+        failures.append(f"{name} lies under {count} of the reference's {len(theirs[other])} {other} straps, "
                         f"so the chip's {other} straps would short to {name}")
     for name, reference_boxes in sorted(theirs.items()):
         opens = sum(1 for reference in reference_boxes
                     if not any(overlaps(box, reference) for box in ours.get(name, [])))
         if opens:
-            failures.append(f"{opens} {name} straps of the reference have no {name} strap under them, "
-                            f"so the chip's {name} straps would land on none")
+            failures.append(f"{name} is missing under {opens} of the reference's {len(reference_boxes)} {name} "
+                            f"straps, so the chip's {name} straps would land on nothing there")
     for name, reference_boxes in sorted(theirs.items()):
         boxes = Counter(ours.get(name, []))
         for box in sorted((Counter(reference_boxes) - boxes).elements()):

@@ -12,7 +12,7 @@ ABSTRACT_TECH_LEF = $(FLOW_KIT)/platform/sky130hd/lef/sky130_fd_sc_hd.tlef
 # 1 adds the L outline on an OVERLAP layer, for a technology LEF that has one
 ABSTRACT_OVERLAP ?= 0
 
-.PHONY: views-abstract views-abstract-cases
+.PHONY: views-abstract views-abstract-cases abstract-reference views-compare-abstract views-compare-abstract-cases
 
 # ----------------------------------------------------------------------------
 # Abstract
@@ -66,3 +66,37 @@ views-abstract-cases: views-abstract
 	  echo "case overlap: the read-back passed an abstract with an OVERLAP layer"; exit 1; \
 	fi
 	@grep -iE "warning|error|outside" $(ABSTRACT_WORK)/cases/overlap_read.log | sed "s/^/case overlap: /"
+
+# ----------------------------------------------------------------------------
+# Comparison with the abstract that the layout replaces
+# ----------------------------------------------------------------------------
+# ABSTRACT_REFERENCE names the abstract of the release that the chip swaps
+# out. It has no default, and both rules fail without it.
+ABSTRACT_REFERENCE ?=
+ABSTRACT_COMPARE    = $(ABSTRACT_WORK)/compare
+
+abstract-reference:
+	@test -n "$(ABSTRACT_REFERENCE)" || { echo "compare: ABSTRACT_REFERENCE is not set"; exit 1; }
+	@test -s "$(ABSTRACT_REFERENCE)" || { echo "compare: no reference abstract $(ABSTRACT_REFERENCE)"; exit 1; }
+
+views-compare-abstract: abstract-reference views-abstract
+	python3 scripts/compare_abstract.py $(ABSTRACT_LEF) --against $(ABSTRACT_REFERENCE)
+
+# The bad copies are made from the reference itself, which must first pass
+# against itself, so that each copy differs from it only where it was moved.
+views-compare-abstract-cases: abstract-reference
+	@mkdir -p $(ABSTRACT_COMPARE)
+	@python3 scripts/compare_abstract.py $(ABSTRACT_REFERENCE) --against $(ABSTRACT_REFERENCE) \
+	  > $(ABSTRACT_COMPARE)/reference.log 2>&1 || { cat $(ABSTRACT_COMPARE)/reference.log; exit 1; }
+	@tail -1 $(ABSTRACT_COMPARE)/reference.log | sed "s/^/case reference: /"
+	python3 tests/cases/moved_pin_abstract.py $(ABSTRACT_REFERENCE) --out $(ABSTRACT_COMPARE)
+	@for case in supply_moved_strap:supply supply_swapped:supply pin_moved:pins; do \
+	  name=$${case%%:*}; item=$${case##*:}; \
+	  if python3 scripts/compare_abstract.py $(ABSTRACT_COMPARE)/$$name.lef --against $(ABSTRACT_REFERENCE) \
+	      > $(ABSTRACT_COMPARE)/$$name.log 2>&1; then \
+	    echo "case $$name: the comparison passed a bad abstract"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$item:" $(ABSTRACT_COMPARE)/$$name.log \
+	    || { cat $(ABSTRACT_COMPARE)/$$name.log; echo "case $$name: no FAIL on $$item"; exit 1; }; \
+	  grep "^FAIL" $(ABSTRACT_COMPARE)/$$name.log | sed "s/^/case $$name: /"; \
+	done

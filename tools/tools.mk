@@ -11,8 +11,12 @@ PNR_EXE   := $(shell command -v laypnr)
 SIM_EXE   := poppy
 EQUIV_EXE := eqcheck
 
-# The layout flow runs the router in place of openroad.
-FLOW_TOOL_VARS := OPENROAD_EXE=$(PNR_EXE)
+# The layout flow runs the router in place of openroad. The 90 MHz grade's
+# tree aims at a looser slew than the tree builder's default of 0.6, so that
+# it arrives early enough for the delay at its root (tools/README.rst); the
+# setting reaches the flow as CTS_TOOL_ARGS, which the 75 MHz settings do not
+# read.
+FLOW_TOOL_VARS := OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="-load_ratio 0.7"
 
 # ----------------------------------------------------------------------------
 # Kit

@@ -34,6 +34,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_sync = cmp -s $(1) $(2) || cp $(1) $(2)
 
 .PHONY: flow-inputs flow-floorplan flow-place flow-report flow-picture flow-check flow-check-routed flow-check-cases
+.PHONY: flow-spares flow-spares-cases
 .PHONY: flow-cts flow-route flow-eco flow-final flow-spef flow-clocks flow-clocks-cases flow-picture-routed views-variant flow-paths
 
 flow-inputs: $(FLOW_KIT)/kit.mk
@@ -168,13 +169,15 @@ flow-picture: flow-place
 	convert $(FLOW_REPORTS)/placed_large.png -resize 640x -colors 64 -strip PNG8:doc/placed.png
 
 # The routed picture goes to the documents, small enough to be committed.
+FLOW_PICTURE ?= doc/layout.png
+
 flow-picture-routed: $(FLOW_FINAL)
 	@mkdir -p $(FLOW_REPORTS)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" \
 	  PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(FLOW_REPORTS)/routed_large.png \
 	  $(OPENROAD_BIN) -no_init -exit flow/picture.tcl > $(FLOW_REPORTS)/routed_png.log 2>&1
-	convert $(FLOW_REPORTS)/routed_large.png -resize 900x -colors 64 -strip PNG8:doc/layout.png
-	@ls -l doc/layout.png
+	convert $(FLOW_REPORTS)/routed_large.png -resize 900x -colors 64 -strip PNG8:$(FLOW_PICTURE)
+	@ls -l $(FLOW_PICTURE)
 
 FLOW_PIN_ORDER = $(abspath flow/pin_order.txt)
 
@@ -208,6 +211,36 @@ flow-check-cases: flow-place
 	  grep -q "^FAIL $$item:" $(FLOW_WORK)/cases/$$name.log \
 	    || { echo "case $$name: no FAIL on $$item"; exit 1; }; \
 	  grep "^FAIL" $(FLOW_WORK)/cases/$$name.log | sed "s/^/case $$name: /"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The check reads a placed or final DEF of a layout that carries spare cells
+# (POST_GLOBAL_PLACE_TCL = flow/spare_cells.tcl), with its scan chain file.
+SPARE_DEF    ?= $(FLOW_PLACED)
+SPARE_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+SPARE_CASES   = $(FLOW_WORK)/cases/spares
+
+spare_check = python3 scripts/check_spares.py --def $(1) $(addprefix --lef ,$(FLOW_LEFS)) --chains $(SPARE_CHAINS)
+
+flow-spares: $(SPARE_DEF)
+	@mkdir -p $(FLOW_REPORTS)
+	$(call spare_check,$(SPARE_DEF)) > $(FLOW_REPORTS)/check_spares.txt; \
+	  status=$$?; cat $(FLOW_REPORTS)/check_spares.txt; exit $$status
+
+# Each bad layout must fail the check, on the item that it breaks.
+flow-spares-cases: $(SPARE_DEF)
+	@mkdir -p $(SPARE_CASES)
+	python3 tests/cases/bad_spares.py --def $(SPARE_DEF) --out $(SPARE_CASES)
+	@for case in cluster_removed:reach functional_input:tie_inputs; do \
+	  name=$${case%%:*}; item=$${case##*:}; \
+	  if $(call spare_check,$(SPARE_CASES)/spares_$$name.def) > $(SPARE_CASES)/$$name.log 2>&1; then \
+	    echo "case $$name: the check passed a bad layout"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$item:" $(SPARE_CASES)/$$name.log \
+	    || { echo "case $$name: no FAIL on $$item"; exit 1; }; \
+	  grep "^FAIL" $(SPARE_CASES)/$$name.log | sed "s/^/case $$name: /"; \
 	done
 
 # Worst functional paths with input pins, for the split of cells and wires

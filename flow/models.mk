@@ -12,7 +12,8 @@ MODELS_NETLIST  = $(FLOW_VIEWS)/clos_im.v
 MODELS_LIBERTY  = $(foreach corner,$(MODELS_CORNERS),$(FLOW_VIEWS)/clos_im_$(corner).lib)
 MODELS_SPEF     = $(foreach corner,$(MODELS_CORNERS),$(FLOW_VIEWS)/clos_im_$(corner).spef)
 MODELS_SDC      = $(foreach mode,$(MODELS_MODES),$(foreach corner,$(MODELS_CORNERS),$(FLOW_VIEWS)/clos_im_$(mode)_$(corner).sdc))
-MODELS_INPUTS   = $(FLOW_RESULTS)/6_final.odb $(wildcard constraints/*.sdc)
+MODELS_SDC_DIR ?= constraints
+MODELS_INPUTS   = $(FLOW_RESULTS)/6_final.odb $(wildcard constraints/*.sdc $(MODELS_SDC_DIR)/*.sdc)
 
 models_libs   = $(if $(filter slow,$(1)),$(KIT_LIB_SLOW),$(KIT_LIB_FAST)) $(KIT_SRAM_LIB)
 models_mode   = $(word 1,$(subst _, ,$(1)))
@@ -61,7 +62,7 @@ $(FLOW_VIEWS)/clos_im_%.sdc: $(MODELS_NETLIST) $(MODELS_SPEF) scripts/handoff_sd
 	HANDOFF_MODE=$(call models_mode,$*) HANDOFF_CORNER=$(call models_corner,$*) \
 	HANDOFF_LIBS="$(call models_libs,$(call models_corner,$*))" HANDOFF_NETLIST=$(MODELS_NETLIST) \
 	HANDOFF_SPEF=$(FLOW_VIEWS)/clos_im_$(call models_corner,$*).spef \
-	HANDOFF_LAYOUT=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=$@ \
+	HANDOFF_LAYOUT=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=$@ HANDOFF_CONSTRAINTS=$(abspath $(MODELS_SDC_DIR)) \
 	  $(models_sta) scripts/handoff_sdc.tcl > $(MODELS_WORK)/handoff_$*.log 2>&1 \
 	  || { tail -5 $(MODELS_WORK)/handoff_$*.log; rm -f $@; exit 1; }
 	@grep "^handoff_sdc: wrote" $(MODELS_WORK)/handoff_$*.log
@@ -101,8 +102,8 @@ models-flat-%: $(FLOW_VIEWS)/clos_im_%.sdc $(MODELS_NETLIST) $(MODELS_SPEF)
 	@$(call models_read_sdc,$<,$(call models_mode,$*),$(call models_corner,$*),$(MODELS_NETLIST),$(MODELS_WORK)/flat_$*.txt,$(MODELS_WORK)/flat_$*.log)
 	@echo "PASS clos_im_$*.sdc stands alone and reads without a warning, with clos_im.v and clos_im_$(call models_corner,$*).spef"
 	@$(call models_check,flat,$(call models_mode,$*),$(call models_corner,$*),CHECK_FLAT=$(MODELS_WORK)/flat_$*.txt \
-	    CHECK_SDC=$(abspath constraints/$(call models_mode,$*).sdc)) > $(MODELS_WORK)/project_$*.log 2>&1; status=$$?; \
-	  grep -E "^(FAIL|check_model: (PASS|FAIL))" $(MODELS_WORK)/project_$*.log | sed "s/^/constraints\/$(call models_mode,$*).sdc: /"; \
+	    CHECK_SDC=$(abspath $(MODELS_SDC_DIR)/$(call models_mode,$*).sdc)) > $(MODELS_WORK)/project_$*.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|check_model: (PASS|FAIL))" $(MODELS_WORK)/project_$*.log | sed "s#^#$(MODELS_SDC_DIR)/$(call models_mode,$*).sdc: #"; \
 	  exit $$status
 
 # A file that sources the sign-off helper must fail, and so must the routed

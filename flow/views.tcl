@@ -40,7 +40,7 @@ set header [list \
   " * Corner       $corner: [lindex $libraries 0]," \
   {*}[lmap library [lrange $libraries 1 end] {string cat " *              " $library ","}] \
   " *              parasitics 6_final_$corner.spef" \
-  " * Mode         func, from constraints/func.sdc: scan_en and test_mode held at 0" \
+  " * Mode         func, from [regsub {^.*/(constraints(/.*)?)$} $::env(CONSTRAINTS_DIR) {\1}]/func.sdc: scan_en and test_mode held at 0" \
   " * Layout       6_final.odb, sha256 $layout_digest..., routed" \
   " * Written      write_timing_model in a session that loads this corner" \
   " *              alone; this comment was added after writing" \

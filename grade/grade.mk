@@ -38,7 +38,8 @@ GRADE_VARS = FLOW_VARIANT=$(GRADE_NAME) FLOW_CONFIG=$(abspath flow/config_90mhz.
              DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_SYNTH) SYNTH_SDC=$(GRADE_SDC_DIR)/flow.sdc \
              SYNTH_EXTRA_INPUTS="$(wildcard $(GRADE_SDC_DIR)/*.sdc)" \
              SCAN_RESULTS=$(GRADE_RESULTS) SCAN_SIM_DIR=build/scan/sim_$(GRADE_NAME) \
-             SIM_DIR=build/sim/$(GRADE_NAME) SIM_BENCH=$(GRADE_SRC)/tb
+             SIM_DIR=build/sim/$(GRADE_NAME) SIM_BENCH=$(GRADE_SRC)/tb \
+             MODELS_SDC_DIR=$(GRADE_SDC_DIR) ABSTRACT_REFERENCE=$(abspath build/views/eco1/clos_im.lef)
 
 grade-synth: grade-sources
 	$(MAKE) --no-print-directory synth $(GRADE_VARS)
@@ -47,7 +48,7 @@ grade-synth: grade-sources
 # Layout
 # ----------------------------------------------------------------------------
 
-.PHONY: grade-place grade-report grade-route
+.PHONY: grade-place grade-report grade-route grade-classes
 grade-place: kit grade-synth
 	@$(MAKE) --no-print-directory flow-place $(GRADE_VARS)
 
@@ -55,4 +56,46 @@ grade-report: grade-place
 	@$(MAKE) --no-print-directory flow-report $(GRADE_VARS)
 
 grade-route: grade-place
-	@$(MAKE) --no-print-directory flow-final $(GRADE_VARS)
+	@$(MAKE) --no-print-directory flow-final flow-spef $(GRADE_VARS)
+
+# Worst slack of each endpoint class at placement, after the tree and on
+# the extracted parasitics of the final layout
+grade-classes: grade-route
+	@$(MAKE) --no-print-directory flow-classes $(GRADE_VARS) CLASSES_STAGE=3_place
+	@$(MAKE) --no-print-directory flow-classes $(GRADE_VARS) CLASSES_STAGE=4_cts
+	@$(MAKE) --no-print-directory flow-classes $(GRADE_VARS) CLASSES_STAGE=6_final \
+	  CLASSES_PARASITICS=$(GRADE_RESULTS)
+
+# ----------------------------------------------------------------------------
+# Hand-off views, picture and own checks of release 2.0
+# ----------------------------------------------------------------------------
+# The abstract is compared with that of release 1.1, pins and supply straps
+# included, since the grade must drop in where the 75 MHz macro stands.
+
+.PHONY: views-2.0 grade-picture grade-equivalence own-checks-grade
+views-2.0: grade-route views
+	@$(MAKE) --no-print-directory views-variant flow-check-routed views-compare-abstract $(GRADE_VARS)
+
+grade-picture: grade-route
+	@$(MAKE) --no-print-directory flow-picture-routed $(GRADE_VARS) FLOW_PICTURE=doc/layout_2.0.png
+
+# Each netlist of the grade against the grade's patched RTL
+grade-equivalence: grade-route
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(GRADE_RESULTS)/6_final.v $(GRADE_VARS)
+
+own-checks-grade: views-2.0 grade-sources
+	@$(MAKE) --no-print-directory flow-check-routed flow-clocks views-abstract-cases views-compare-abstract-cases \
+	  views-check-sdc-cut views-check-model-cut flow-spares flow-spares-cases scan-sim reset-check reset-readback \
+	  grade-equivalence $(GRADE_VARS) SPARE_DEF=$(GRADE_RESULTS)/6_final.def
+
+# ----------------------------------------------------------------------------
+# Continuous integration of the grade
+# ----------------------------------------------------------------------------
+# The flow through placement, the floorplan check, placed equivalence and the
+# early sign-off run take the grade's netlist and constraints.
+
+.PHONY: grade-check-placed
+grade-check-placed: grade-place
+	@$(MAKE) --no-print-directory flow-check flow-spares $(GRADE_VARS)
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(GRADE_RESULTS)/3_place.v $(GRADE_VARS)
+	signoff run $(GRADE_CONFIG) --early $(GRADE_RESULTS)/3_place.def --out build/signoff/early_$(GRADE_NAME)

@@ -19,6 +19,9 @@ read_spef $::env(HANDOFF_SPEF)
 # The mode is read as sign-off reads it on the built tree, so that each port
 # budget refers to a register's clock pin.
 set constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
+if {[info exists ::env(HANDOFF_CONSTRAINTS)]} {
+  set constraints_dir $::env(HANDOFF_CONSTRAINTS)
+}
 set mode_sdc [file join $constraints_dir $mode.sdc]
 set ::clock_tree_built 1
 read_sdc $mode_sdc
@@ -148,8 +151,8 @@ proc command_lines {command} {
     }
     error "handoff_sdc: unknown variable in: $command"
   }
-  if {[regexp {^source\s+\[file join \$constraints_dir (\S+)\]$} $command -> name]} {
-    return [flatten [file join $constraints_dir $name] 1]
+  if {[regexp {^source\s+\[file join \$constraints_dir ((?:\.\. )?\S+)\]$} $command -> name]} {
+    return [flatten [file normalize [file join $constraints_dir {*}$name]] 1]
   }
   if {[regexp {^source\s+\S+/signoff/sdc\.tcl$} $command]} {
     return {}

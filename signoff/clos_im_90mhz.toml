@@ -93,3 +93,22 @@ max    = 1.036
 figure = "clock_arrival_clk_reg_func_ff_n40C_1v95_ns"
 min    = 0.314
 max    = 0.414
+
+# Every pin keeps the cycle behaviour of release 1.1: the first link word
+# follows its grant by exactly 6 cycles.
+[[goal]]
+figure = "bench_min_grant_latency_cycles"
+min    = 6
+
+[[goal]]
+figure = "bench_max_grant_latency_cycles"
+max    = 6
+
+# The arrival window leaves each port 0.05 ns of its own slack to spend.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.05
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.05

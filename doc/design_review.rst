@@ -233,3 +233,202 @@ cases, what the design did, and the outcome.
        access of the bench now either keeps ``reg_req`` high into the next
        one or drops it, at random, and ``test=counters`` makes 24 accesses
        back to back.
+
+4. Review of the 90 MHz grade
+=============================
+
+4.1 Findings of the plan's review
+---------------------------------
+
+The plan of the 90 MHz grade (specification, section 11) came with five
+findings of the plan's own review, numbered 13 to 17 there. The following
+table gives them with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P13
+     - A free clock tree breaks the drop-in at the ports. The chip balances
+       its tree against release 1.1's mean arrivals, and port budgets count
+       from the block's own mean, so sign-off cannot see a shift. An ff
+       mean 0.097 ns later turns the worst port hold of release 1.1
+       (+0.085 ns, ``ing2_data[3]``) into -0.012 ns in the chip.
+     - serious
+     - The mean arrivals at the port registers stay within 0.05 ns of
+       release 1.1's, as goals of the grade's sign-off configuration on
+       sign-off's figures (specification 11.3).
+     - goals of the grade's sign-off runs (runs 018 and 019)
+   * - P14
+     - Supply pins are not compared. Sign-off's ``pins`` item covers signal
+       pins only, and a grid with VDD first in each 27.20 um pitch passes
+       it and shorts every chip VDD strap to VSS.
+     - serious
+     - The met5 supply pins (nets, pitch, offset, width) are kept and
+       compared with release 1.1's abstract by the project's own check.
+     - ``make views-compare-abstract`` and its bad copies (a moved strap,
+       VDD and VSS swapped, a moved signal pin) in
+       ``make views-compare-abstract-cases``
+   * - P15
+     - The useful-skew answer had the wrong sign. The grant register
+       arrives late (2.841 ns against 2.505 ns at the match register), so a
+       later clock adds to the loss. An earlier one helps, but port
+       registers are held within 0.5 ns of the mean, and the match
+       registers cannot go later with +0.14 ns on match-to-heads.
+     - serious
+     - The plan says an earlier clock at the grant registers, capped, and
+       that skew alone cannot close the path.
+     - first placement at 90 MHz with the class table (run 017); the grade
+       closed with no skew at the grant registers (run 018)
+   * - P16
+     - The scan ports keep a 10 ns budget in mode ``func``. At 11.111 ns a
+       scan-out path gets 0.711 ns against about 0.85 ns of clock-to-output
+       and output buffer at ss.
+     - serious
+     - The specification's own budgets (ready, scan ports in ``func``)
+       are derived again for 11.111 ns: 6.09 ns and 8.34 ns.
+     - sign-off timing of the grade (output ports +0.41 ns at the flow's
+       extraction, run 018)
+   * - P17
+     - The locked 3% drop would let the grade take the share that release
+       1.1's integration notes left to the chip (2.93%).
+     - moderate
+     - Not adopted as a tighter limit, since 3% per rail is the
+       specification's limit for this block. The integration notes give
+       the grade's drop and the share left to the chip.
+     - integration notes, section 11
+
+4.2 Review of the grade's plan
+------------------------------
+
+A reviewer who had no part in the plan read the requirements and section
+11 of the specification only, and worked each suspected fault as a case
+with numbers. The following table gives the findings, what was done, and
+the test or run that covers each. Findings that rest on figures the two
+documents did not give are marked as examples in the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - G1
+     - Section 11.4 offered an earlier clock at the grant registers of
+       about 0.8 ns. They are port registers, held within 0.5 ns of the
+       mean, and at 0.5 ns the match would still be 1.07 ns short. Moving
+       them also moves the mean that the chip balances against.
+     - serious
+     - Fixed in the plan: the cap is the sign-off limit of 0.5 ns, and
+       skew is not counted on. The grade closed without skew at the grant
+       registers, with the tree bounded to 0.1 ns of skew.
+     - clocks check and the arrival goals (runs 018 and 019)
+   * - G2
+     - Nothing showed that the grade keeps release 1.1's cycle behaviour.
+       The bench allows a grant latency of up to 7 cycles, and a grade
+       patch that added a register stage after the grant registers would
+       pass it.
+     - serious
+     - The grade carries no RTL patch: its RTL is release 1.1's, which the
+       design description of the grade names file by file, so every
+       netlist is proved against release 1.1's RTL. The grade's sign-off
+       configuration holds the measured grant latency to exactly 6 cycles
+       as goals.
+     - equivalence of every netlist of the grade, latency goals (runs 018
+       and 019)
+   * - G3
+     - Logic moved behind a port register could change its value in reset,
+       such as a ready output that is high while the queue manager is in
+       reset.
+     - moderate
+     - Not applicable: no logic moved across the port registers. The rule
+       stands in the plan for a later change.
+     - four-state reset check and both reset runs on the grade's copy
+   * - G4
+     - Logic computed a cycle early from the registers' outputs misses a
+       queue that becomes non-empty at the edge of the grant.
+     - moderate
+     - The plan now states that a term computed early takes the next
+       state of the queues. The grade computes nothing early.
+     - not applicable to release 2.0
+   * - G5
+     - The 0.05 ns arrival window is safe only where every port keeps at
+       least 0.05 ns of its own slack.
+     - moderate
+     - Fixed: goals hold the grade's worst setup and hold slack, ports
+       included, to 0.05 ns or more at every corner.
+     - goals of the grade's sign-off runs
+   * - G6
+     - Budgets times 75/90 assume that the chip's wires between blocks
+       shrink with the period. An interface that was exactly closed at
+       75 MHz with 1.6 ns of chip wire would be 0.2 ns short (example).
+     - moderate
+     - Not adopted in the block: the budgets are the locked limits of the
+       grade. The integration notes ask the chip to time each interface
+       with its own wires at 11.111 ns.
+     - integration notes, section 11
+   * - G7
+     - The grade seemed to have no locked limits file, so every scaled
+       budget would fail against the 75 MHz limits.
+     - moderate
+     - Not a fault: the grade's locked limits file holds the period and the
+       scaled budgets, and its configuration includes it.
+     - lock check of the grade's sign-off runs
+   * - G8
+     - The drop limit is not split between block and chip, and the chip's
+       grid current rises by 90/75 without any wire moving.
+     - moderate
+     - As P17: the 3% limit stands. The integration notes give the grade's
+       drop and current, so that the chip reruns its own drop.
+     - integration notes, section 11
+   * - G9
+     - No check tied the grade's abstract to release 1.1's, so a pin one
+       track off would pass every check of the grade.
+     - moderate
+     - Fixed as P14, with a frozen table against release 1.1's routed
+       layout keeping ports, pins, pin order and outline.
+     - frozen check; ``make views-compare-abstract``
+   * - G10
+     - The outline is fixed and no area budget was given, so delay-mapped
+       synthesis could push the utilization past the floorplan's target.
+     - moderate
+     - The synthesized and placed cell counts and the utilization of the
+       grade are recorded beside release 1.1's and held by the floorplan
+       check.
+     - ``make flow-check`` (CI) and runs 017 and 018
+   * - G11
+     - The SRAM-based slacks in the class table were not marked as
+       estimates.
+     - minor
+     - Fixed in the plan.
+     - specification 11.4
+   * - G12
+     - The plan did not say whether hold (min) budgets are scaled.
+     - minor
+     - Fixed in the plan: every -min budget keeps its 75 MHz value of 0.
+     - sign-off's sdc check
+   * - G13
+     - A grade change in a file that both grades share would change the
+       75 MHz rebuild.
+     - minor
+     - Every setting of the grade stands in its own files (constraints
+       folder, flow settings and hooks), which read the shared ones.
+     - record check of releases 1.0 and 1.1 in the release run
+   * - G14
+     - Placing spare cells "after global placement" did not by itself keep
+       the spare flops out of the chains, since the chains are stitched
+       after a first global placement.
+     - minor
+     - Fixed in the plan: the chains are stitched after the first global
+       placement, the spares are added after the second, and the spare
+       flop is a plain flop with reset.
+     - ``make flow-spares`` (no spare on a chain) and the scan shift
+       simulation of every chain

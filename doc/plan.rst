@@ -602,9 +602,11 @@ Ports                           75 MHz      90 MHz      Clock
 ``reg_*``                       20 ns       20 ns       ``clk_reg``
 ==============================  ==========  ==========  ====================
 
-In mode ``shift`` every port keeps its 75 MHz budget, since shift runs at
-20 MHz in both grades. Budgets count from the mean clock arrival at the
-block's registers, as in section 6.
+The rule applies to the -max budgets. Every -min budget keeps its value of
+0, since hold does not depend on the period. In mode ``shift`` every port
+keeps its 75 MHz budget, since shift runs at 20 MHz in both grades. Budgets
+count from the mean clock arrival at the block's registers, as in section
+6.
 
 11.3 Clock arrivals
 -------------------
@@ -625,9 +627,11 @@ clk_reg     ff, 1.95 V, -40 C      0.364 +- 0.05 ns
 ==========  =====================  ==================
 
 A later ff mean of 0.097 ns would turn the worst port hold of release 1.1
-(+0.085 ns at ``ing2_data[3]``) into a miss in the chip. Skew inside the
-block may serve timing only at registers that are not port registers, or
-within the sign-off limit of 3% of the period or 0.5 ns around the mean.
+(+0.085 ns at ``ing2_data[3]``) into a miss in the chip. The window is safe
+only where each port keeps at least 0.05 ns of slack of its own, so goals
+hold the grade's worst setup and hold slack at 0.05 ns or more. Skew inside
+the block may serve timing only at registers that are not port registers,
+or within the sign-off limit of 0.5 ns around the mean at port registers.
 
 11.4 Timing by class
 --------------------
@@ -646,15 +650,21 @@ Address and write buses to two banks       +4.537 ns   +2.32 ns
 Crossbar gather from eight banks           +5.436 ns   +3.21 ns
 =========================================  ==========  ===================
 
+Figures on paths through an SRAM (the half-cycle capture and the buses)
+rest on the macro's typical-only view and are estimates.
+
 The counter stop logic of release 1.1, the CRC paths and the ports are
 classes of their own, taken from the first placement of the grade. The
 baseline run synthesizes the function of release 1.1 for 11.111 ns and
 places it on the released floorplan. The match must still complete in one
 cycle. Its answers, in order of cost, are an earlier clock at the grant
-registers (capped by their role as port registers, about 0.8 ns at most),
-logic that reads what does not change within the cycle computed a cycle
-early, and a shallower formulation of the largest-match choice that gives
-the same result in every case. The match registers cannot take a later
+registers (capped by their role as port registers at 0.5 ns from the mean,
+which alone cannot close the path), logic that reads what does not change
+within the cycle computed a cycle early, and a shallower formulation of
+the largest-match choice that gives the same result in every case. A term
+computed a cycle early takes the next state of the queues, the enqueue at
+the grant's edge included, and a port register that is moved or recoded
+keeps each port's value in reset. The match registers cannot take a later
 clock, since the match-to-heads path keeps about 0.14 ns. Any form of the
 match is proved against the rule (section 10), and hold at the ports is
 rechecked after any change at the grant registers.
@@ -666,12 +676,40 @@ As a new base layout, the grade carries spare cells for later metal-only
 changes. They stand in clusters of inverters, buffers, two-input gates,
 multiplexers and flip-flops with reset, about 1% of the placed cells in
 all, on a grid over the standard-cell area such that every point of it
-has a cluster within 200 um. They are placed after global placement, so
-that no scan chain takes them, and every input is tied through a tie cell
-of the cluster, so that no spare output moves. Their names begin with
-``spare_`` and give the cluster's place, so that a later change finds them
-by name. The cell and utilization figures of the grade count them apart
+has a cluster within 200 um. The scan chains are stitched after a first
+global placement, and the spares are added after the second, so that no
+chain takes them. The spare flop is a plain flop with reset. Every input
+is tied low through the tie cell of the cluster, so that no spare output
+moves. The cell and utilization figures of the grade count them apart
 from the function.
+
+Each cluster holds one tie cell (``conb_1``), two inverters (``inv_2``),
+two buffers (``buf_2``), a ``nand2_1``, a ``nor2_1``, an ``and2_1``, a
+``mux2_1`` and a flop with reset (``dfrtp_1``). The clusters stand on a grid
+of 7 x 6 points (282.4 x 234.8 um), each moved off the SRAMs, their 10 um
+halos and the keep-out to the nearest free rows, and a point within 60 um
+of a placed cluster is dropped. This gives 36 clusters (360 cells and
+2,567.5 um2, 0.92% of the 38,927 function cells of the routed layout), with
+every point of the rows within 186 um of a cluster (``make flow-spares``). The cells are named ``spare_x<column>y<row>_<role>``
+(``spare_x3y2_inv0``) and each cluster's tie net
+``spare_x<column>y<row>_lo``, so that a query on ``spare_*`` lists every
+spare cell. Every spare but the flop is marked dont_touch, so that no
+repair removes or resizes it.
+
+A metal-only change uses a spare gate by cutting the via or wire that joins
+the chosen input pin to the tie net, which stays on the unused inputs, and
+routing the functional nets to the input and output pins in metal and via
+layers alone. No cell is added, moved or resized. A spare flop is held in
+reset and has no clock. To use it, its ``CLK`` pin is cut from the tie net
+and joined to the nearest leaf net of the ``clk_core`` tree, its ``D`` and
+``Q`` pins to the functional nets, and its ``RESET_B`` pin to the nearest net
+of the core reset behind its synchronizer. The new clock pin adds its load
+to the leaf buffer, which delays every register of that leaf slightly, and
+the flop sees the leaf's arrival plus its new wire. The change is therefore
+timed again on extracted wires, the registers of the changed leaf and every
+path through the new cells included (setup at ss, hold at ff, recovery and
+removal at ``RESET_B``), and signed off again. Where hold misses, delay can
+come only from spare buffers or inverter pairs wired into the path.
 
 11.6 Power and drop
 -------------------

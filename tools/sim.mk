@@ -4,6 +4,7 @@
 
 SIM_DIR        ?= build/sim
 SIM_BENCH      ?= tb
+SIM_PLUSARGS   ?=
 KIT_CELL_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODEL     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
@@ -67,7 +68,7 @@ reset-readback:
 	   for file in $(RTL_FILES); do echo "$(CURDIR)/$$file"; done; \
 	   echo "$(CURDIR)/$(SIM_BENCH)/clos_im_model_pkg.sv"; echo "$(CURDIR)/$(SIM_BENCH)/clos_im_tb.sv"; } > $(READBACK_DIR)/bench.f
 	cd $(READBACK_DIR) && for test in core_reset reg_reset; do \
-	    $(SIM_EXE) sim -f bench.f --top clos_im_tb --seed 1 +test=$$test +full_readback > $$test.log 2>&1 & \
+	    $(SIM_EXE) sim -f bench.f --top clos_im_tb --seed 1 +test=$$test +full_readback $(SIM_PLUSARGS) > $$test.log 2>&1 & \
 	  done; wait
 	@status=0; for test in core_reset reg_reset; do \
 	  grep -m 3 '^ERROR' $(READBACK_DIR)/$$test.log; grep '^BENCH' $(READBACK_DIR)/$$test.log \

@@ -84,14 +84,21 @@ ECO_CONFIG := signoff/clos_im_eco1.toml
 
 # Release 1.0 is rebuilt to GDS and its views, then the ECO of release 1.1
 # runs on its routed database, and the 90 MHz grade of release 2.0 is laid
-# out anew. The three sign-off runs and the three sets of own checks run
-# even when one fails.
+# out anew. The sign-off runs of 1.0 and 1.1 run side by side, then that of
+# the grade beside the three sets of own checks, which only read the built
+# layouts. Each run's lines go to a log beside its folder and are printed at
+# the end, and every run and check runs even when one fails.
 signoff: route flow-clocks flow-paths views-1.0 eco-final views eco-picture grade-route views-2.0 grade-picture
+	@mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/clos_im || status=1; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/clos_im_eco1 || status=1; \
-	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/clos_im_90mhz || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/clos_im > build/signoff/clos_im.log 2>&1 & first=$$!; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/clos_im_eco1 > build/signoff/clos_im_eco1.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/clos_im_90mhz > build/signoff/clos_im_90mhz.log 2>&1 & third=$$!; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
 	$(MAKE) own-checks-grade || status=1; \
+	wait $$third || status=1; \
+	for name in clos_im clos_im_eco1 clos_im_90mhz; do echo "== signoff run of $$name"; cat build/signoff/$$name.log; done; \
 	exit $$status

@@ -84,8 +84,11 @@ flow-eco: flow-route
 # to drawing once for each new GDS, and a stamp holds the digest of the result.
 FLOW_GDS = $(FLOW_RESULTS)/6_final.gds
 
+# The stock finish merges the GDS again on every call, so it runs only when
+# the fill stage is newer than the GDS, and checks that read the GDS can run
+# beside a sign-off run.
 flow-final: flow-eco
-	$(FLOW_MAKE) finish
+	@test $(FLOW_GDS) -nt $(FLOW_RESULTS)/6_1_fill.odb || $(FLOW_MAKE) finish
 	@sha256sum $(FLOW_GDS) | cmp -s - $(FLOW_GDS).pins || { \
 	  klayout -b -r flow/gds_pins.py -rd gds=$(FLOW_GDS) > $(FLOW_WORK)/logs/6_gds_pins.log \
 	    && sha256sum $(FLOW_GDS) > $(FLOW_GDS).pins; } || { cat $(FLOW_WORK)/logs/6_gds_pins.log; exit 1; }
@@ -148,10 +151,14 @@ FLOW_VIEW_FILES = clos_im.gds clos_im.lef clos_im.v \
                   $(foreach corner,slow fast,clos_im_$(corner).lib clos_im_$(corner).spef) \
                   $(foreach mode,func shift,$(foreach corner,slow fast,clos_im_$(mode)_$(corner).sdc))
 
+# A release whose checks of the views stand among its own checks builds its
+# views with VIEWS_CHECKS empty.
+VIEWS_CHECKS ?= views-check-sdc views-check-model
+
 views-variant: flow-spef
 	@mkdir -p $(FLOW_VIEWS)
 	rm -f $(addprefix $(FLOW_VIEWS)/,$(FLOW_VIEW_FILES))
-	$(MAKE) --no-print-directory views-abstract views-models views-sdc views-check-sdc views-check-model
+	$(MAKE) --no-print-directory views-abstract views-models views-sdc $(VIEWS_CHECKS)
 	cp $(FLOW_GDS) $(FLOW_VIEWS)/clos_im.gds
 	@for file in $(FLOW_VIEW_FILES); do \
 	  test -s $(FLOW_VIEWS)/$$file || { echo "views: no $$file"; exit 1; }; \
@@ -181,7 +188,9 @@ flow-picture-routed: $(FLOW_FINAL)
 
 FLOW_PIN_ORDER = $(abspath flow/pin_order.txt)
 
-flow_check = CHECK_LEFS="$(FLOW_LEFS)" CHECK_DEF=$(1) CHECK_CONFIG=$(FLOW_CONFIG) \
+FLOW_CHECK_CONFIG ?= $(FLOW_CONFIG)
+
+flow_check = CHECK_LEFS="$(FLOW_LEFS)" CHECK_DEF=$(1) CHECK_CONFIG=$(FLOW_CHECK_CONFIG) \
   CHECK_NETLIST=$(FLOW_NETLIST) CHECK_PIN_ORDER=$(FLOW_PIN_ORDER) $(2) \
   $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
 flow_check_report = grep -E "^(PASS|FAIL|NOTE|NOT CHECKED|check_floorplan)" $(1)

@@ -7,10 +7,12 @@
 # ----------------------------------------------------------------------------
 # The chip balances its tree against the mean arrivals of release 1.1 at
 # the port registers: 2.546 and 0.953 ns for clk_core, 0.986 and 0.364 ns
-# for clk_reg, at ss and ff. The grade's trees arrive earlier, so one buffer
-# at each root brings them back, before the constraints count the port
-# budgets from them.
-foreach {clock cell} {clk_core sky130_fd_sc_hd__clkbuf_16 clk_reg sky130_fd_sc_hd__clkbuf_2} {
+# for clk_reg, at ss and ff (integration notes), which release 1.1's own
+# sign-off run measured as 2.595, 0.980, 1.006 and 0.373 ns. The grade's
+# trees arrive earlier, so one buffer at each root brings them within
+# 0.05 ns of both, before the constraints count the port budgets from them.
+# The cells were chosen by timing the built layout with each in place.
+foreach {clock cell} {clk_core sky130_fd_sc_hd__buf_4 clk_reg sky130_fd_sc_hd__clkbuf_2} {
   set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
   insert_buffer -net [$port_net getName] -buffer_cell $cell \
     -buffer_name ${clock}_delay -net_name ${clock}_delay

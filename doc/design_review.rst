@@ -292,7 +292,7 @@ table gives them with the test or run that covers each.
      - serious
      - The specification's own budgets (ready, scan ports in ``func``)
        are derived again for 11.111 ns: 6.09 ns and 8.34 ns.
-     - sign-off timing of the grade (output ports +0.41 ns at the flow's
+     - sign-off timing of the grade (output ports +0.470 ns on the flow's
        extraction, run 018)
    * - P17
      - The locked 3% drop would let the grade take the share that release

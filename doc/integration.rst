@@ -16,6 +16,7 @@ block on any layer and is reserved for the die's process and total-dose
 monitor. The block routes signals on met1 to met4 and carries its supply
 on met4 and met5, with its supply pins on met5. This document describes
 release 1.1, whose changes against release 1.0 are listed in section 11.
+Section 12 gives what release 2.0, the 90 MHz grade, changes for the chip.
 Figures in this document come from the sign-off run of the ECO of release
 1.1 (run 015) unless another run is named.
 
@@ -287,3 +288,109 @@ two layouts is 0.058 ns, in the setup slack of the register port's inputs
 (26.15 ns), and the clock arrivals of section 5.1 moved by at most
 0.033 ns.
 
+
+12. Release 2.0: the 90 MHz grade
+=================================
+
+12.1 What the grade is
+----------------------
+
+Release 2.0 is a faster grade of the block, for a chip that runs its
+modules at 90 MHz (specification, section 11). Its core clock in mode
+``func`` is 11.111 ns, its port budgets are those of release 1.1 times
+75/90, and it keeps the function of release 1.1 and every pin's cycle
+behaviour. It is a new layout, with its own clock tree, placement, routing
+and spare cells, built beside releases 1.0 and 1.1 from the same checkout.
+Its views are built by ``make views-2.0`` into ``build/views/90mhz``, from
+the grade's own layout. The following table gives the views of each grade.
+
+=========  ============  ====================  =====================
+Release    Core clock    Views                 Folder
+=========  ============  ====================  =====================
+1.0        13.333 ns     ``make views-1.0``    ``build/views/base``
+1.1        13.333 ns     ``make views``        ``build/views/eco1``
+2.0        11.111 ns     ``make views-2.0``    ``build/views/90mhz``
+=========  ============  ====================  =====================
+
+12.2 What the chip can swap unchanged
+-------------------------------------
+
+The grade drops in where the macro of release 1.1 stands. The following
+are the same as in release 1.1 and were compared with it:
+
+* every signal pin, its shape, layer and place, and the pin order on each
+  edge (sign-off's frozen check against release 1.1's routed layout, and
+  ``make views-compare-abstract``, which compares every pin of the two
+  abstracts exactly);
+* the met5 supply straps of section 3, with the same nets, pitch, offsets,
+  widths and extents, so that the chip's straps land as before;
+* the outline, the core and the keep-out with its obstruction;
+* the mean clock arrival at the port registers, within 0.05 ns of the
+  figures of section 5.2, which the chip's tree is balanced against.
+
+The following table gives the mean arrivals of release 1.1, from section
+5.2 and from release 1.1's own sign-off run (run 016), and those of
+release 2.0 from its sign-off run (run 018). Section 5.2 takes its figures
+from the flow's extraction, which reads about 0.05 ns earlier than
+sign-off's at ss, so the grade was placed within 0.05 ns of both.
+
+=========  ======================  ============  ============  ============
+Clock      Corner                  1.1, notes    1.1, run 016  2.0, run 018
+=========  ======================  ============  ============  ============
+clk_core   ss, 1.60 V, 100 C       2.546 ns      2.595 ns      2.550 ns
+clk_core   ff, 1.95 V, -40 C       0.953 ns      0.980 ns      0.978 ns
+clk_reg    ss, 1.60 V, 100 C       0.986 ns      1.006 ns      0.977 ns
+clk_reg    ff, 1.95 V, -40 C       0.364 ns      0.373 ns      0.363 ns
+=========  ======================  ============  ============  ============
+
+The grade's worst hold slack is +0.094 ns at ff and its worst setup slack
++0.070 ns at ss (run 018), so each port keeps more than the 0.05 ns window
+of its own.
+
+12.3 What the chip must take anew
+---------------------------------
+
+* Timing models, netlist, parasitics and hand-off constraints: every view
+  but the abstract's pins and straps differs, and the chip must replace all
+  of them. The antenna areas of the abstract's pins are those of the new
+  routing.
+* Port budgets: the chip's budgets at the core-clock pins are release
+  1.1's times 75/90 (ingress 4.42 ns, grants and links 6.09 ns, requests
+  5.59 ns, ready 6.09 ns, scan ports 8.34 ns in ``func``). They assume that
+  the chip's own paths scale with the period. The chip's wires between the
+  blocks do not, so each interface must be timed again at 11.111 ns with
+  the chip's own wires.
+* Power: 185.9 mW on the bench's workload at 90 MHz (run 018), against
+  155.9 mW for release 1.1, an estimate that rests on the SRAM's typical
+  view. The SRAM macros draw 143.0 mW of it and the clock tree 12.2 mW.
+* Drop: 0.089% on VDD and 0.088% on VSS inside the block (run 018), with
+  14.4 mW for each SRAM macro and every met5 strap taken as a source. Of
+  the 3% allowed on each rail, 2.91% (52.4 mV) is left to the chip's grid,
+  which carries about 1.19 times release 1.1's current and must be
+  analysed again.
+* Spare cells: 36 clusters of ten cells and a tie cell (360 cells), named
+  ``spare_x<column>y<row>_<role>``, for later metal-only changes. The
+  specification (section 11.5) says how a change connects one, its clock
+  included.
+
+12.4 What release 2.0 leaves open
+---------------------------------
+
+Release 2.0 is not signed off. Two runs of the locked testbench of release
+1.1 fail at the grade's period for reasons of the bench itself: its counter
+sweep assumes four register cycles to 15 core cycles, as at 75 MHz, and its
+core-reset run reaches the bench's watchdog of 300,000 core cycles before
+its sweeps end. The same runs fail on the synthesized and final netlists,
+and sign-off's coverage and mutant checks cannot run while a run fails on
+the clean design. These items stand in the pending list with their figures.
+The grade's RTL is release 1.1's, which passes both runs at 13.333 ns, and
+every netlist of the grade is proved equal to it. The core-reset run with
+the bench's own longer limit passes at 11.111 ns (``make
+grade-reset-readback``).
+
+The slow timing model of the grade (``clos_im_slow.lib``) gives the scan
+inputs 0.498 ns of hold slack where the flat layout gives 0.474 ns, 0.024 ns
+apart against the model check's limit of 0.020 ns. Every other port group
+of the slow model lies within 0.010 ns, and the fast model, which holds
+the hold check that matters, agrees within 0.005 ns in every group. The chip must take the
+scan inputs' hold at ss from the flat netlist.

@@ -567,7 +567,14 @@ Scan shift and the register clock stay at 20 MHz.
 Throughput and latency are counted in core cycles and do not change: 17
 cycles a cell at ingress, 16 a cell on a link, 32 cells a buffer and 6
 cycles from grant to first link word. The testbench of release 1.1 judges
-the grade unchanged, at the grade's period. Logic may move between pipeline
+the grade unchanged, at the grade's period. Two of its runs hold the 75 MHz
+clock ratio: the counter sweep of ``test=counters`` takes four register
+cycles to be 15 core cycles, and ``test=core_reset`` ends at a watchdog of
+300,000 core cycles, which its sweeps, timed in register cycles, pass at
+11.111 ns. Both fail at the grade's period for that reason alone (run 018)
+and stand in the pending list. The core-reset run with the bench's longer
+limit for full readbacks passes at 11.111 ns (``make
+grade-reset-readback``). Logic may move between pipeline
 stages and across the grant and port registers, but no cycle is added.
 Placement, the macro positions inside their columns, the clock tree, the
 met4 straps and the routing are free, since the grade is a new layout.

@@ -16,3 +16,5 @@ run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 014-release,2026-12-20,sign-off (release),0.655,0,0.085,0,0,439906,36565,release 1.0 from a clean clone of 3174d7f: make signoff with --release; SIGNOFF PASS 31 passed with record
 015-eco1,2026-12-20,sign-off (ECO of release 1.1),0.655,0,0.085,45,0,445281,39429,counter stop as an ECO on the routed layout of 1.0: 3704 cells added and 2515 removed and 0 moved; overflow is the incremental global route's and detailed routing cleared it; cells counted in the routed layout; SIGNOFF PASS clos_im_eco1 31 passed with record
 016-release,2026-12-20,sign-off (release of 1.0 and 1.1),0.655,0,0.085,45,0,445281,39429,release 1.1 from a clean clone of bf59c04: make signoff with --release; SIGNOFF PASS clos_im 31 passed and clos_im_eco1 32 passed with record; figures of runs 014 and 015
+017-grade-baseline,2026-12-20,place and tree (route failed),-1.404,,0.100,9,,,,90 MHz grade: function of release 1.1 synthesized for 11.111 ns on the released floorplan; match -1.404 and CRC -3.883 at placement and +0.525 and +0.408 after the tree's repair; 9 gcell edges over at the keep-out's south edge
+018-grade-closure,2026-12-20,sign-off (90 MHz grade),0.070,0,0.094,0,0,448157,39292,no met1/met2 route reserve; port buffers after repair; spare cells (360); tree with release 1.1's families and a looser slew aim; root delays to release 1.1's arrivals; SIGNOFF FAIL clos_im_90mhz 26 passed: bench coverage mutants gatesim fail in the locked bench at 11.111 ns (pending)

@@ -16,6 +16,23 @@ clos_im,setup_slack_ns,0.655253
 clos_im,synth_cells,31893
 clos_im,timed_endpoints,40420
 clos_im,wire_length_um,2.65004e+06
+clos_im_90mhz,bench_buffer_cells,32
+clos_im_90mhz,bench_grant_latency_cycles,6
+clos_im_90mhz,bench_ingress_cycles_per_cell,17
+clos_im_90mhz,bench_link_cycles_per_cell,16
+clos_im_90mhz,cell_area_um2,448157
+clos_im_90mhz,core_area_um2,2.78498e+06
+clos_im_90mhz,die_area_um2,2.82216e+06
+clos_im_90mhz,excepted_endpoints,6240
+clos_im_90mhz,exceptions,12
+clos_im_90mhz,hold_slack_ns,0.093743
+clos_im_90mhz,max_delays_ns,61.111
+clos_im_90mhz,period_ns,11.111
+clos_im_90mhz,power_mw,185.852
+clos_im_90mhz,setup_slack_ns,0.069549
+clos_im_90mhz,synth_cells,32144
+clos_im_90mhz,timed_endpoints,40420
+clos_im_90mhz,wire_length_um,2.71541e+06
 clos_im_eco1,bench_buffer_cells,32
 clos_im_eco1,bench_grant_latency_cycles,6
 clos_im_eco1,bench_ingress_cycles_per_cell,17

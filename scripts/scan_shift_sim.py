@@ -28,8 +28,9 @@ CELL_MODELS = (
     "sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v",
 )
 
-SCAN_CELL  = re.compile(r"^sky130_fd_sc_hd__se?df")
-PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__e?df")
+SCAN_CELL    = re.compile(r"^sky130_fd_sc_hd__se?df")
+PLAIN_FLOP   = re.compile(r"^sky130_fd_sc_hd__e?df")
+SPARE_PREFIX = "spare_"
 
 REQUIRED_PORTS = (
     "clk_core", "clk_reg", "rst_core_n", "rst_reg_n", "scan_en", "test_mode",
@@ -136,7 +137,9 @@ def check_chains(chains, ports, cells):
     off_chain = sorted(scan_cells - on_chain)
     if off_chain:
         raise SetupError(f"{len(off_chain)} scan cells are on no chain, such as {off_chain[0]}")
-    plain = sorted(name for name, master in cells.items() if PLAIN_FLOP.match(master))
+    # Spare flops stand outside the chains by design, with every input tied
+    plain = sorted(name for name, master in cells.items()
+                   if PLAIN_FLOP.match(master) and not name.startswith(SPARE_PREFIX))
     if plain:
         raise SetupError(f"{len(plain)} flip-flops have no scan input, such as {plain[0]}")
 

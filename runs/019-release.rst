@@ -113,7 +113,9 @@ machine: the lock, design and bench checks of releases 1.0 and 1.1 (about
 5 minutes each), the grade's synthesis and placement with the floorplan
 and spare checks, equivalence of its placed netlist, its early sign-off
 run, the reset checks and the match proof. Commit e0ab938 changes only
-the scan shift simulation, which CI does not run.
+the scan shift simulation, which CI does not run, and CI passed again on a
+clean clone of commit 8664b97, which adds this record, in 13 minutes 7
+seconds on an idle machine.
 
 Unchecked and caveats
 ---------------------

@@ -75,3 +75,32 @@ reset-readback:
 	    || echo "reset-readback: $$test ended without its closing line"; \
 	  grep -q "^BENCH PASS" $(READBACK_DIR)/$$test.log || status=1; \
 	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Bench runs of one copy, side by side
+# ----------------------------------------------------------------------------
+# RUNS_TESTS names each run as sign-off does (test=random,seed=1). Each run
+# leaves its log, its exit status, and its bench lines without the
+# simulator's own messages, which name the copy's paths.
+RUNS_DIR      ?= $(SIM_DIR)/runs
+RUNS_RTL      ?= $(RTL_FILES)
+RUNS_BENCH    ?= $(SIM_BENCH)
+RUNS_TESTS    ?= test=workload
+RUNS_PLUSARGS ?=
+RUNS_JOBS     ?= 4
+SIM_MESSAGES  := ^(poppy: |FATAL: |[[:space:]]+Time: |[^[:space:]]+:[0-9]+: (warning|error): )
+
+.PHONY: bench-runs
+bench-runs:
+	@rm -rf $(RUNS_DIR) && mkdir -p $(RUNS_DIR)
+	@{ echo "+define+FUNCTIONAL"; echo "+define+UNIT_DELAY="; \
+	   echo "-v $(KIT_CELL_MODEL)/primitives.v"; echo "-v $(KIT_CELL_MODEL)/sky130_fd_sc_hd.v"; \
+	   echo "$(CURDIR)/tb/sram_fault_pkg.sv"; echo "$(CURDIR)/tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"; \
+	   for file in $(RUNS_RTL); do echo "$(CURDIR)/$$file"; done; \
+	   echo "$(CURDIR)/$(RUNS_BENCH)/clos_im_model_pkg.sv"; echo "$(CURDIR)/$(RUNS_BENCH)/clos_im_tb.sv"; } > $(RUNS_DIR)/bench.f
+	@cd $(RUNS_DIR) && printf '%s\n' $(RUNS_TESTS) | xargs -P $(RUNS_JOBS) -I{} sh -c \
+	  '$(SIM_EXE) sim -f bench.f --top clos_im_tb --seed 1 $$(echo "+$$1" | sed "s/,/ +/g") $(RUNS_PLUSARGS) > "$$1.log" 2>&1; \
+	   echo $$? > "$$1.status"; grep -Ev "$(SIM_MESSAGES)" "$$1.log" > "$$1.bench" || true' run {}
+	@for run in $(RUNS_TESTS); do \
+	  printf '%-28s exit %s  %s\n' $$run "$$(cat $(RUNS_DIR)/$$run.status)" "$$(grep -E '^BENCH' $(RUNS_DIR)/$$run.log | tail -1)"; \
+	done

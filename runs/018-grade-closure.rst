@@ -51,7 +51,7 @@ Step  Change                                      clk_core     clk_reg      Setu
 Step 2 spread the grade's grant and match logic south, which moved the
 crowding to the east mouth of the read channel, so the limit was dropped
 and step 3 gave met1 and met2 the capacity that the other layers already
-had. At step 3 laypnr's repair had rebuilt the cone behind ``rst_reg_n``
+had. At step 3 the repair had rebuilt the cone behind ``rst_reg_n``
 and left the port on three registers, which sign-off's electrical check
 failed, and the free tree came 0.19 ns late and the register clock 0.45 ns
 early. Step 4 buffers such ports again after the repair and bounds the

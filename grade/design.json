@@ -53,18 +53,18 @@
     "data": [],
     "seconds": 5,
     "plusargs": [
-      "+test=workload +period_ns=11.111",
-      "+test=latency +period_ns=11.111",
-      "+test=capacity +period_ns=11.111",
-      "+test=errors +period_ns=11.111",
-      "+test=framing +period_ns=11.111",
-      "+test=label_rewrite +period_ns=11.111",
-      "+test=stored_fault +period_ns=11.111",
-      "+test=core_reset +period_ns=11.111",
-      "+test=reg_reset +period_ns=11.111",
-      "+test=collisions +period_ns=11.111",
-      "+test=counters +period_ns=11.111",
-      "+test=random +seed=1 +period_ns=11.111"
+      "+test=workload +period_ns=11.111 +exact_period",
+      "+test=latency +period_ns=11.111 +exact_period",
+      "+test=capacity +period_ns=11.111 +exact_period",
+      "+test=errors +period_ns=11.111 +exact_period",
+      "+test=framing +period_ns=11.111 +exact_period",
+      "+test=label_rewrite +period_ns=11.111 +exact_period",
+      "+test=stored_fault +period_ns=11.111 +exact_period",
+      "+test=core_reset +period_ns=11.111 +exact_period",
+      "+test=reg_reset +period_ns=11.111 +exact_period",
+      "+test=collisions +period_ns=11.111 +exact_period",
+      "+test=counters +period_ns=11.111 +exact_period",
+      "+test=random +seed=1 +period_ns=11.111 +exact_period"
     ],
     "timescale": "1ns/1ps"
   },

@@ -112,3 +112,19 @@ min    = 0.05
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.05
+
+# ----------------------------------------------------------------------------
+# Own checks seen to fail
+# ----------------------------------------------------------------------------
+# The fault patches of release 1.1 name its patched copy, so each is
+# applied to the grade's copy, whose RTL is the same.
+
+[[fault]]
+name  = "counters_wrap"
+build = "patch -s -p4 -d build/grade/src < eco/faults/counters_wrap.patch"
+fails = "bench:run/test=counters,period_ns=11.111,exact_period"
+
+[[fault]]
+name  = "counter_event_wins"
+build = "patch -s -p4 -d build/grade/src < eco/faults/counter_event_wins.patch"
+fails = "bench:run/test=counters,period_ns=11.111,exact_period"

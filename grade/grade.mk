@@ -112,3 +112,46 @@ grade-check-placed: grade-place
 	@$(MAKE) --no-print-directory flow-check flow-spares $(GRADE_VARS)
 	@$(MAKE) --no-print-directory equivalence NETLIST=$(GRADE_RESULTS)/3_place.v $(GRADE_VARS)
 	signoff run $(GRADE_CONFIG) --early $(GRADE_RESULTS)/3_place.def --out build/signoff/early_$(GRADE_NAME)
+
+# ----------------------------------------------------------------------------
+# Clock leaves and spare flops
+# ----------------------------------------------------------------------------
+# Every leaf net of both clocks in mode func, timed on the layout and
+# parasitics of the grade's sign-off run (make signoff). The table gives each
+# leaf's worst clock-pin slew and its headroom at the typical corner, where
+# sign-off holds the clock slew to 150 ps, and the slew once a spare flop of
+# the nearest cluster hangs on the leaf. Each corner's slews must equal
+# sign-off's at the worst pin of every leaf.
+
+LEAVES_SIGNOFF ?= build/signoff/clos_im_$(GRADE_NAME)
+LEAVES_RUN     ?= the sign-off run in $(LEAVES_SIGNOFF)
+LEAVES_TABLE   ?= doc/clock_leaves_2.0.csv
+LEAVES_WORK     = build/leaves/$(GRADE_NAME)
+LEAVES_THREADS ?= 4
+
+# $(1) sign-off folder, $(2) cell library, $(3) parasitics, $(4) report stem
+leaves_session = LEAVES_DB=$(1)/layout/final.odb LEAVES_LIBS="$(2) $(KIT_SRAM_LIB)" \
+  LEAVES_SDC=$(abspath $(GRADE_SDC_DIR))/func.sdc LEAVES_SPEF=$(3) LEAVES_RC=$(KIT_PLATFORM_DIR)/setRC.tcl \
+  LEAVES_TABLE=$(4).tsv $(OPENROAD_BIN) -no_init -no_splash -threads $(LEAVES_THREADS) -exit scripts/clock_leaves.tcl \
+  > $(4).log 2>&1 || { grep -E "Error|ERROR" $(4).log | tail -3; exit 1; }; \
+  grep "^clock_leaves:" $(4).log || { echo "FAIL clock_leaves: no summary line in $(4).log"; exit 1; }
+
+# $(1) sign-off folder, $(2) work folder, $(3) corner, $(4) cell library, $(5) label
+leaves_corner = $(call leaves_session,$(1),$(4),$(1)/parasitics/$(3).spef,$(2)/$(5)); \
+  python3 scripts/clock_leaves.py spef --leaves $(2)/$(5).tsv --spef $(1)/parasitics/$(3).spef \
+    --out $(2)/$(5)_spare.spef || exit 1; \
+  python3 scripts/clock_leaves.py check --leaves $(2)/$(5).tsv --signoff $(1)/timing/func/$(3)/sta.tsv \
+    --corner $(5) || exit 1; \
+  $(call leaves_session,$(1),$(4),$(2)/$(5)_spare.spef,$(2)/$(5)_spare)
+
+# $(1) sign-off folder, $(2) work folder, $(3) table, $(4) run
+leaves_run = test -d $(1) || { echo "FAIL clock_leaves: no sign-off run in $(1) (make signoff)"; exit 1; }; \
+  rm -rf $(2); mkdir -p $(2); \
+  $(call leaves_corner,$(1),$(2),tt_025C_1v80,$(KIT_LIB_TYPICAL),typical); \
+  $(call leaves_corner,$(1),$(2),ss_100C_1v60,$(KIT_LIB_SLOW),slow); \
+  python3 scripts/clock_leaves.py table --typical $(2)/typical.tsv --typical-with-spare $(2)/typical_spare.tsv \
+    --slow $(2)/slow.tsv --slow-with-spare $(2)/slow_spare.tsv --run "$(4)" --out $(3)
+
+.PHONY: grade-clock-leaves
+grade-clock-leaves:
+	@$(call leaves_run,$(abspath $(LEAVES_SIGNOFF)),$(LEAVES_WORK),$(LEAVES_TABLE),$(LEAVES_RUN))

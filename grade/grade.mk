@@ -155,3 +155,36 @@ leaves_run = test -d $(1) || { echo "FAIL clock_leaves: no sign-off run in $(1) 
 .PHONY: grade-clock-leaves
 grade-clock-leaves:
 	@$(call leaves_run,$(abspath $(LEAVES_SIGNOFF)),$(LEAVES_WORK),$(LEAVES_TABLE),$(LEAVES_RUN))
+
+# Each bad copy of the sign-off folder must fail on what it lacks, and the
+# sign-off folder itself must pass. The copies link to the run's own files
+# but for the typical parasitics: none, a file without the clock nets, and
+# the slow corner's file, which the check against sign-off's slews must find.
+LEAVES_SOURCE = $(abspath $(LEAVES_SIGNOFF))
+LEAVES_CASES  = build/leaves/cases
+
+.PHONY: grade-clock-leaves-cases
+grade-clock-leaves-cases:
+	@test -d $(LEAVES_SOURCE) || { echo "FAIL clock_leaves: no sign-off run in $(LEAVES_SOURCE) (make signoff)"; exit 1; }
+	@rm -rf $(LEAVES_CASES)
+	@for name in no_parasitics no_clock_nets slow_as_typical; do \
+	  mkdir -p $(LEAVES_CASES)/$$name/signoff/parasitics; \
+	  ln -s $(LEAVES_SOURCE)/layout $(LEAVES_SOURCE)/timing $(LEAVES_CASES)/$$name/signoff/; \
+	  ln -s $(LEAVES_SOURCE)/parasitics/ss_100C_1v60.spef $(LEAVES_CASES)/$$name/signoff/parasitics/; \
+	done
+	@python3 tests/cases/bad_parasitics.py --spef $(LEAVES_SOURCE)/parasitics/tt_025C_1v80.spef \
+	  --out $(LEAVES_CASES)/no_clock_nets/signoff/parasitics/tt_025C_1v80.spef
+	@ln -s $(LEAVES_SOURCE)/parasitics/ss_100C_1v60.spef $(LEAVES_CASES)/slow_as_typical/signoff/parasitics/tt_025C_1v80.spef
+	@for case in "no_parasitics:no .*tt_025C_1v80.spef" "no_clock_nets:leaf nets have no parasitics" \
+	             "slow_as_typical:typical: the leaf slews differ from sign-off"; do \
+	  name=$${case%%:*}; item=$${case#*:}; \
+	  if ( $(call leaves_run,$(abspath $(LEAVES_CASES))/$$name/signoff,$(LEAVES_CASES)/$$name/work,$(LEAVES_CASES)/$$name/table.csv,case $$name) ) \
+	      > $(LEAVES_CASES)/$$name.log 2>&1; then \
+	    echo "case $$name: the generator passed a bad sign-off folder"; exit 1; \
+	  fi; \
+	  grep -Eq "$$item" $(LEAVES_CASES)/$$name.log || { echo "case $$name: no failure on '$$item'"; tail -5 $(LEAVES_CASES)/$$name.log; exit 1; }; \
+	  grep -E "^(FAIL|Error)" $(LEAVES_CASES)/$$name.log | sed "s/^/case $$name: /"; \
+	done
+	@( $(call leaves_run,$(LEAVES_SOURCE),$(LEAVES_CASES)/good/work,$(LEAVES_CASES)/good/table.csv,case good) ) \
+	    > $(LEAVES_CASES)/good.log 2>&1 || { echo "case good: the generator failed on the sign-off folder"; tail -5 $(LEAVES_CASES)/good.log; exit 1; }
+	@grep "^clock_leaves: " $(LEAVES_CASES)/good.log | sed "s/^/case good: /"

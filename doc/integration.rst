@@ -373,6 +373,62 @@ of its own.
   specification (section 11.5) says how a change connects one, its clock
   included.
 
+A metal-only change that uses a spare flop joins its clock pin, through a
+new wire, to a leaf net of the clock tree, and the added load slows the
+clock edge at every register of that leaf. The clock slew at the register
+clock pins is limited to 150 ps at the typical corner (tt, 1.80 V, 25 C),
+where sign-off checks it. The figures below come from the grade's sign-off
+run in the release run of 2.0 (run 019, commit e0ab938).
+
+The grade has 476 leaf nets in mode ``func``, 466 of ``clk_core`` and 10 of
+``clk_reg``, which drive 7,695 clock pins of registers and SRAMs. Each leaf
+is driven by the buffer or inverter of the same name with ``clkbuf`` in
+place of ``clknet`` (``clkbuf_leaf_228_clk_core`` drives
+``clknet_leaf_228_clk_core``). Of the leaves, 162 lie behind a clock gate
+of the label tables, so a spare flop on one of them is gated with its
+registers. The worst leaf is ``clknet_leaf_228_clk_core``, driven by a ``buf_16`` with 9
+sinks, at 146.8 ps (``buffer[2].u_queues.queue_count[77]``). It keeps 3.2 ps
+of headroom and is the only leaf with less than 10 ps. The next has 19.0 ps,
+and the ``clk_reg`` leaves keep about 100 ps.
+
+The slew with a spare flop on the leaf is an estimate. The flop of the
+nearest cluster adds its clock pin (1.87 fF) and a met3 wire over the
+Manhattan distance from that pin to the nearest pin of the leaf, at
+0.215 fF/um, which is the kit's setting for clock wires and the largest of
+met1 to met4. Both are added as one capacitance at the leaf's pin, and the
+wire's resistance and any detour are left out. On this estimate 162 leaves
+would keep less than 10 ps of headroom with a flop of their nearest
+cluster, and 95 of them would exceed 150 ps, the worst leaf (173.5 ps)
+among them. The highest is 206.7 ps, on a ``buf_4`` leaf that drives one
+SRAM clock pin, 163 um from its nearest cluster. A change must therefore choose its
+leaf with the flop's distance in view, and it is timed and signed off again
+in any case (specification, section 11.5).
+
+The following table gives the ten leaves with the least headroom.
+
+==============================  ========  =====  ========  ========  ============  ========  ============
+Leaf net                        Driver    Sinks  Slew      Headroom  Nearest       Distance  With a spare
+                                                                     cluster                 flop
+==============================  ========  =====  ========  ========  ============  ========  ============
+``clknet_leaf_228_clk_core``    buf_16    9      146.8 ps  3.2 ps    spare_x5y3    111 um    173.5 ps
+``clknet_leaf_227_clk_core``    buf_16    14     131.0 ps  19.0 ps   spare_x5y4    77 um     149.3 ps
+``clknet_leaf_58_clk_core``     buf_16    10     129.1 ps  20.9 ps   spare_x1y0    103 um    152.9 ps
+``clknet_leaf_278_clk_core``    buf_6     17     123.4 ps  26.6 ps   spare_x6y1    73 um     156.5 ps
+``clknet_leaf_212_clk_core``    buf_6     15     122.4 ps  27.6 ps   spare_x4y4    103 um    166.6 ps
+``clknet_leaf_84_clk_core``     buf_6     14     119.7 ps  30.3 ps   spare_x0y1    112 um    168.0 ps
+``clknet_leaf_292_clk_core``    buf_8     25     119.4 ps  30.6 ps   spare_x6y1    3 um      123.3 ps
+``clknet_leaf_288_clk_core``    buf_8     22     119.2 ps  30.8 ps   spare_x6y1    111 um    158.2 ps
+``clknet_leaf_290_clk_core``    buf_8     20     118.3 ps  31.7 ps   spare_x6y1    53 um     139.1 ps
+``clknet_leaf_222_clk_core``    buf_8     14     117.6 ps  32.4 ps   spare_x5y4    32 um     130.9 ps
+==============================  ========  =====  ========  ========  ============  ========  ============
+
+The full table of every leaf, with the clock gate ahead of it and the slews
+at the slow corner, is ``doc/clock_leaves_2.0.csv``, written by ``make
+grade-clock-leaves`` from the sign-off run's layout and parasitics. Its
+slews equal sign-off's at the worst pin of every leaf, at the typical and
+the slow corner. At the slow corner (ss, 1.60 V, 100 C) the worst leaf
+reaches 231.4 ps, where sign-off sets no clock slew limit.
+
 12.4 What release 2.0 leaves open
 ---------------------------------
 

@@ -64,7 +64,7 @@ Placed cells (floorplan check)   36,598               36,565
 Cell area                        0.428 mm2            0.440 mm2
 Power (workload)                 155.6 mW             155.8 mW
 Static drop                      0.074%               0.074% (1.34 mV)
-Router violations, DRC           0 and 0             0 and 0
+Router violations, DRC           0 and 0              0 and 0
 Coverage                         100%                 100%
 Mutants, all and control         100%, 90%            96.7%, 95%
 Bench run time, all runs         about 1 s            17.2 s

@@ -43,7 +43,7 @@ Step  Change                                      clk_core     clk_reg      Setu
                                                   (estimate)                                 arrivals out
 6     tree with release 1.1's buffer and          2.530/0.976  1.148/0.416  +0.127   +0.102  ``clk_reg`` late
       inverter families and a looser slew aim;
-      ``clkbuf_16`` and ``clkbuf_1`` at the roots
+      ``clkbuf_16``, ``clkbuf_1`` at the roots
 7     ``clkbuf_2`` at the root of ``clk_reg``     2.529/0.976  0.970/0.360  +0.110   +0.087  in the window
 8     ``buf_4`` at the root of ``clk_core``       2.550/0.978  0.977/0.363  +0.070   +0.094  kept
 ====  ==========================================  ===========  ===========  =======  ======  ==========================

@@ -566,15 +566,7 @@ Scan shift and the register clock stay at 20 MHz.
 
 Throughput and latency are counted in core cycles and do not change: 17
 cycles a cell at ingress, 16 a cell on a link, 32 cells a buffer and 6
-cycles from grant to first link word. The testbench of release 1.1 judges
-the grade unchanged, at the grade's period. Two of its runs hold the 75 MHz
-clock ratio: the counter sweep of ``test=counters`` takes four register
-cycles to be 15 core cycles, and ``test=core_reset`` ends at a watchdog of
-300,000 core cycles, which its sweeps, timed in register cycles, pass at
-11.111 ns. Both fail at the grade's period for that reason alone (run 018)
-and stand in the pending list. The core-reset run with the bench's longer
-limit for full readbacks passes at 11.111 ns (``make
-grade-reset-readback``). Logic may move between pipeline
+cycles from grant to first link word. Logic may move between pipeline
 stages and across the grant and port registers, but no cycle is added.
 Placement, the macro positions inside their columns, the clock tree, the
 met4 straps and the routing are free, since the grade is a new layout.
@@ -583,6 +575,38 @@ The RTL of releases 1.0 and 1.1 stays as released. A change that the grade
 needs is a patch of its own (``grade/``), applied to a copy that already
 carries the counter patch of release 1.1, and every netlist of the grade is
 proved equal to that copy.
+
+The testbench of release 1.1 judges the grade at 11.111 ns with a patch of
+the grade's own (``grade/grade_bench.patch``), applied after release 1.1's.
+Release 1.1's bench held the 75 MHz clocks in four places, which the patch
+derives from the two periods instead:
+
+* The bench rounds each half period of the core clock to its 1 ps time
+  step, so 11.111 ns ran as 11.112 ns, and the register ticks drifted
+  0.016 ns against the core clock every four register cycles. The counter
+  sweep fails once a register phase moves a quarter core cycle (2.78 ns),
+  and a sweep of 30 steps drifted 3.2 ns. With ``+exact_period``, which
+  every run of the grade names, each edge falls at its exact time, and a
+  sweep drifts about 0.3 ns.
+* The sweep's direction follows the drift, which the bench worked out from
+  four register cycles against 15 core cycles. It now takes the nearest
+  whole number of core cycles (18 at 11.111 ns).
+* The watchdogs, set in core cycles at 13.333 ns, allow the same simulated
+  time at any period (300,000 cycles of ``test=core_reset`` are 359,991 at
+  11.111 ns).
+* The stray-word stream of the framing counters' write lasts the longest
+  access, 12 register cycles, counted at the core cycles a register cycle
+  takes rounded up (4 at 13.333 ns, 5 at 11.111 ns).
+
+The patch also adds a case at the end of ``test=capacity``, in which every
+queue of each buffer takes two cells with a cell of every other queue
+between them. The bench's random label draws follow the register timing,
+and at 11.111 ns one queue of one buffer never held two such cells, so a
+tail pointer that moved on the wrong enqueue went unseen. No check,
+stimulus count, sweep step or readback is removed or loosened. At 13.333
+ns the patched bench prints what release 1.1's prints, run by run, but for
+the added case (``make grade-bench-compare``), and releases 1.0 and 1.1 keep
+their bench unchanged.
 
 11.2 Port budgets
 -----------------
@@ -596,18 +620,18 @@ ports in mode ``func``, where ``scan_out`` still carries chain data. Their
 than the 0.85 ns of clock-to-output and output buffer at ss. The budgets of
 the grade are given in the following table.
 
-==============================  ==========  ==========  ====================
-Ports                           75 MHz      90 MHz      Clock
-==============================  ==========  ==========  ====================
-``ing*`` inputs                 5.3 ns      4.42 ns     ``clk_core``
-``ing*_ready``                  7.3 ns      6.09 ns     ``clk_core``
-``gnt*``                        7.3 ns      6.09 ns     ``clk_core``
-``lnk*``                        7.3 ns      6.09 ns     ``clk_core``
-``req_*``                       6.7 ns      5.59 ns     ``clk_core``
-``scan_in[6:0]``, ``scan_out[6:0]``  10 ns  8.34 ns     ``clk_core``
-``scan_in[7]``, ``scan_out[7]`` 10 ns       10 ns       ``clk_reg``
-``reg_*``                       20 ns       20 ns       ``clk_reg``
-==============================  ==========  ==========  ====================
+===================================  ==========  ==========  ====================
+Ports                                75 MHz      90 MHz      Clock
+===================================  ==========  ==========  ====================
+``ing*`` inputs                      5.3 ns      4.42 ns     ``clk_core``
+``ing*_ready``                       7.3 ns      6.09 ns     ``clk_core``
+``gnt*``                             7.3 ns      6.09 ns     ``clk_core``
+``lnk*``                             7.3 ns      6.09 ns     ``clk_core``
+``req_*``                            6.7 ns      5.59 ns     ``clk_core``
+``scan_in[6:0]``, ``scan_out[6:0]``  10 ns       8.34 ns     ``clk_core``
+``scan_in[7]``, ``scan_out[7]``      10 ns       10 ns       ``clk_reg``
+``reg_*``                            20 ns       20 ns       ``clk_reg``
+===================================  ==========  ==========  ====================
 
 The rule applies to the -max budgets. Every -min budget keeps its value of
 0, since hold does not depend on the period. In mode ``shift`` every port
@@ -708,7 +732,9 @@ the chosen input pin to the tie net, which stays on the unused inputs, and
 routing the functional nets to the input and output pins in metal and via
 layers alone. No cell is added, moved or resized. A spare flop is held in
 reset and has no clock. To use it, its ``CLK`` pin is cut from the tie net
-and joined to the nearest leaf net of the ``clk_core`` tree, its ``D`` and
+and joined to a leaf net of the ``clk_core`` tree whose clock slew headroom
+covers the flop's pin and the new wire (integration notes, section 12.3),
+which need not be the nearest leaf, its ``D`` and
 ``Q`` pins to the functional nets, and its ``RESET_B`` pin to the nearest net
 of the core reset behind its synchronizer. The new clock pin adds its load
 to the leaf buffer, which delays every register of that leaf slightly, and

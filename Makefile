@@ -52,13 +52,31 @@ signoff-ci:
 signoff-early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED) --out build/signoff/early
 
-# The ECO of release 1.1: its lock, design description and bench on the
-# patched copy
-.PHONY: signoff-ci-eco
+# The ECO of release 1.1 and the 90 MHz grade: lock, design description and
+# bench of each patched copy. The grade's bench differs from release 1.1's,
+# so its mutants run too.
+.PHONY: signoff-ci-eco signoff-ci-grade
 signoff-ci-eco: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco1
 
-check: signoff-ci signoff-ci-eco grade-check-placed reset-check reset-readback match-proof
+signoff-ci-grade: grade-sources
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_$(GRADE_NAME)
+
+# The three sign-off runs go side by side with the other checks, each into
+# a log that is printed at the end, and every check runs even when one fails.
+CHECK_RUNS := signoff-ci signoff-ci-eco signoff-ci-grade
+
+check: kit eco-sources grade-sources
+	@mkdir -p build/signoff
+	@status=0; runs=""; \
+	for run in $(CHECK_RUNS); do \
+	  $(MAKE) --no-print-directory $$run > build/signoff/$$run.log 2>&1 & runs="$$runs $$!"; \
+	done; \
+	$(MAKE) -k --no-print-directory grade-check-placed reset-check reset-readback match-proof \
+	  grade-bench-compare grade-drift-case || status=1; \
+	for run in $$runs; do wait $$run || status=1; done; \
+	for run in $(CHECK_RUNS); do echo "== $$run"; cat build/signoff/$$run.log; done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist, with scan

@@ -118,5 +118,6 @@ signoff: route flow-clocks flow-paths views-1.0 eco-final views eco-picture grad
 	$(MAKE) own-checks-eco || status=1; \
 	$(MAKE) own-checks-grade || status=1; \
 	wait $$third || status=1; \
+	$(MAKE) grade-clock-leaves-check grade-clock-leaves-cases || status=1; \
 	for name in clos_im clos_im_eco1 clos_im_90mhz; do echo "== signoff run of $$name"; cat build/signoff/$$name.log; done; \
 	exit $$status

@@ -206,6 +206,22 @@ leaves_run = test -d $(1) || { echo "FAIL clock_leaves: no sign-off run in $(1) 
 grade-clock-leaves:
 	@$(call leaves_run,$(abspath $(LEAVES_SIGNOFF)),$(LEAVES_WORK),$(LEAVES_TABLE),$(LEAVES_RUN))
 
+# The table rebuilt from the release run must equal the committed one below
+# its first line, which names the run.
+LEAVES_REBUILT = build/leaves/table_$(GRADE_NAME).csv
+
+.PHONY: grade-clock-leaves-check
+grade-clock-leaves-check:
+	@$(MAKE) --no-print-directory grade-clock-leaves LEAVES_TABLE=$(LEAVES_REBUILT)
+	@tail -n +2 $(LEAVES_REBUILT) > $(LEAVES_REBUILT).body
+	@tail -n +2 doc/clock_leaves_2.0.csv > $(LEAVES_REBUILT).committed
+	@if cmp -s $(LEAVES_REBUILT).body $(LEAVES_REBUILT).committed; then \
+	  echo "grade-clock-leaves-check: PASS, the rebuilt table equals doc/clock_leaves_2.0.csv"; \
+	else \
+	  diff $(LEAVES_REBUILT).committed $(LEAVES_REBUILT).body | head -10; \
+	  echo "grade-clock-leaves-check: FAIL, the rebuilt table differs from doc/clock_leaves_2.0.csv"; exit 1; \
+	fi
+
 # Each bad copy of the sign-off folder must fail on what it lacks, and the
 # sign-off folder itself must pass. The copies link to the run's own files
 # but for the typical parasitics: none, a file without the clock nets, and

@@ -67,7 +67,53 @@ if {$design eq "model"} {
 # model's arcs carry no derate, so the mode's derates apply to the wrapper
 # as they would at the top.
 set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
+
+# ----------------------------------------------------------------------------
+# Input ramps
+# ----------------------------------------------------------------------------
+# A model pin is a lumped load, and the model times the wire behind it from
+# an ideal ramp at the pin, whereas a driving cell on the flat layout drives
+# the RC network of that wire. On the longest port wires of each release
+# the two differ by 0.03 to 0.04 ns. With CHECK_SLEWS each input is driven
+# by a ramp at the slews that the driving cells gave on the flat layout, as
+# the model was written. The driving cells are left out while the file is
+# read, since OpenSTA keeps a driving cell over a later input transition.
+if {![info exists ::env(CHECK_SLEWS)]} {
+  read_sdc $::env(CHECK_SDC)
+} else {
+  rename set_driving_cell sdc_set_driving_cell
+  proc set_driving_cell {args} {}
+  read_sdc $::env(CHECK_SDC)
+  rename set_driving_cell ""
+  rename sdc_set_driving_cell set_driving_cell
+
+  set input_slews {}
+  set channel [open $::env(CHECK_SLEWS)]
+  while {[gets $channel line] >= 0} {
+    set numbers [lmap value [lrange $line 1 end] {string is double -strict $value}]
+    if {[llength $line] != 6 || 0 in $numbers} {
+      error "check_model: unparsed line in $::env(CHECK_SLEWS): $line"
+    }
+    dict set input_slews [lindex $line 0] [lrange $line 1 end]
+  }
+  close $channel
+
+  set inputs [get_ports -filter "direction == input"]
+  if {[llength $inputs] != [dict size $input_slews]} {
+    error "check_model: [dict size $input_slews] inputs in $::env(CHECK_SLEWS), [llength $inputs] in the design"
+  }
+  foreach port $inputs {
+    set name [get_full_name $port]
+    if {![dict exists $input_slews $name]} {
+      error "check_model: no slews for $name in $::env(CHECK_SLEWS)"
+    }
+    lassign [dict get $input_slews $name] max_rise max_fall min_rise min_fall
+    set_input_transition -max -rise $max_rise $port
+    set_input_transition -max -fall $max_fall $port
+    set_input_transition -min -rise $min_rise $port
+    set_input_transition -min -fall $min_fall $port
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Worst slack of each group
@@ -106,6 +152,21 @@ if {[info exists ::env(CHECK_TABLE)]} {
   }
   close $channel
 }
+
+# Slews and load at each input, as the driving cells give them
+if {[info exists ::env(CHECK_SLEWS_OUT)]} {
+  set channel [open $::env(CHECK_SLEWS_OUT) w]
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    set slews [lmap property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+      format %.4f [get_property $port $property]
+    }]
+    set load [sta::capacitance_sta_ui [sta::Net_capacitance [get_nets $name] [sta::cmd_scene] max]]
+    puts $channel [format "%-16s %s %.6f" [list $name] $slews $load]
+  }
+  close $channel
+}
+
 if {![info exists ::env(CHECK_FLAT)]} {
   puts "check_model: $design, $mode mode, $corner corner, [llength $rows] slacks"
   exit 0
@@ -114,15 +175,16 @@ if {![info exists ::env(CHECK_FLAT)]} {
 # ----------------------------------------------------------------------------
 # Against the flat layout with the hand-off constraints
 # ----------------------------------------------------------------------------
-# A model differs from the flat layout where its tables are interpolated at
-# the port's slew and load, and by the rounding of the hand-off arrivals to
-# 1 ps. That came to 0.008 ns at most when the check was set up. A model
-# without the 5% derate is 0.10 ns or more off at the outputs, so the
-# tolerance lies between the two. The project's own mode files on the flat
-# layout differ from the hand-off files only by that rounding.
+# A model differs from the flat layout where its tables are interpolated
+# between their slew and load points. With both sides driven by the same
+# input ramps, no group of releases 1.0, 1.1 and 2.0 differed by more than
+# 0.004 ns. A model without the 5% derate is 0.10 ns or more off at the
+# outputs, so the tolerance lies between the two. The project's own mode
+# files on the flat layout differ from the hand-off files only by the
+# rounding of the hand-off arrivals to 1 ps.
 if {$design eq "model"} {
   set tolerance 0.020
-  set reason "table interpolation and 1 ps rounding gave at most 0.008 ns, a missing 5% derate 0.10 ns or more"
+  set reason "table interpolation gave at most 0.004 ns, a missing 5% derate 0.10 ns or more"
   set subject [file tail $::env(CHECK_MODEL)]
 } else {
   set tolerance 0.002
@@ -130,6 +192,9 @@ if {$design eq "model"} {
   set subject "the flat layout with [file tail $::env(CHECK_SDC)]"
 }
 puts "check_model: $subject against the flat layout ([file tail $::env(CHECK_FLAT)]), $mode mode, $corner corner"
+if {[info exists input_slews]} {
+  puts "check_model: inputs driven by ramps at the slews in [file tail $::env(CHECK_SLEWS)], no driving cells"
+}
 puts "check_model: tolerance $tolerance ns: $reason"
 
 # The mode bounds the resets by set_max_delay -ignore_clock_latency, which a

@@ -89,7 +89,7 @@ MODELS_CASES = $(foreach mode,$(MODELS_MODES),$(foreach corner,$(MODELS_CORNERS)
 models_standalone = lines=$$(grep -vE '^\s*(\#|$$)' $(1) | grep -nE '^\s*(source|set|if|proc)\b|\$$|/(opt|work|var|home|tmp)/'); \
   if [ -n "$$lines" ]; then echo "$$lines" | sed "s/^/FAIL $(notdir $(1)) does not stand alone: /"; false; fi
 
-models_read_sdc = $(call models_check,flat,$(2),$(3),CHECK_SDC=$(1) CHECK_NETLIST=$(4) CHECK_TABLE=$(5)) > $(6) 2>&1; \
+models_read_sdc = $(call models_check,flat,$(2),$(3),CHECK_SDC=$(1) CHECK_NETLIST=$(4) CHECK_TABLE=$(5) $(7)) > $(6) 2>&1; \
   status=$$?; if [ $$status -ne 0 ] || grep -Eiq "warning|error" $(6); then \
     echo "FAIL $(notdir $(1)) with $(notdir $(4)):"; grep -Ei "warning|error" $(6) | head -3; false; fi
 
@@ -97,9 +97,9 @@ views-check-sdc: $(addprefix models-flat-,$(MODELS_CASES))
 
 models-flat-%: $(FLOW_VIEWS)/clos_im_%.sdc $(MODELS_NETLIST) $(MODELS_SPEF)
 	@mkdir -p $(MODELS_WORK)
-	@rm -f $(MODELS_WORK)/flat_$*.txt
+	@rm -f $(MODELS_WORK)/flat_$*.txt $(MODELS_WORK)/slews_$*.txt
 	@$(call models_standalone,$<)
-	@$(call models_read_sdc,$<,$(call models_mode,$*),$(call models_corner,$*),$(MODELS_NETLIST),$(MODELS_WORK)/flat_$*.txt,$(MODELS_WORK)/flat_$*.log)
+	@$(call models_read_sdc,$<,$(call models_mode,$*),$(call models_corner,$*),$(MODELS_NETLIST),$(MODELS_WORK)/flat_$*.txt,$(MODELS_WORK)/flat_$*.log,CHECK_SLEWS_OUT=$(MODELS_WORK)/slews_$*.txt)
 	@echo "PASS clos_im_$*.sdc stands alone and reads without a warning, with clos_im.v and clos_im_$(call models_corner,$*).spef"
 	@$(call models_check,flat,$(call models_mode,$*),$(call models_corner,$*),CHECK_FLAT=$(MODELS_WORK)/flat_$*.txt \
 	    CHECK_SDC=$(abspath $(MODELS_SDC_DIR)/$(call models_mode,$*).sdc)) > $(MODELS_WORK)/project_$*.log 2>&1; status=$$?; \
@@ -123,22 +123,37 @@ views-check-sdc-cut: $(FLOW_VIEWS)/clos_im_func_slow.sdc $(MODELS_SPEF)
 
 views-check-model: $(addprefix models-model-,$(MODELS_CASES))
 
+# A model pin is a lumped load, while a driving cell on the flat layout
+# drives the RC network of the port's wire. Both sides are therefore timed
+# with each input driven by an ideal ramp at the slews that the driving
+# cells gave on the flat layout, the condition the model is written at.
+models_ramps = CHECK_SLEWS=$(MODELS_WORK)/slews_$(1).txt
+
+models-ramp-%: models-flat-%
+	@rm -f $(MODELS_WORK)/ramp_$*.txt
+	@$(call models_check,flat,$(call models_mode,$*),$(call models_corner,$*),$(call models_ramps,$*) \
+	    CHECK_TABLE=$(MODELS_WORK)/ramp_$*.txt) > $(MODELS_WORK)/ramp_$*.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || grep -Eiq "warning|error" $(MODELS_WORK)/ramp_$*.log; then \
+	    echo "FAIL the flat layout with input ramps, $*:"; grep -Ei "warning|error" $(MODELS_WORK)/ramp_$*.log | head -3; exit 1; fi
+
 # Each model must also read without a warning or an error.
-models-model-%: models-flat-% $(MODELS_LIBERTY)
+models-model-%: models-ramp-% $(MODELS_LIBERTY)
 	@$(call models_check,model,$(call models_mode,$*),$(call models_corner,$*),CHECK_MODEL=$(FLOW_VIEWS)/clos_im_$(call models_corner,$*).lib \
-	    CHECK_FLAT=$(MODELS_WORK)/flat_$*.txt CHECK_TABLE=$(MODELS_WORK)/model_$*.txt) \
+	    $(call models_ramps,$*) CHECK_FLAT=$(MODELS_WORK)/ramp_$*.txt CHECK_TABLE=$(MODELS_WORK)/model_$*.txt) \
 	    > $(MODELS_WORK)/model_$*.log 2>&1; status=$$?; cat $(MODELS_WORK)/model_$*.log; \
 	  if grep -Eiq "warning|error" $(MODELS_WORK)/model_$*.log; then \
 	    echo "FAIL clos_im_$(call models_corner,$*).lib does not read clean"; exit 1; fi; \
 	  exit $$status
 
 # The fast model timed at the slow corner must fail.
-views-check-model-cut: models-flat-func_slow $(MODELS_LIBERTY)
+models_cut = $(call models_check,model,func,slow,CHECK_MODEL=$(2) $(call models_ramps,func_slow) \
+    CHECK_FLAT=$(MODELS_WORK)/ramp_func_slow.txt CHECK_TABLE=$(MODELS_WORK)/cut/model_$(1).txt) \
+    > $(MODELS_WORK)/cut/model_$(1).log 2>&1; status=$$?; \
+  grep -E "^(FAIL|check_model)" $(MODELS_WORK)/cut/model_$(1).log | sed "s/^/case $(3): /"; \
+  if [ $$status -eq 0 ] || ! grep -Eq "^FAIL $(4)" $(MODELS_WORK)/cut/model_$(1).log; then \
+    echo "case $(3): the check passed $(5)"; exit 1; \
+  fi
+
+views-check-model-cut: models-ramp-func_slow $(MODELS_LIBERTY)
 	@mkdir -p $(MODELS_WORK)/cut
-	@$(call models_check,model,func,slow,CHECK_MODEL=$(FLOW_VIEWS)/clos_im_fast.lib \
-	    CHECK_FLAT=$(MODELS_WORK)/flat_func_slow.txt CHECK_TABLE=$(MODELS_WORK)/cut/model.txt) \
-	    > $(MODELS_WORK)/cut/model.log 2>&1; status=$$?; \
-	  grep -E "^(FAIL|check_model)" $(MODELS_WORK)/cut/model.log | sed "s/^/case fast model at slow: /"; \
-	  if [ $$status -eq 0 ] || ! grep -q "^FAIL " $(MODELS_WORK)/cut/model.log; then \
-	    echo "case fast model at slow: the check passed a model of the wrong corner"; exit 1; \
-	  fi
+	@$(call models_cut,corner,$(FLOW_VIEWS)/clos_im_fast.lib,fast model at slow,,a model of the wrong corner)

@@ -145,7 +145,8 @@ models-model-%: models-ramp-% $(MODELS_LIBERTY)
 	    echo "FAIL clos_im_$(call models_corner,$*).lib does not read clean"; exit 1; fi; \
 	  exit $$status
 
-# The fast model timed at the slow corner must fail.
+# The fast model timed at the slow corner must fail, and so must the slow
+# model with every pin load 10% high, which the ramps keep out of the slacks.
 models_cut = $(call models_check,model,func,slow,CHECK_MODEL=$(2) $(call models_ramps,func_slow) \
     CHECK_FLAT=$(MODELS_WORK)/ramp_func_slow.txt CHECK_TABLE=$(MODELS_WORK)/cut/model_$(1).txt) \
     > $(MODELS_WORK)/cut/model_$(1).log 2>&1; status=$$?; \
@@ -154,6 +155,13 @@ models_cut = $(call models_check,model,func,slow,CHECK_MODEL=$(2) $(call models_
     echo "case $(3): the check passed $(5)"; exit 1; \
   fi
 
+# Pin loads and their ranges, 10% high
+models_high_loads = awk '$$1 ~ /^(rise_|fall_)?capacitance$$/ { sub(/;$$/, "", $$3); $$3 = sprintf("%.6f;", $$3 * 1.1) } \
+  $$1 ~ /_capacitance_range$$/ { split($$0, part, /[(,)]/); $$0 = sprintf("%s(%.6f, %.6f);", part[1], part[2] * 1.1, part[3] * 1.1) } \
+  { print }'
+
 views-check-model-cut: models-ramp-func_slow $(MODELS_LIBERTY)
 	@mkdir -p $(MODELS_WORK)/cut
 	@$(call models_cut,corner,$(FLOW_VIEWS)/clos_im_fast.lib,fast model at slow,,a model of the wrong corner)
+	@$(models_high_loads) $(FLOW_VIEWS)/clos_im_slow.lib > $(MODELS_WORK)/cut/clos_im_loads.lib
+	@$(call models_cut,loads,$(MODELS_WORK)/cut/clos_im_loads.lib,pin loads 10% high,.* load:,a model with wrong pin loads)

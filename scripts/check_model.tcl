@@ -245,8 +245,56 @@ foreach row $rows {
   }
 }
 
-if {$failures > 0} {
-  puts "check_model: FAIL, $failures slacks outside $tolerance ns or missing"
+# ----------------------------------------------------------------------------
+# Input loads
+# ----------------------------------------------------------------------------
+# The ramps leave the model's pin capacitances out of the slacks above, so
+# each is held to the load of its net on the flat layout, which the model
+# carries to 1e-6 pF.
+set load_failures 0
+set summary "every group within $tolerance ns"
+if {$design eq "model" && [info exists input_slews]} {
+  set load_tolerance 0.0001
+  set model_loads {}
+  foreach lib_pin [get_lib_pins -of_objects [get_property [get_cells u_block] liberty_cell]] {
+    dict set model_loads [get_name $lib_pin] [get_property $lib_pin capacitance]
+  }
+  set worst_name ""
+  set worst_diff 0.0
+  dict for {name values} $input_slews {
+    set flat_load [lindex $values 4]
+    if {![dict exists $model_loads $name]} {
+      puts "FAIL $name load: no such pin in the model"
+      incr load_failures
+      continue
+    }
+    set model_load [dict get $model_loads $name]
+    set diff [expr {$model_load - $flat_load}]
+    if {$worst_name eq "" || abs($diff) > abs($worst_diff)} {
+      set worst_name $name
+      set worst_diff $diff
+    }
+    if {abs($diff) > $load_tolerance} {
+      if {$load_failures < 8} {
+        puts [format "FAIL %s load: %.6f pF against %.6f pF, %.6f pF off" $name $model_load $flat_load $diff]
+      }
+      incr load_failures
+    }
+  }
+  if {$load_failures > 8} {
+    puts "FAIL [expr {$load_failures - 8}] more input loads off"
+  }
+  puts [format "check_model: input loads against the flat nets, tolerance %s pF: %d pins, worst %s %.6f pF" \
+    $load_tolerance [dict size $input_slews] $worst_name $worst_diff]
+  append summary ", every input load within $load_tolerance pF"
+}
+
+if {$failures + $load_failures > 0} {
+  set counts "$failures slacks outside $tolerance ns or missing"
+  if {[info exists load_tolerance]} {
+    append counts ", $load_failures input loads off"
+  }
+  puts "check_model: FAIL, $counts"
   exit 1
 }
-puts "check_model: PASS, every group within $tolerance ns"
+puts "check_model: PASS, $summary"

@@ -303,7 +303,8 @@ lock, design and bench checks of releases 1.0 and 1.1, all three side by
 side with the grade's placement checks, the reset checks, the match
 proof, the bench comparison and the drift case. On a clean clone of
 commit ce898f5 with an empty home folder it passed in 9 minutes 42
-seconds, the grade's mutants taking 575 s of it.
+seconds, the grade's mutants taking 575 s of it, and on a clean clone of
+commit fbd8d21 in 8 minutes 47 seconds, beside the release run.
 
 Unchecked and caveats
 ---------------------

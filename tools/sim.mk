@@ -54,6 +54,14 @@ reg-reset-cut:
 # Reset runs with a readback of every register after every reset
 # ----------------------------------------------------------------------------
 
+# File list of the bench with the kit's cell models: $(1) list, $(2) RTL
+# files, $(3) bench folder
+bench_list = { echo "+define+FUNCTIONAL"; echo "+define+UNIT_DELAY="; \
+  echo "-v $(KIT_CELL_MODEL)/primitives.v"; echo "-v $(KIT_CELL_MODEL)/sky130_fd_sc_hd.v"; \
+  echo "$(CURDIR)/tb/sram_fault_pkg.sv"; echo "$(CURDIR)/tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"; \
+  for file in $(2); do echo "$(CURDIR)/$$file"; done; \
+  echo "$(CURDIR)/$(3)/clos_im_model_pkg.sv"; echo "$(CURDIR)/$(3)/clos_im_tb.sv"; } > $(1)
+
 # The sign-off bench reads back part of the registers after each reset of
 # the sweeps, to keep its run time. These runs read back all of them after
 # every reset, side by side.
@@ -62,11 +70,7 @@ READBACK_DIR := $(SIM_DIR)/full_readback
 .PHONY: reset-readback
 reset-readback:
 	@rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)
-	@{ echo "+define+FUNCTIONAL"; echo "+define+UNIT_DELAY="; \
-	   echo "-v $(KIT_CELL_MODEL)/primitives.v"; echo "-v $(KIT_CELL_MODEL)/sky130_fd_sc_hd.v"; \
-	   echo "$(CURDIR)/tb/sram_fault_pkg.sv"; echo "$(CURDIR)/tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"; \
-	   for file in $(RTL_FILES); do echo "$(CURDIR)/$$file"; done; \
-	   echo "$(CURDIR)/$(SIM_BENCH)/clos_im_model_pkg.sv"; echo "$(CURDIR)/$(SIM_BENCH)/clos_im_tb.sv"; } > $(READBACK_DIR)/bench.f
+	@$(call bench_list,$(READBACK_DIR)/bench.f,$(RTL_FILES),$(SIM_BENCH))
 	cd $(READBACK_DIR) && for test in core_reset reg_reset; do \
 	    $(SIM_EXE) sim -f bench.f --top clos_im_tb --seed 1 +test=$$test +full_readback $(SIM_PLUSARGS) > $$test.log 2>&1 & \
 	  done; wait
@@ -93,11 +97,7 @@ SIM_MESSAGES  := ^(poppy: |FATAL: |[[:space:]]+Time: |[^[:space:]]+:[0-9]+: (war
 .PHONY: bench-runs
 bench-runs:
 	@rm -rf $(RUNS_DIR) && mkdir -p $(RUNS_DIR)
-	@{ echo "+define+FUNCTIONAL"; echo "+define+UNIT_DELAY="; \
-	   echo "-v $(KIT_CELL_MODEL)/primitives.v"; echo "-v $(KIT_CELL_MODEL)/sky130_fd_sc_hd.v"; \
-	   echo "$(CURDIR)/tb/sram_fault_pkg.sv"; echo "$(CURDIR)/tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"; \
-	   for file in $(RUNS_RTL); do echo "$(CURDIR)/$$file"; done; \
-	   echo "$(CURDIR)/$(RUNS_BENCH)/clos_im_model_pkg.sv"; echo "$(CURDIR)/$(RUNS_BENCH)/clos_im_tb.sv"; } > $(RUNS_DIR)/bench.f
+	@$(call bench_list,$(RUNS_DIR)/bench.f,$(RUNS_RTL),$(RUNS_BENCH))
 	@cd $(RUNS_DIR) && printf '%s\n' $(RUNS_TESTS) | xargs -P $(RUNS_JOBS) -I{} sh -c \
 	  '$(SIM_EXE) sim -f bench.f --top clos_im_tb --seed 1 $$(echo "+$$1" | sed "s/,/ +/g") $(RUNS_PLUSARGS) > "$$1.log" 2>&1; \
 	   echo $$? > "$$1.status"; grep -Ev "$(SIM_MESSAGES)" "$$1.log" > "$$1.bench" || true' run {}

@@ -15,14 +15,14 @@ ECO_DESIGN  := eco/design.json
 .PHONY: eco-sources eco-synth
 eco-sources: $(ECO_SRC)/patched.sha256
 
+# A copy of rtl/ and tb/ with patches applied in order: $(1) folder,
+# $(2) patches
+patched_copy = rm -rf $(1) && mkdir -p $(1) && cp -r rtl tb $(1)/ && \
+  for patch in $(2); do patch -s -p1 -d $(1) --no-backup-if-mismatch < $$patch || exit 1; done && \
+  cd $(1) && sha256sum rtl/*.sv tb/*.sv > patched.sha256
+
 $(ECO_SRC)/patched.sha256: $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	cd $(ECO_SRC) && sha256sum rtl/*.sv tb/*.sv > patched.sha256
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched copy

@@ -18,13 +18,7 @@ GRADE_CONFIG  := signoff/clos_im_90mhz.toml
 grade-sources: $(GRADE_SRC)/patched.sha256
 
 $(GRADE_SRC)/patched.sha256: $(wildcard rtl/*.sv tb/*.sv) $(GRADE_PATCHES)
-	rm -rf $(GRADE_SRC)
-	mkdir -p $(GRADE_SRC)
-	cp -r rtl tb $(GRADE_SRC)/
-	for patch in $(GRADE_PATCHES); do \
-	  patch -s -p1 -d $(GRADE_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	cd $(GRADE_SRC) && sha256sum rtl/*.sv tb/*.sv > patched.sha256
+	$(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES))
 
 # ----------------------------------------------------------------------------
 # Variables of the grade's builds

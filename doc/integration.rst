@@ -383,7 +383,8 @@ of its own.
   the chip's own paths scale with the period. The chip's wires between the
   blocks do not, so each interface must be timed again at 11.111 ns with
   the chip's own wires.
-* Power: 185.9 mW on the bench's workload at 90 MHz (run 018), against
+* Power: 185.8 mW on the bench's workload at 90 MHz (run 021, with the
+  bench's clock at exactly 11.111 ns; 185.9 mW in run 018), against
   155.9 mW for release 1.1, an estimate that rests on the SRAM's typical
   view. The SRAM macros draw 143.0 mW of it and the clock tree 12.2 mW.
 * Drop: 0.089% on VDD and 0.088% on VSS inside the block (run 018), with

@@ -20,3 +20,4 @@ run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 018-grade-closure,2026-12-20,sign-off (90 MHz grade),0.070,0,0.094,0,0,448157,39292,no met1/met2 route reserve; port buffers after repair; spare cells (360); tree with release 1.1's families and a looser slew aim; root delays to release 1.1's arrivals; SIGNOFF FAIL clos_im_90mhz 26 passed: bench coverage mutants gatesim fail in the locked bench at 11.111 ns (pending)
 019-release,2026-12-20,sign-off (release of 1.0 1.1 and 2.0),0.070,0,0.094,0,0,448157,39292,release run from a clean clone of e0ab938: SIGNOFF PASS clos_im 31 and clos_im_eco1 32 with record (figures of runs 014 and 016); SIGNOFF FAIL clos_im_90mhz 27 passed with record and all 19 goals; bench coverage mutants gatesim fail in the locked bench at 11.111 ns (pending); own checks pass but the grade's slow model check
 020-grade-bench,2026-12-21,bench and model checks (90 MHz grade),,,,,,,,grade bench patch: exact core clock edges (+exact_period); watchdogs as simulated time; sweep direction and stray count from the two periods; two cells for every queue in test=capacity (kills mutant 108); sign-off bench gatesim coverage (100%) mutants (30/30 and 19/20) and faults pass at 11.111 ns; same lines as release 1.1's bench at 13.333 ns but the added case; model check at the model's input condition (0.004 ns worst); clock leaf table (worst 3.2 ps headroom)
+021-release,2026-12-21,sign-off (release of 1.0 1.1 and 2.0),0.070,0,0.094,0,0,448157,39292,release run from a clean clone of fbd8d21: SIGNOFF PASS clos_im 31 and clos_im_eco1 32 (figures of runs 014 and 016) and SIGNOFF PASS clos_im_90mhz 32 with record and all 19 goals; bench coverage (100%) mutants (30/30 and 19/20) and faults pass at 11.111 ns; own checks of all three pass; clock leaf table rebuilt equal

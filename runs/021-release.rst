@@ -111,7 +111,9 @@ sign-off folder and equals the committed one
 (``grade-clock-leaves-check: PASS``), and its three bad folders fail.
 
 CI's ``.ci/run`` passed on a clean clone of commit fbd8d21 with an empty
-home folder in 8 minutes 47 seconds, beside the release run. The commits
+home folder in 8 minutes 47 seconds, beside the release run, and on a
+clean clone of commit b897298, which adds this record, in 9 minutes. The
+commits
 after fbd8d21 hold this record, the README and two make rules written once
 (the patched copies and the bench's file list), which give the same copies
 and lists.

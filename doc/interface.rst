@@ -160,9 +160,23 @@ and each adds one to the port's framing-error counter:
   The cut cell is discarded (not counted otherwise), and the word starts a new
   cell that takes the cut cell's buffer slot;
 * a word with ``sop`` low where a cell should begin. The word is discarded.
-  Each such word counts once.
+  Each such word counts once (releases 1.0 to 2.0). From release 2.1 it
+  counts only once the port has taken a cell start since the core reset
+  ended (see below).
 
 A discarded word is still a transfer: ``ing<p>_ready`` is high for it.
+
+From release 2.1 each port holds a flag that the core reset clears and the
+first word with ``sop`` high that the port takes after the reset sets. A
+word with ``sop`` low where a cell should begin is discarded in every
+release, but from release 2.1 it is counted only while the flag is set, so
+that the rest of a cell that a core reset cut, or a word that the sender
+issued before it saw the reset, adds nothing to the counter. A cut at any
+word of any cell is counted, at word 1 of the first cell after a reset
+too, since that cell's start has set the flag by then. The rule leaves a
+blind window: a sender whose ``sop`` sticks low after a core reset sends
+words that are never counted, and the port reads like an idle one until
+its first cell start. The flags of the four ports are independent.
 
 4.4 Capacity
 ------------
@@ -401,7 +415,9 @@ While ``rst_core_n`` is low or not yet released, ``ing<p>_ready``,
 ``gnt_slot`` and the grants are ignored. ``lnk<k>_data`` and the request
 fields are 0, as whenever their valid is low. Label entries other than the valid
 bit keep their values. A cell in progress at an ingress port is lost, and its
-remaining words are discarded as framing errors once the reset ends. A
+remaining words are discarded once the reset ends. Up to release 2.0 each
+of them counts as a framing error. From release 2.1 none of them does,
+since the core reset clears each port's framing flag (section 4.3). A
 register access started while only the core is in reset waits and completes
 after the release. An access that a core reset interrupts after its write has
 taken effect is repeated once after the release, so writes are performed at
@@ -435,3 +451,6 @@ no meaning.
 
 To leave test mode, both pin resets must be low before ``test_mode`` falls
 and must stay low for at least four cycles of their own clock after it.
+The framing flags of release 2.1 are scan registers, so shifting leaves
+them at any value, and this sequence clears them with the rest of the
+core.

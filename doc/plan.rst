@@ -762,3 +762,87 @@ Both grades build from one checkout. The grade's constraints stand in
 layout settings in ``flow/config_90mhz.mk`` start from those of the 75 MHz
 block, and its results go to a layout variant of their own, so that the
 75 MHz releases rebuild to the figures of their release runs.
+
+12. Release 2.1: framing errors after a core reset
+==================================================
+
+12.1 Change
+-----------
+
+Release 2.1 changes one counting rule of the ingress ports of the 90 MHz
+grade (interface specification, sections 4.3 and 8). Each port holds a
+flag, ``framing_armed``, that the core reset clears and the port's first
+cell start sets. A word with ``sop`` low where a cell should begin is
+discarded as before, but counted as a framing error only while the flag is
+set. Up to release 2.0 the rest of a cell that a core reset cut counted up
+to 15 errors on a healthy port. Ready, cut cells, every other counter and
+check, the register map, latency and throughput do not change.
+
+The flag is set from ``first_q``, the registered strobe of a cell's first
+word (the D input of ``lookup_done``), and gates the input of the
+``count_framing_error`` register. A cut at word 1 of the first cell after
+a reset is counted in the cycle after ``framing_q`` only because the flag
+rises in that same cycle. Set from ``lookup_done``, one stage later, it
+would miss that count. The change is the patch ``eco/eco2_rtl.patch``,
+applied to the grade's copy after the counter patch of release 1.1. The
+rule has a blind window: a sender whose ``sop`` sticks low after a reset is
+never counted. A 15-word allowance would close it, but needs a counter in
+each port, which the spare cells cannot provide.
+
+12.2 Metal-only change
+----------------------
+
+Release 2.1 is built on the routed layout of release 2.0 in metal and via
+layers alone. No cell is added, removed, moved or resized, so the base
+layers, the pins, the outline and the supply grid are release 2.0's, and
+the abstract equals release 2.0's. The function is made from the spare
+cells of section 11.5. A cluster has no OR gate, so each port takes five
+cells of one cluster:
+
+=============  ============  ==================================================
+Spare          Cell          Use
+=============  ============  ==================================================
+``flop0``      ``dfrtp_1``   the flag, reset by the port's core reset
+``nor0``       ``nor2_1``    set term with ``inv0``: ``first_q`` or the flag
+``inv0``       ``inv_2``
+``mux0``       ``mux2_1``    scan multiplexer ahead of the flag, on ``scan_en``
+``and0``       ``and2_1``    count gate between ``framing_q`` and its register
+=============  ============  ==================================================
+
+Each port takes the cluster nearest its framing registers. A used cluster
+keeps one inverter, two buffers and a ``nand2_1``, so a hold repair can use
+the buffers, or the inverter with the ``nand2_1`` as a second inverter.
+
+Every new path runs from register to register: the taps are registered
+nets, never port nets, since a flop fed from an input pin would have to
+meet the input hold that the repair met with delay cells, and a tap on a
+port net would change the pin's load in the timing models. The flag joins
+a ``clk_core`` scan chain through its multiplexer, between two neighbouring
+registers of that chain, and its clock pin joins an ungated ``clk_core``
+leaf whose slew stays within 150 ps at typical with the flop on it. Only
+the nets that the change connects or cuts are routed again: every other
+net is held as it is while the changed nets are routed, and their wires are
+spliced into the layout. Antennas on the new wires can be repaired only by
+a change of layer, since a diode is a cell. The layout's record lists the
+layers whose shapes differ from release 2.0's, the clusters, leaves and
+chains used, and the nets routed again.
+
+12.3 Verification
+-----------------
+
+The grade's bench judges release 2.1 at 11.111 ns with a patch of its own
+(``eco/eco2_bench.patch``), applied after the grade's, and its reference
+model follows the rule of the release. On every port the bench holds a
+core reset in the middle of a cell, strays before and after the first cell
+start after a reset, a cut at word 1 of the first cell after each reset,
+``sop`` held low after a reset, several resets in a row, the four flags
+independent of each other, and the exit from test mode. Fault patches that
+restore the old rule, never set the flag, or set it from ``lookup_done``
+must fail it.
+
+The final netlist is proved equal to the resynthesized RTL of release 2.1,
+and every own check of the grade runs on release 2.1's layout and views:
+the abstract against release 2.0's, the timing models, the reset runs, the
+scan shift through all chains with their new lengths, the four-state reset
+check and the clock leaf table with the new loads. The spare check and the
+chain trace read the list of spare cells that the change used.

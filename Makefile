@@ -27,10 +27,11 @@ include eco/eco2.mk
 help:
 	@echo "make check     CI: lock, design and bench of every release, the 90 MHz grade through placement with its floorplan check, equivalence and early sign-off, reset checks and match proof"
 	@echo "make place     kit, synthesis and the flow through global placement (75 MHz)"
-	@echo "make signoff   releases 1.0, 1.1 and 2.0 to GDS and views, the three sign-off runs and the project's own checks"
+	@echo "make signoff   releases 1.0, 1.1, 2.0 and 2.1 to GDS and views, the four sign-off runs and the project's own checks"
 	@echo "make views     hand-off views of release 1.1 and their checks: GDS, LEF, Liberty, netlist, SPEF and SDC"
 	@echo "make views-1.0 the same views of release 1.0"
 	@echo "make views-2.0 the same views of release 2.0, the 90 MHz grade, with the abstract compared with 1.1's"
+	@echo "make views-2.1 the same views of release 2.1, the metal-only change of the grade"
 	@echo "make model     protocol models (outside CI)"
 
 place: kit synth flow-place
@@ -53,21 +54,24 @@ signoff-ci:
 signoff-early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED) --out build/signoff/early
 
-# The ECO of release 1.1 and the 90 MHz grade: lock, design description and
-# bench of each patched copy. The grade's bench differs from release 1.1's,
-# so its mutants run too.
-.PHONY: signoff-ci-eco signoff-ci-grade
+# The ECO of release 1.1, the 90 MHz grade and its release 2.1: lock, design
+# description and bench of each patched copy. The benches of 2.0 and 2.1
+# differ from release 1.1's, so their mutants run too.
+.PHONY: signoff-ci-eco signoff-ci-grade signoff-ci-eco2
 signoff-ci-eco: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco1
 
 signoff-ci-grade: grade-sources
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_$(GRADE_NAME)
 
-# The three sign-off runs go side by side with the other checks, each into
-# a log that is printed at the end, and every check runs even when one fails.
-CHECK_RUNS := signoff-ci signoff-ci-eco signoff-ci-grade
+signoff-ci-eco2: eco2-sources
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_$(ECO2_NAME)
 
-check: kit eco-sources grade-sources
+# The four sign-off runs go side by side with the other checks, each into
+# a log that is printed at the end, and every check runs even when one fails.
+CHECK_RUNS := signoff-ci signoff-ci-eco signoff-ci-grade signoff-ci-eco2
+
+check: kit eco-sources grade-sources eco2-sources
 	@mkdir -p build/signoff
 	@status=0; runs=""; \
 	for run in $(CHECK_RUNS); do \
@@ -102,23 +106,36 @@ SIGNOFF_ARGS ?=
 ECO_CONFIG := signoff/clos_im_eco1.toml
 
 # Release 1.0 is rebuilt to GDS and its views, then the ECO of release 1.1
-# runs on its routed database, and the 90 MHz grade of release 2.0 is laid
-# out anew. The sign-off runs of 1.0 and 1.1 run side by side, then that of
-# the grade beside the three sets of own checks, which only read the built
-# layouts. Each run's lines go to a log beside its folder and are printed at
-# the end, and every run and check runs even when one fails.
-signoff: route flow-clocks flow-paths views-1.0 eco-final views eco-picture grade-route views-2.0 grade-picture
+# runs on its routed database. Their sign-off runs go side by side while the
+# 90 MHz grade of release 2.0 is laid out anew, the metal-only change of
+# release 2.1 is made on its routed database, and the own checks of 1.0 and
+# 1.1 run. Then the sign-off runs of 2.0 and 2.1 go side by side with the
+# own checks of both, and the clock leaf tables of both are rebuilt. Each
+# run's lines go to a log beside its folder and are printed at the end, and
+# every run and check runs even when one fails.
+RELEASES := clos_im clos_im_eco1 clos_im_90mhz clos_im_90mhz_eco2
+
+signoff_run = signoff run $(1) $(SIGNOFF_ARGS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1
+
+signoff: route flow-clocks flow-paths views-1.0 eco-final views eco-picture
 	@mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/clos_im > build/signoff/clos_im.log 2>&1 & first=$$!; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/clos_im_eco1 > build/signoff/clos_im_eco1.log 2>&1 & second=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
-	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/clos_im_90mhz > build/signoff/clos_im_90mhz.log 2>&1 & third=$$!; \
+	$(call signoff_run,$(SIGNOFF_CONFIG),clos_im) & first=$$!; \
+	$(call signoff_run,$(ECO_CONFIG),clos_im_eco1) & second=$$!; \
+	$(MAKE) grade-route views-2.0 grade-picture eco2-final views-2.1 eco2-picture || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	$(call signoff_run,$(GRADE_CONFIG),clos_im_90mhz) & third=$$!; \
+	$(call signoff_run,$(ECO2_CONFIG),clos_im_90mhz_eco2) & fourth=$$!; \
 	$(MAKE) own-checks-grade || status=1; \
+	$(MAKE) own-checks-eco2 || status=1; \
 	wait $$third || status=1; \
-	$(MAKE) grade-clock-leaves-check grade-clock-leaves-cases || status=1; \
-	for name in clos_im clos_im_eco1 clos_im_90mhz; do echo "== signoff run of $$name"; cat build/signoff/$$name.log; done; \
+	wait $$fourth || status=1; \
+	$(MAKE) grade-clock-leaves-check grade-clock-leaves-cases > build/signoff/leaves_2.0.log 2>&1 & leaves=$$!; \
+	$(MAKE) eco2-clock-leaves-check eco2-clock-leaves-cases || status=1; \
+	wait $$leaves || status=1; \
+	cat build/signoff/leaves_2.0.log; \
+	for name in $(RELEASES); do echo "== signoff run of $$name"; cat build/signoff/$$name.log; done; \
 	exit $$status

@@ -170,7 +170,7 @@ grade-check-placed: grade-place
 LEAVES_SIGNOFF ?= build/signoff/clos_im_$(GRADE_NAME)
 LEAVES_RUN     ?= the sign-off run in $(LEAVES_SIGNOFF)
 LEAVES_TABLE   ?= doc/clock_leaves_2.0.csv
-LEAVES_WORK     = build/leaves/$(GRADE_NAME)
+LEAVES_WORK    ?= build/leaves/$(GRADE_NAME)
 LEAVES_THREADS ?= 4
 
 # $(1) sign-off folder, $(2) cell library, $(3) parasitics, $(4) report stem
@@ -202,18 +202,19 @@ grade-clock-leaves:
 
 # The table rebuilt from the release run must equal the committed one below
 # its first line, which names the run.
-LEAVES_REBUILT = build/leaves/table_$(GRADE_NAME).csv
+LEAVES_REBUILT   ?= build/leaves/table_$(GRADE_NAME).csv
+LEAVES_COMMITTED ?= doc/clock_leaves_2.0.csv
 
 .PHONY: grade-clock-leaves-check
 grade-clock-leaves-check:
 	@$(MAKE) --no-print-directory grade-clock-leaves LEAVES_TABLE=$(LEAVES_REBUILT)
 	@tail -n +2 $(LEAVES_REBUILT) > $(LEAVES_REBUILT).body
-	@tail -n +2 doc/clock_leaves_2.0.csv > $(LEAVES_REBUILT).committed
+	@tail -n +2 $(LEAVES_COMMITTED) > $(LEAVES_REBUILT).committed
 	@if cmp -s $(LEAVES_REBUILT).body $(LEAVES_REBUILT).committed; then \
-	  echo "grade-clock-leaves-check: PASS, the rebuilt table equals doc/clock_leaves_2.0.csv"; \
+	  echo "grade-clock-leaves-check: PASS, the rebuilt table equals $(LEAVES_COMMITTED)"; \
 	else \
 	  diff $(LEAVES_REBUILT).committed $(LEAVES_REBUILT).body | head -10; \
-	  echo "grade-clock-leaves-check: FAIL, the rebuilt table differs from doc/clock_leaves_2.0.csv"; exit 1; \
+	  echo "grade-clock-leaves-check: FAIL, the rebuilt table differs from $(LEAVES_COMMITTED)"; exit 1; \
 	fi
 
 # Each bad copy of the sign-off folder must fail on what it lacks, and the
@@ -221,7 +222,7 @@ grade-clock-leaves-check:
 # but for the typical parasitics: none, a file without the clock nets, and
 # the slow corner's file, which the check against sign-off's slews must find.
 LEAVES_SOURCE = $(abspath $(LEAVES_SIGNOFF))
-LEAVES_CASES  = build/leaves/cases
+LEAVES_CASES ?= build/leaves/cases
 
 .PHONY: grade-clock-leaves-cases
 grade-clock-leaves-cases:

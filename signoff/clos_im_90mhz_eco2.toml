@@ -2,7 +2,8 @@
 # clos_im_90mhz_eco2.toml  Sign-off configuration of release 2.1
 # ----------------------------------------------------------------------------
 
-include = ["signoff/clos_im_90mhz_eco2.limits.toml", "signoff/clos_im.90mhz.toml", "signoff/clos_im.shared.toml"]
+include = ["signoff/clos_im_90mhz_eco2.limits.toml", "signoff/clos_im.90mhz.toml", "signoff/clos_im.shared.toml",
+           "signoff/clos_im_90mhz_eco2.frozen.toml"]
 name    = "clos_im_90mhz_eco2"
 design  = "eco/eco2_design.json"
 
@@ -10,3 +11,26 @@ design  = "eco/eco2_design.json"
 synth = "build/eco2/synth/clos_im.v"
 def   = "build/flow/results/sky130hd/clos_im/90mhz_eco2/6_final.def"
 gds   = "build/flow/results/sky130hd/clos_im/90mhz_eco2/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Metal-only change on the layout of release 2.0
+# ----------------------------------------------------------------------------
+# The frozen layout, its exceptions and the bound on the rerouted nets are
+# in the generated file that the configuration includes. No cell of release
+# 2.0 is added, removed, moved or resized.
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0

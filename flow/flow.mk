@@ -190,8 +190,14 @@ FLOW_PIN_ORDER = $(abspath flow/pin_order.txt)
 
 FLOW_CHECK_CONFIG ?= $(FLOW_CONFIG)
 
+# SPARES_USED names the list of spare cells that a metal-only change has
+# taken (spares_used.txt of its variant). Both the floorplan check and the
+# spare check read it, and without it no spare may be in use.
+SPARES_USED ?=
+
 flow_check = CHECK_LEFS="$(FLOW_LEFS)" CHECK_DEF=$(1) CHECK_CONFIG=$(FLOW_CHECK_CONFIG) \
-  CHECK_NETLIST=$(FLOW_NETLIST) CHECK_PIN_ORDER=$(FLOW_PIN_ORDER) $(2) \
+  CHECK_NETLIST=$(FLOW_NETLIST) CHECK_PIN_ORDER=$(FLOW_PIN_ORDER) \
+  $(if $(SPARES_USED),CHECK_SPARES_USED=$(abspath $(SPARES_USED))) $(2) \
   $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
 flow_check_report = grep -E "^(PASS|FAIL|NOTE|NOT CHECKED|check_floorplan)" $(1)
 

@@ -159,8 +159,11 @@ foreach name {CHECK_LEFS CHECK_DEF CHECK_CONFIG CHECK_NETLIST CHECK_PIN_ORDER} {
     exit 1
   }
 }
+# CHECK_SPARES_USED names the list of spare cells that a metal-only change
+# has taken. Without it no spare is in use.
+set used_list [expr {[info exists ::env(CHECK_SPARES_USED)] ? [list $::env(CHECK_SPARES_USED)] : {}}]
 foreach path [concat $::env(CHECK_LEFS) [list $::env(CHECK_DEF) $::env(CHECK_CONFIG) $::env(CHECK_NETLIST) \
-                                            $::env(CHECK_PIN_ORDER)]] {
+                                            $::env(CHECK_PIN_ORDER)] $used_list] {
   if {![file readable $path]} {
     puts "FAIL inputs: cannot read $path"
     exit 1
@@ -849,7 +852,131 @@ if {$netlist_gates == 0} {
 # Scan chains
 # ----------------------------------------------------------------------------
 # A chain runs from scan_in[i] through the scan data pins (SCD) of its flops,
-# with only buffers and inverters between them, to a scan_out port.
+# with only buffers and inverters between them, to a scan_out port. A spare
+# flop taken as a flag by a metal-only change joins a chain through the spare
+# multiplexer on its D pin, from the multiplexer's A1 input. Both must be
+# listed as used, and the multiplexer's select must come from scan_en. Any
+# other spare cell that would carry a chain fails it.
+set buffer_pattern {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)\w*_\d+$}
+set spare_pattern  {^spare_x\d+y\d+_\w+$}
+set uses           {flag scan_mux set_term count_gate hold}
+
+# Used spares, one a line: INSTANCE MASTER PORT USE
+set spares_used [dict create]
+if {[llength $used_list] > 0} {
+  set used_name [file tail $used_list]
+  set problems {}
+  set listing [open $used_list]
+  foreach line [split [read $listing] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\S+)\s+(\d+)\s+(\w+)\s*$} $line -> name master port use] || $use ni $uses} {
+      puts "FAIL inputs: unparsed line '$line' in $used_name"
+      exit 1
+    }
+    if {[dict exists $spares_used $name]} {
+      lappend problems "$name is listed twice"
+    }
+    dict set spares_used $name [list $master $use]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend problems "$name is not in the layout"
+    } elseif {![regexp $spare_pattern $name]} {
+      lappend problems "$name is no spare cell"
+    } elseif {[[$inst getMaster] getName] ne $master} {
+      lappend problems "$name is a [[$inst getMaster] getName], listed as $master"
+    }
+  }
+  close $listing
+  set counts {}
+  foreach use $uses {
+    set count [llength [lsearch -all -index 1 [dict values $spares_used] $use]]
+    if {$count > 0} {
+      lappend counts "$use $count"
+    }
+  }
+  if {[llength $problems] == 0} {
+    set counts [expr {[llength $counts] > 0 ? [join $counts {, }] : "none"}]
+    report PASS spares_used "[dict size $spares_used] spare cells in $used_name ($counts), each in the layout with its listed master"
+  } else {
+    report FAIL spares_used "[llength $problems] faults in $used_name: [join [lrange $problems 0 4] {; }]"
+  }
+}
+
+proc listed_as {inst use} {
+  set name [$inst getName]
+  return [expr {[dict exists $::spares_used $name] && [lindex [dict get $::spares_used $name] 1] eq $use}]
+}
+
+# Parity of the inverters between a net and the scan_en port, or -1 where
+# buffers and inverters alone do not lead back to the port
+proc scan_enable_parity {net depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_en"} {
+      return 0
+    }
+  }
+  if {$depth >= 32} {
+    return -1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    set input  [[$iterm getInst] findITerm A]
+    if {![regexp $::buffer_pattern $master] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      return -1
+    }
+    set parity [scan_enable_parity [$input getNet] [expr {$depth + 1}]]
+    if {$parity < 0} {
+      return -1
+    }
+    return [expr {$parity ^ [regexp {__(clk)?inv} $master]}]
+  }
+  return -1
+}
+
+proc buffer_next {inst depth} {
+  set found {}
+  foreach pin {X Y} {
+    set output [$inst findITerm $pin]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend found {*}[scan_next [$output getNet] [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+
+proc scan_mux_next {inst} {
+  set name [$inst getName]
+  if {![listed_as $inst scan_mux]} {
+    return [list [list spare "$name/A1, a spare multiplexer not listed as scan_mux"]]
+  }
+  set select [[$inst findITerm S] getNet]
+  set parity [expr {$select eq "NULL" ? -1 : [scan_enable_parity $select 0]}]
+  if {$parity == 1} {
+    return [list [list spare "$name/S is on scan_en inverted"]]
+  } elseif {$parity != 0} {
+    return [list [list spare "$name/S is off the scan_en network"]]
+  }
+  set flags {}
+  set output [[$inst findITerm X] getNet]
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [listed_as [$iterm getInst] flag]} {
+        lappend flags [$iterm getInst]
+      }
+    }
+  }
+  if {[llength $flags] != 1} {
+    return [list [list spare "$name/X reaches [llength $flags] flag flops of the list"]]
+  }
+  return [list [list flag [lindex $flags 0]]]
+}
+
+# Each find is {flop INST}, {flag INST}, {port NAME} or {spare FAULT}
 proc scan_next {net depth} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -863,14 +990,21 @@ proc scan_next {net depth} {
     }
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
+    set pin    [[$iterm getMTerm] getName]
+    if {$pin eq "SCD"} {
       lappend found [list flop $inst]
-    } elseif {$depth < 32 && [regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)\w*_\d+$} $master]} {
-      foreach pin {X Y} {
-        set output [$inst findITerm $pin]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend found {*}[scan_next [$output getNet] [expr {$depth + 1}]]
-        }
+    } elseif {![regexp $::spare_pattern [$inst getName]]} {
+      if {$depth < 32 && [regexp $::buffer_pattern $master]} {
+        lappend found {*}[buffer_next $inst $depth]
+      }
+    } elseif {$pin eq "A1" && [regexp {__mux2_\d+$} $master]} {
+      lappend found {*}[scan_mux_next $inst]
+    } elseif {$depth < 32 && [regexp $::buffer_pattern $master]} {
+      set beyond [buffer_next $inst $depth]
+      if {[llength $beyond] == 0 || [listed_as $inst hold]} {
+        lappend found {*}$beyond
+      } else {
+        lappend found [list spare "[$inst getName], a spare [regsub {^sky130_fd_sc_hd__} $master {}] not listed as hold"]
       }
     }
   }
@@ -889,16 +1023,23 @@ if {$scan_flops == 0 && ![file exists $stitch_script]} {
 } else {
   set chains {}
   set problems {}
+  set flags_found [dict create]
   foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]]} {
       continue
     }
     set net    [$bterm getNet]
     set length 0
+    set flags  0
     set end    ""
     set seen   [dict create]
     while {$net ne "NULL" && $end eq ""} {
       set next [scan_next $net 0]
+      set faults [lsearch -all -inline -index 0 $next spare]
+      if {[llength $faults] > 0} {
+        lappend problems "[$bterm getName] after $length flops meets [join [lmap fault $faults {lindex $fault 1}] {, }]"
+        break
+      }
       if {[llength $next] != 1} {
         lappend problems "[$bterm getName] reaches [llength $next] scan inputs after $length flops"
         break
@@ -914,14 +1055,33 @@ if {$scan_flops == 0 && ![file exists $stitch_script]} {
       }
       dict set seen [$object getName] 1
       incr length
+      if {$kind eq "flag"} {
+        incr flags
+        dict set flags_found [$object getName] [$bterm getName]
+      }
       set output [$object findITerm Q]
       set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
     }
     if {$end ne ""} {
-      lappend chains "[$bterm getName] $length to $end"
+      set chain "[$bterm getName] $length to $end"
+      if {$flags > 0} {
+        append chain " with $flags spare flag [expr {$flags == 1 ? "flop" : "flops"}]"
+      }
+      lappend chains $chain
+    }
+  }
+  if {[llength $problems] == 0} {
+    dict for {name entry} $spares_used {
+      if {[lindex $entry 1] eq "flag" && ![dict exists $flags_found $name]} {
+        lappend problems "$name, listed as flag, is on no chain"
+      }
     }
   }
   set detail "[llength $chains] of $scan_chain_count chains traced: [join $chains {, }]; $scan_flops scan flops"
+  if {[llength $used_list] > 0} {
+    set count [dict size $flags_found]
+    append detail " and $count spare flag [expr {$count == 1 ? "flop" : "flops"}]"
+  }
   if {[llength $chains] == $scan_chain_count && [llength $problems] == 0} {
     report PASS scan_chains $detail
   } else {

@@ -237,7 +237,8 @@ SPARE_DEF    ?= $(FLOW_PLACED)
 SPARE_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 SPARE_CASES   = $(FLOW_WORK)/cases/spares
 
-spare_check = python3 scripts/check_spares.py --def $(1) $(addprefix --lef ,$(FLOW_LEFS)) --chains $(SPARE_CHAINS)
+spare_check = python3 scripts/check_spares.py --def $(1) $(addprefix --lef ,$(FLOW_LEFS)) --chains $(SPARE_CHAINS) \
+  $(if $(SPARES_USED),--used $(SPARES_USED))
 
 flow-spares: $(SPARE_DEF)
 	@mkdir -p $(FLOW_REPORTS)

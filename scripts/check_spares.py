@@ -30,6 +30,15 @@ CLUSTER = {
 }
 TIE_PINS = ("LO", "HI")
 
+# Uses in a list of taken spares, with the cluster roles that a use is held to
+USES = {
+    "flag":       ("flop0",),
+    "scan_mux":   ("mux0",),
+    "set_term":   None,
+    "count_gate": None,
+    "hold":       ("inv0", "inv1", "buf0", "buf1"),
+}
+
 SPARE_CELL = re.compile(r"^spare_x(\d+)y(\d+)_(\w+)$")
 SPARE_NET  = re.compile(r"^spare_x(\d+)y(\d+)_lo$")
 SUPPLY_USE = ("POWER", "GROUND")
@@ -185,6 +194,24 @@ def read_chains(path):
 
 
 # ----------------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------------
+# INSTANCE MASTER PORT USE, one spare cell a line
+def read_used(path):
+    used = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 4 or not words[2].isdigit() or words[3] not in USES:
+            raise InputError(f"{path}:{number}: unreadable line: {line.strip()}")
+        if words[0] in used:
+            raise InputError(f"{path}:{number}: {words[0]} is listed twice")
+        used[words[0]] = {"master": words[1], "port": int(words[2]), "use": words[3]}
+    return used
+
+
+# ----------------------------------------------------------------------------
 # Geometry
 # ----------------------------------------------------------------------------
 def cell_box(entry, macro):
@@ -241,6 +268,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and SRAM LEF")
     parser.add_argument("--chains", required=True, help="scan chain file of the layout")
     parser.add_argument("--reach", type=float, default=REACH_UM)
+    parser.add_argument("--used", help="spare cells taken by a metal-only change (spares_used.txt)")
     args = parser.parse_args()
 
     try:
@@ -249,6 +277,7 @@ def main():
             read_lef(lef, sites, macros)
         layout = read_def(args.def_file, sites)
         chains = read_chains(args.chains)
+        used = read_used(args.used) if args.used else {}
     except (InputError, OSError, UnicodeDecodeError) as error:
         print(f"FAIL input: {error}")
         return 1
@@ -302,6 +331,27 @@ def main():
            f"{len(unplaced)} spare cells unplaced, such as {some(unplaced)}" if unplaced
            else f"{len(spares)} spare cells placed")
 
+    # Used spares
+    role_of = {name: role for cluster in clusters.values() for role, name in cluster.items()}
+    if args.used:
+        faults = []
+        for name, entry in sorted(used.items()):
+            roles = USES[entry["use"]]
+            if name not in components:
+                faults.append(f"{name} is not in the layout")
+            elif name not in spares:
+                faults.append(f"{name} is no spare cell")
+            elif components[name]["master"] != entry["master"]:
+                faults.append(f"{name} is a {components[name]['master']}, listed as {entry['master']}")
+            elif roles and role_of[name] not in roles:
+                faults.append(f"{name} is listed as {entry['use']}, which takes {' or '.join(roles)}")
+        tally = {use: sum(entry["use"] == use for entry in used.values()) for use in USES}
+        counts = ", ".join(f"{use} {count}" for use, count in tally.items() if count)
+        report(not faults, "spares_used",
+               f"{len(faults)} faults in {Path(args.used).name}: {some(faults, 5)}" if faults else
+               f"{len(used)} spare cells in {Path(args.used).name} ({counts or 'none'}), "
+               f"each a spare of its listed master and role")
+
     # Connections: pin -> net
     pin_net = {}
     for net, pins in nets.items():
@@ -311,7 +361,7 @@ def main():
     def pin_use(name, pin):
         return macros[components[name]["master"]]["pins"].get(pin, {"direction": "", "use": "SIGNAL"})
 
-    open_inputs, foreign_inputs, bad_ties, driving = [], [], [], []
+    open_inputs, foreign_inputs, bad_ties, driving, left_tied = [], [], [], [], []
     for key, cluster in sorted(clusters.items()):
         tie_net = f"spare_{key}_lo"
         members = set(cluster.values())
@@ -332,6 +382,12 @@ def main():
                 if info["use"] in SUPPLY_USE:
                     continue
                 net = pin_net.get((name, pin))
+                if name in used:
+                    if info["direction"] == "INPUT" and net is None:
+                        open_inputs.append(f"{name}/{pin}")
+                    elif info["direction"] == "INPUT" and net == tie_net:
+                        left_tied.append(f"{name}/{pin}")
+                    continue
                 if info["direction"] == "INPUT":
                     if net is None:
                         open_inputs.append(f"{name}/{pin}")
@@ -341,29 +397,43 @@ def main():
                     others = [p for p in nets[net] if p != (name, pin)]
                     if not (role == "tie" and net == tie_net) and others:
                         driving.append(f"{name}/{pin} drives {net}")
-    report(not (open_inputs or foreign_inputs or bad_ties), "tie_inputs",
-           "every spare input is on its cluster's tie net, which reaches only spare inputs of that cluster"
-           if not (open_inputs or foreign_inputs or bad_ties) else
+    tie_faults = open_inputs or foreign_inputs or bad_ties or left_tied
+    report(not tie_faults, "tie_inputs",
+           ("every spare input is on its cluster's tie net, which reaches only spare inputs of that cluster"
+            if not used else
+            f"every input of an unused spare is on its cluster's tie net, which reaches only spare inputs of "
+            f"that cluster, and no input of the {len(used)} used spares is on it")
+           if not tie_faults else
            "; ".join(part for part in (
                f"{len(open_inputs)} inputs open: {some(open_inputs)}" if open_inputs else "",
                f"{len(foreign_inputs)} inputs on other nets: {some(foreign_inputs)}" if foreign_inputs else "",
+               f"{len(left_tied)} inputs of used spares left on the tie net: {some(left_tied)}" if left_tied else "",
                f"tie nets: {some(bad_ties)}" if bad_ties else "") if part))
     report(not driving, "open_outputs",
            f"{len(driving)} spare outputs drive nets: {some(driving)}" if driving
-           else "no spare output drives a net")
+           else "no spare output drives a net" if not used
+           else f"no output of an unused spare drives a net ({len(used)} used spares left out)")
 
     # Scan chains
     chained = {name for chain in chains.values() for name in chain["cells"]}
-    on_chain = sorted(spares & chained)
+    flags = {name for name, entry in used.items() if entry["use"] == "flag"}
+    on_chain = sorted((spares & chained) - flags)
+    flags_off = sorted(flags - chained)
     missing = sorted(chained - {name.replace("\\", "") for name in components})
     scan_masters = [name for name in spares if "__sdf" in components[name]["master"] or "__sedf" in components[name]["master"]]
-    report(not on_chain and not scan_masters and not missing, "scan_chains",
+    report(not on_chain and not scan_masters and not missing and not flags_off, "scan_chains",
            "; ".join(part for part in (
-               f"{len(on_chain)} spare cells on a chain: {some(on_chain)}" if on_chain else "",
+               f"{len(on_chain)} spare cells on a chain{' not listed as flag' if used else ''}: {some(on_chain)}"
+               if on_chain else "",
                f"{len(scan_masters)} spare scan flops: {some(scan_masters)}" if scan_masters else "",
-               f"{len(missing)} chain cells not in the layout, such as {some(missing)}" if missing else "")
+               f"{len(missing)} chain cells not in the layout, such as {some(missing)}" if missing else "",
+               f"{len(flags_off)} flag flops on no chain: {some(flags_off)}" if flags_off else "")
                      if part)
-           or f"{len(chains)} chains of {len(chained)} cells, all in the layout, none of them spare")
+           or (f"{len(chains)} chains of {len(chained)} cells, all in the layout, none of them spare" if not used else
+               f"{len(chains)} chains of {len(chained)} cells, all in the layout, spare only where a listed flag "
+               f"flop stands; lengths " + " ".join(str(len(chain["cells"])) for _, chain in sorted(chains.items()))
+               + "; flags " + (", ".join(f"{name} in chain {index}" for index, chain in sorted(chains.items())
+                                         for name in chain["cells"] if name in flags) or "none")))
 
     # Reach
     rows = layout["rows"]
@@ -374,8 +444,15 @@ def main():
             x1, y1, x2, y2 = cell_box(entry, macros[entry["master"]])
             obstacles.append((x1 - HALO_UM, y1 - HALO_UM, x2 + HALO_UM, y2 + HALO_UM))
 
+    def centre_of(name):
+        x1, y1, x2, y2 = cell_box(components[name], macros[components[name]["master"]])
+        return ((x1 + x2) / 2, (y1 + y2) / 2)
+
+    # A cluster counts while it keeps a cell that no change has taken.
     centres = []
     for key, cluster in sorted(clusters.items()):
+        if not any(role != "tie" and name not in used for role, name in cluster.items()):
+            continue
         boxes = [cell_box(components[name], macros[components[name]["master"]])
                  for name in cluster.values() if components[name]["at"] is not None]
         if boxes:
@@ -405,12 +482,38 @@ def main():
     if not samples:
         report(False, "reach", "no sample of the standard-cell area")
     elif not centres:
-        report(False, "reach", "no placed cluster")
+        report(False, "reach", "no placed cluster" if not used else "no placed cluster keeps unused cells")
     else:
         report(worst <= args.reach, "reach",
                f"worst distance {worst:.1f} um, limit {args.reach:.0f} um, from ({where[0]:.2f} {where[1]:.2f}) "
                f"to cluster {nearest_key}, over {len(samples)} samples of the standard-cell area on a "
-               f"{SAMPLE_UM:.0f} um grid")
+               f"{SAMPLE_UM:.0f} um grid" + (f", {len(centres)} of {len(clusters)} clusters with unused cells"
+                                              if used else ""))
+
+    def cluster_of(name):
+        match = SPARE_CELL.match(name)
+        return f"x{match.group(1)}y{match.group(2)}"
+
+    # Reach of each spare master, to its nearest unused cell
+    type_reach = []
+    if args.used and samples:
+        for master in sorted({components[name]["master"] for name in spares}):
+            free = [(centre_of(name), name) for name in spares if components[name]["master"] == master
+                    and name not in used and components[name]["at"] is not None]
+            worst_type, nearest_name = 0.0, None
+            for x, y in samples if free else []:
+                distance, name = min((math.hypot(x - cx, y - cy), name) for (cx, cy), name in free)
+                if distance > worst_type:
+                    worst_type, nearest_name = distance, name
+            type_reach.append((master, len(free), worst_type, nearest_name))
+        exhausted = [master for master, count, _, _ in type_reach if count == 0]
+        figures = ", ".join(f"{master.replace('sky130_fd_sc_hd__', '')} {distance:.1f} um to cluster "
+                            f"{cluster_of(name)}" for master, count, distance, name in type_reach if count)
+        report(not exhausted, "reach_types",
+               (f"no unused cell left of {', '.join(exhausted)}; " if exhausted else
+                "every spare master keeps unused cells; ") + f"worst distance to the nearest unused cell: {figures}")
+    elif args.used:
+        report(False, "reach_types", "no sample of the standard-cell area")
 
     # Figures
     def area_of(name):
@@ -435,7 +538,11 @@ def main():
         master = components[name]["master"]
         by_master[master] = by_master.get(master, 0) + 1
     for master, count in sorted(by_master.items()):
-        print(f"spare cells {master:28s} {count:6d}")
+        taken = sum(components[name]["master"] == master for name in spares & used.keys())
+        print(f"spare cells {master:28s} {count:6d}" + (f"   {taken:3d} used" if args.used else ""))
+    for master, count, distance, name in type_reach:
+        print(f"reach of    {master:28s} {count:6d} unused   " +
+              (f"{distance:6.1f} um to cluster {cluster_of(name)}" if count else "none left"))
     print(f"spare clusters                          {len(clusters):6d}")
     print(f"spare cells                             {len(spares):6d}   {spare_area:10.1f} um2"
           f"   {100.0 * len(spares) / max(len(function), 1):.2f}% of the function cells")

@@ -500,15 +500,15 @@ def main():
         for master in sorted({components[name]["master"] for name in spares}):
             free = [(centre_of(name), name) for name in spares if components[name]["master"] == master
                     and name not in used and components[name]["at"] is not None]
-            worst_type, nearest_name = 0.0, None
+            worst_type, sample, nearest_name = 0.0, None, None
             for x, y in samples if free else []:
                 distance, name = min((math.hypot(x - cx, y - cy), name) for (cx, cy), name in free)
                 if distance > worst_type:
-                    worst_type, nearest_name = distance, name
-            type_reach.append((master, len(free), worst_type, nearest_name))
-        exhausted = [master for master, count, _, _ in type_reach if count == 0]
+                    worst_type, sample, nearest_name = distance, (x, y), name
+            type_reach.append((master, len(free), worst_type, sample, nearest_name))
+        exhausted = [master for master, count, *_ in type_reach if count == 0]
         figures = ", ".join(f"{master.replace('sky130_fd_sc_hd__', '')} {distance:.1f} um to cluster "
-                            f"{cluster_of(name)}" for master, count, distance, name in type_reach if count)
+                            f"{cluster_of(name)}" for master, count, distance, _, name in type_reach if count)
         report(not exhausted, "reach_types",
                (f"no unused cell left of {', '.join(exhausted)}; " if exhausted else
                 "every spare master keeps unused cells; ") + f"worst distance to the nearest unused cell: {figures}")
@@ -540,9 +540,10 @@ def main():
     for master, count in sorted(by_master.items()):
         taken = sum(components[name]["master"] == master for name in spares & used.keys())
         print(f"spare cells {master:28s} {count:6d}" + (f"   {taken:3d} used" if args.used else ""))
-    for master, count, distance, name in type_reach:
+    for master, count, distance, sample, name in type_reach:
         print(f"reach of    {master:28s} {count:6d} unused   " +
-              (f"{distance:6.1f} um to cluster {cluster_of(name)}" if count else "none left"))
+              (f"{distance:6.1f} um from ({sample[0]:.2f} {sample[1]:.2f}) to cluster {cluster_of(name)}"
+               if count else "none left"))
     print(f"spare clusters                          {len(clusters):6d}")
     print(f"spare cells                             {len(spares):6d}   {spare_area:10.1f} um2"
           f"   {100.0 * len(spares) / max(len(function), 1):.2f}% of the function cells")

@@ -34,7 +34,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_sync = cmp -s $(1) $(2) || cp $(1) $(2)
 
 .PHONY: flow-inputs flow-floorplan flow-place flow-report flow-picture flow-check flow-check-routed flow-check-cases
-.PHONY: flow-spares flow-spares-cases
+.PHONY: flow-spares flow-spares-cases flow-spares-used-cases
 .PHONY: flow-cts flow-route flow-eco flow-final flow-spef flow-clocks flow-clocks-cases flow-picture-routed views-variant flow-paths
 
 flow-inputs: $(FLOW_KIT)/kit.mk
@@ -257,6 +257,56 @@ flow-spares-cases: $(SPARE_DEF)
 	  grep -q "^FAIL $$item:" $(SPARE_CASES)/$$name.log \
 	    || { echo "case $$name: no FAIL on $$item"; exit 1; }; \
 	  grep "^FAIL" $(SPARE_CASES)/$$name.log | sed "s/^/case $$name: /"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Spare cells in use
+# ----------------------------------------------------------------------------
+# tests/cases/spare_use.py takes spare cells in two ingress ports of the
+# layout as the change of release 2.1 does, in the nets alone, and writes
+# the matching scan chain file and list of used spares. From that good
+# layout it makes bad ones. Each case names the item that must fail in the
+# floorplan check and in the spare check, "pass" where the check must pass
+# and "-" where it is not run.
+SPARE_USE_CASES = $(FLOW_WORK)/cases/spare_use
+SPARE_USE_LIST  = good:pass:pass \
+                  unlisted_flag:scan_chains:scan_chains \
+                  spare_buffer_on_chain:scan_chains:open_outputs \
+                  listed_tied:pass:tie_inputs \
+                  select_off_scan_en:scan_chains:pass \
+                  select_inverted:scan_chains:pass \
+                  wrong_master:spares_used:spares_used \
+                  not_spare:spares_used:spares_used \
+                  missing:spares_used:spares_used \
+                  all_and_used:-:reach_types \
+                  all_used:-:reach
+
+# $(1) check, $(2) log; reads name and item from the loop below
+spare_use_verdict = \
+  if [ "$$item" = pass ]; then \
+    test $$status -eq 0 || { echo "case $$name: the $(1) check failed the layout"; grep "^FAIL" $(2); exit 1; }; \
+    grep -E "^(PASS (scan_chains|spares_used|reach_types)|check_[a-z]+: [0-9]+ failed)" $(2) | sed "s/^/case $$name ($(1)): /"; \
+  elif [ "$$item" != - ]; then \
+    test $$status -ne 0 || { echo "case $$name: the $(1) check passed a bad layout"; exit 1; }; \
+    grep -q "^FAIL $$item:" $(2) || { echo "case $$name: no FAIL on $$item in the $(1) check"; exit 1; }; \
+    grep "^FAIL" $(2) | sed "s/^/case $$name ($(1)): /"; \
+  fi
+
+flow-spares-used-cases: $(SPARE_DEF)
+	@mkdir -p $(SPARE_USE_CASES)
+	python3 tests/cases/spare_use.py --def $(SPARE_DEF) --chains $(SPARE_CHAINS) --out $(SPARE_USE_CASES)
+	@for case in $(SPARE_USE_LIST); do \
+	  IFS=: read name floorplan spares <<< "$$case"; folder=$(SPARE_USE_CASES)/$$name; \
+	  item=$$floorplan; \
+	  if [ "$$item" != - ]; then \
+	    $(call flow_check,$$folder/6_final.def,CHECK_FINAL=1 CHECK_SPARES_USED=$$folder/spares_used.txt) \
+	      > $$folder/floorplan.log 2>&1; status=$$?; \
+	    $(call spare_use_verdict,floorplan,$$folder/floorplan.log); \
+	  fi; \
+	  item=$$spares; \
+	  python3 scripts/check_spares.py --def $$folder/6_final.def $(addprefix --lef ,$(FLOW_LEFS)) \
+	    --chains $$folder/scan_chains.txt --used $$folder/spares_used.txt > $$folder/spares.log 2>&1; status=$$?; \
+	  $(call spare_use_verdict,spare,$$folder/spares.log); \
 	done
 
 # Worst functional paths with input pins, for the split of cells and wires

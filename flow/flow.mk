@@ -34,7 +34,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_sync = cmp -s $(1) $(2) || cp $(1) $(2)
 
 .PHONY: flow-inputs flow-floorplan flow-place flow-report flow-picture flow-check flow-check-routed flow-check-cases
-.PHONY: flow-spares flow-spares-cases flow-spares-used-cases
+.PHONY: flow-spares flow-spares-cases flow-spares-used-cases flow-gds-compare flow-gds-compare-cases
 .PHONY: flow-cts flow-route flow-eco flow-final flow-spef flow-clocks flow-clocks-cases flow-picture-routed views-variant flow-paths
 
 flow-inputs: $(FLOW_KIT)/kit.mk
@@ -307,6 +307,50 @@ flow-spares-used-cases: $(SPARE_DEF)
 	  python3 scripts/check_spares.py --def $$folder/6_final.def $(addprefix --lef ,$(FLOW_LEFS)) \
 	    --chains $$folder/scan_chains.txt --used $$folder/spares_used.txt > $$folder/spares.log 2>&1; status=$$?; \
 	  $(call spare_use_verdict,spare,$$folder/spares.log); \
+	done
+
+# ----------------------------------------------------------------------------
+# GDS layers of two layouts
+# ----------------------------------------------------------------------------
+# A metal-only change must leave the base layers, li1 and its contacts, and
+# met5 and via4 as they were. The comparison reads the cell definitions, the
+# top cell's instances and its own shapes, so it takes both layouts to place
+# the same cells at the same places, and it flattens nothing but the cells
+# of instances that differ.
+GDS_OLD         ?=
+GDS_NEW         ?= $(FLOW_GDS)
+GDS_FROZEN      ?= base,li1,mcon,met5,via4
+GDS_LAYER_NAMES ?= $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+GDS_CASES        = $(FLOW_WORK)/cases/gds
+KLAYOUT_PYTHON  ?= $(PYTHON_EXE)
+
+gds_compare = $(KLAYOUT_PYTHON) scripts/compare_gds_layers.py --old $(1) --new $(2) \
+  --layer-names $(GDS_LAYER_NAMES) --frozen $(GDS_FROZEN)
+
+flow-gds-compare:
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL compare_gds_layers: no Python with the klayout module (KLAYOUT_PYTHON)"; exit 1; }
+	@test -n "$(GDS_OLD)" || { echo "FAIL compare_gds_layers: GDS_OLD names no layout"; exit 1; }
+	@$(call gds_compare,$(GDS_OLD),$(GDS_NEW))
+
+# The layout against itself must pass with no layer listed. A copy with one
+# box on met2 must pass with met2 listed, and copies with one box on met5 in
+# the top cell and one on poly in the inverter's cell must fail.
+flow-gds-compare-cases:
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL compare_gds_layers: no Python with the klayout module (KLAYOUT_PYTHON)"; exit 1; }
+	@mkdir -p $(GDS_CASES)
+	@$(call gds_compare,$(GDS_NEW),$(GDS_NEW)) > $(GDS_CASES)/same.log \
+	  && grep -q "^PASS compare_gds_layers: 0 layers differ" $(GDS_CASES)/same.log \
+	  || { cat $(GDS_CASES)/same.log; echo "case same: the comparison did not pass a layout against itself"; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(GDS_CASES)/same.log | sed "s/^/case same: /"
+	@for case in met2_box:69/20:-:pass met5_box:72/20:-:fail poly_in_cell:66/20:sky130_fd_sc_hd__inv_2:fail; do \
+	  IFS=: read name layer cell verdict <<< "$$case"; \
+	  $(KLAYOUT_PYTHON) tests/cases/edit_gds.py --gds $(GDS_NEW) --out $(GDS_CASES)/$$name.gds --layer $$layer \
+	    $$([ $$cell = - ] || echo --cell $$cell) || exit 1; \
+	  $(call gds_compare,$(GDS_NEW),$(GDS_CASES)/$$name.gds) > $(GDS_CASES)/$$name.log; status=$$?; \
+	  grep -qE "^ +$$layer " $(GDS_CASES)/$$name.log || { echo "case $$name: $$layer is not listed"; exit 1; }; \
+	  if [ $$verdict = pass ]; then test $$status -eq 0; else test $$status -ne 0; fi \
+	    || { cat $(GDS_CASES)/$$name.log; echo "case $$name: the comparison did not $$verdict"; exit 1; }; \
+	  grep -E "^ +$$layer |^(PASS|FAIL)" $(GDS_CASES)/$$name.log | sed "s/^/case $$name: /"; \
 	done
 
 # Worst functional paths with input pins, for the split of cells and wires

@@ -141,7 +141,7 @@ grade-drift-case: grade-sources
 own-checks-grade: grade-route grade-sources
 	@$(MAKE) --no-print-directory -k flow-check-routed flow-clocks views-compare-abstract views-check-sdc views-check-model \
 	  views-abstract-cases views-compare-abstract-cases \
-	  views-check-sdc-cut views-check-model-cut flow-spares flow-spares-cases flow-spares-used-cases \
+	  views-check-sdc-cut views-check-model-cut flow-spares flow-spares-cases flow-spares-used-cases flow-gds-compare-cases \
 	  scan-sim reset-check reset-readback \
 	  grade-equivalence grade-bench-compare grade-bench-compare-cut grade-drift-case \
 	  $(GRADE_VARS) SPARE_DEF=$(GRADE_RESULTS)/6_final.def

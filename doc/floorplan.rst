@@ -373,7 +373,10 @@ clock gates          every ``sky130_fd_sc_hd__sdlclkp`` cell of the netlist is
                      placed
 scan chains          eight chains, each traced from ``scan_in[i]`` through the
                      scan data pins of its flops to a ``scan_out`` port, with
-                     only buffers and inverters between flops
+                     only buffers and inverters between flops, and spare
+                     cells only as section 7.8.1 allows
+spares used          with a list of used spares only: every listed cell is a
+                     spare cell of the layout with its listed master
 ===================  =========================================================
 
 ``make flow-check-routed`` runs the same check on the final DEF. The final
@@ -392,6 +395,62 @@ Case           Fault                                               Rule that mus
 ``pin_swap``   ``ing1_data[4]`` and ``ing1_data[5]`` swapped       pin order
 ``pin_side``   ``ing0_data[0]`` moved to the east edge             pin sides
 =============  ==================================================  =====================
+
+7.8.1 Spare cells in use
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change lists the spare cells that it takes in
+``spares_used.txt`` of its layout variant, one cell a line with its master,
+its ingress port and its use (``flag``, ``scan_mux``, ``set_term``,
+``count_gate`` or ``hold``). With ``SPARES_USED`` naming that list, the
+floorplan check and the spare check (``make flow-spares``) read it, and
+without it no spare may be in use, as in release 2.0.
+
+The chain trace enters a spare cell only at the ``A1`` input of a
+multiplexer listed as ``scan_mux``. Its select must be driven from the
+``scan_en`` port through buffers and an even number of inverters, and its
+output must reach the ``D`` pin of exactly one flop listed as ``flag``. That
+flop then counts as a register of the chain, and the trace goes on from its
+``Q``. A spare buffer or inverter may stand between scan pins only when it is
+listed as ``hold``. Any other spare cell that would carry a chain fails the
+scan chains rule, as does a listed flag flop that no chain reaches. A spare
+multiplexer whose ``A1`` input sits on a chain net is always taken as an
+entry to the chain.
+
+The spare check leaves listed cells out of its tie and open-output rules,
+but fails a listed cell that keeps an input on its tie net or leaves one
+open. Listed flag flops may stand in the scan chain file. A cluster counts
+towards the reach of section 11.5 while it keeps an unused cell other than
+its tie cell, and a further item gives, for each spare master, the worst
+distance from a point of the rows to its nearest unused cell. That item
+fails only when a master has no unused cell left. Every listed cell must be
+a spare cell of its listed master, and a flag, scan multiplexer or hold
+buffer must hold the cluster role for that use.
+
+``make flow-spares-used-cases`` writes a test layout with
+``tests/cases/spare_use.py``, which changes the nets of the routed DEF as the
+change of release 2.1 does in ingress ports 0 and 2, with the matching scan
+chain file and list, and then bad copies of it. Both checks must pass the
+good layout, and each must fail a bad one on the rule given in the following
+table (pass: the check must pass, a dash: not run).
+
+=========================  ==============================================  ===============  ==============
+Case                       Fault                                           Floorplan check  Spare check
+=========================  ==============================================  ===============  ==============
+``good``                   none                                            pass             pass
+``unlisted_flag``          port 0's five cells left out of the list        scan chains      scan chains
+``spare_buffer_on_chain``  an unused spare buffer between two registers    scan chains      open outputs
+                           of a chain
+``listed_tied``            ``B`` of port 0's and gate left on the tie net  pass             tie inputs
+``select_off_scan_en``     port 0's multiplexer selected by a reset net    scan chains      pass
+``select_inverted``        port 0's multiplexer selected by an inverted    scan chains      pass
+                           ``scan_en``
+``wrong_master``           port 0's and gate listed as a ``nand2_1``       spares used      spares used
+``not_spare``              a function register listed                      spares used      spares used
+``missing``                a cell that the layout lacks listed             spares used      spares used
+``all_and_used``           every ``and2_1`` listed                         \-               reach types
+``all_used``               every spare but the tie cells listed            \-               reach
+=========================  ==============================================  ===============  ==============
 
 7.9 Clock trees
 ---------------

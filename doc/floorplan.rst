@@ -430,9 +430,10 @@ buffer must hold the cluster role for that use.
 ``make flow-spares-used-cases`` writes a test layout with
 ``tests/cases/spare_use.py``, which changes the nets of the routed DEF as the
 change of release 2.1 does in ingress ports 0 and 2, with the matching scan
-chain file and list, and then bad copies of it. Both checks must pass the
-good layout, and each must fail a bad one on the rule given in the following
-table (pass: the check must pass, a dash: not run).
+chain file and list, and then copies of it. Both checks must pass the good
+layout and the copy with a listed hold buffer on a chain, and each must fail
+a bad copy on the rule given in the following table (pass: the check must
+pass, a dash: not run).
 
 =========================  ==============================================  ===============  ==============
 Case                       Fault                                           Floorplan check  Spare check
@@ -441,6 +442,7 @@ Case                       Fault                                           Floor
 ``unlisted_flag``          port 0's five cells left out of the list        scan chains      scan chains
 ``spare_buffer_on_chain``  an unused spare buffer between two registers    scan chains      open outputs
                            of a chain
+``hold_buffer_on_chain``   the same buffer listed as ``hold``              pass             pass
 ``listed_tied``            ``B`` of port 0's and gate left on the tie net  pass             tie inputs
 ``select_off_scan_en``     port 0's multiplexer selected by a reset net    scan chains      pass
 ``select_inverted``        port 0's multiplexer selected by an inverted    scan chains      pass

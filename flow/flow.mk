@@ -265,13 +265,15 @@ flow-spares-cases: $(SPARE_DEF)
 # tests/cases/spare_use.py takes spare cells in two ingress ports of the
 # layout as the change of release 2.1 does, in the nets alone, and writes
 # the matching scan chain file and list of used spares. From that good
-# layout it makes bad ones. Each case names the item that must fail in the
-# floorplan check and in the spare check, "pass" where the check must pass
-# and "-" where it is not run.
+# layout it makes bad ones, and one more that must pass, with a spare buffer
+# listed for hold between two registers of a chain. Each case names the
+# item that must fail in the floorplan check and in the spare check, "pass"
+# where the check must pass and "-" where it is not run.
 SPARE_USE_CASES = $(FLOW_WORK)/cases/spare_use
 SPARE_USE_LIST  = good:pass:pass \
                   unlisted_flag:scan_chains:scan_chains \
                   spare_buffer_on_chain:scan_chains:open_outputs \
+                  hold_buffer_on_chain:pass:pass \
                   listed_tied:pass:tie_inputs \
                   select_off_scan_en:scan_chains:pass \
                   select_inverted:scan_chains:pass \

@@ -316,12 +316,12 @@ def spare_buffer_on_chain(edit, headers, chains, taken_clusters, taken_registers
     return f"{buffer} (unlisted) drives {following}/SCD in chain {index}"
 
 
-def list_case(out, name, used, good):
+def list_case(out, name, used, layout_folder, title=None):
     folder = out / name
     folder.mkdir(parents=True, exist_ok=True)
-    link(folder, "6_final.def", good / "6_final.def")
-    link(folder, "scan_chains.txt", good / "scan_chains.txt")
-    write_used(folder / "spares_used.txt", used, f"bad case {name}")
+    link(folder, "6_final.def", layout_folder / "6_final.def")
+    link(folder, "scan_chains.txt", layout_folder / "scan_chains.txt")
+    write_used(folder / "spares_used.txt", used, title or f"bad case {name}")
 
 
 def main():
@@ -363,6 +363,10 @@ def main():
         print(f"spare_use: select_inverted: {details[0].split('select on ')[1]} carries scan_en inverted")
         _, details = make_case(layout, args.chains, ports, out, "spare_buffer_on_chain", extra=spare_buffer_on_chain)
         print(f"spare_use: spare_buffer_on_chain: {details[-1]}")
+        buffer = details[-1].split()[0]
+        list_case(out, "hold_buffer_on_chain", used + [(buffer, layout.master[buffer], first, "hold")],
+                  out / "spare_buffer_on_chain", "a test layout with a hold buffer on a chain")
+        print(f"spare_use: hold_buffer_on_chain: the same layout with {buffer} listed as hold")
 
         # Lists
         list_case(out, "unlisted_flag", [entry for entry in used if entry[2] != first], good)

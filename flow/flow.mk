@@ -34,7 +34,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_sync = cmp -s $(1) $(2) || cp $(1) $(2)
 
 .PHONY: flow-inputs flow-floorplan flow-place flow-report flow-picture flow-check flow-check-routed flow-check-cases
-.PHONY: flow-spares flow-spares-cases
+.PHONY: flow-spares flow-spares-cases flow-spares-used-cases flow-gds-compare flow-gds-compare-cases
 .PHONY: flow-cts flow-route flow-eco flow-final flow-spef flow-clocks flow-clocks-cases flow-picture-routed views-variant flow-paths
 
 flow-inputs: $(FLOW_KIT)/kit.mk
@@ -190,8 +190,14 @@ FLOW_PIN_ORDER = $(abspath flow/pin_order.txt)
 
 FLOW_CHECK_CONFIG ?= $(FLOW_CONFIG)
 
+# SPARES_USED names the list of spare cells that a metal-only change has
+# taken (spares_used.txt of its variant). Both the floorplan check and the
+# spare check read it, and without it no spare may be in use.
+SPARES_USED ?=
+
 flow_check = CHECK_LEFS="$(FLOW_LEFS)" CHECK_DEF=$(1) CHECK_CONFIG=$(FLOW_CHECK_CONFIG) \
-  CHECK_NETLIST=$(FLOW_NETLIST) CHECK_PIN_ORDER=$(FLOW_PIN_ORDER) $(2) \
+  CHECK_NETLIST=$(FLOW_NETLIST) CHECK_PIN_ORDER=$(FLOW_PIN_ORDER) \
+  $(if $(SPARES_USED),CHECK_SPARES_USED=$(abspath $(SPARES_USED))) $(2) \
   $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
 flow_check_report = grep -E "^(PASS|FAIL|NOTE|NOT CHECKED|check_floorplan)" $(1)
 
@@ -231,7 +237,8 @@ SPARE_DEF    ?= $(FLOW_PLACED)
 SPARE_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 SPARE_CASES   = $(FLOW_WORK)/cases/spares
 
-spare_check = python3 scripts/check_spares.py --def $(1) $(addprefix --lef ,$(FLOW_LEFS)) --chains $(SPARE_CHAINS)
+spare_check = python3 scripts/check_spares.py --def $(1) $(addprefix --lef ,$(FLOW_LEFS)) --chains $(SPARE_CHAINS) \
+  $(if $(SPARES_USED),--used $(SPARES_USED))
 
 flow-spares: $(SPARE_DEF)
 	@mkdir -p $(FLOW_REPORTS)
@@ -250,6 +257,102 @@ flow-spares-cases: $(SPARE_DEF)
 	  grep -q "^FAIL $$item:" $(SPARE_CASES)/$$name.log \
 	    || { echo "case $$name: no FAIL on $$item"; exit 1; }; \
 	  grep "^FAIL" $(SPARE_CASES)/$$name.log | sed "s/^/case $$name: /"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Spare cells in use
+# ----------------------------------------------------------------------------
+# tests/cases/spare_use.py takes spare cells in two ingress ports of the
+# layout as the change of release 2.1 does, in the nets alone, and writes
+# the matching scan chain file and list of used spares. From that good
+# layout it makes bad ones, and one more that must pass, with a spare buffer
+# listed for hold between two registers of a chain. Each case names the
+# item that must fail in the floorplan check and in the spare check, "pass"
+# where the check must pass and "-" where it is not run.
+SPARE_USE_CASES = $(FLOW_WORK)/cases/spare_use
+SPARE_USE_LIST  = good:pass:pass \
+                  unlisted_flag:scan_chains:scan_chains \
+                  spare_buffer_on_chain:scan_chains:open_outputs \
+                  hold_buffer_on_chain:pass:pass \
+                  listed_tied:pass:tie_inputs \
+                  select_off_scan_en:scan_chains:pass \
+                  select_inverted:scan_chains:pass \
+                  wrong_master:spares_used:spares_used \
+                  not_spare:spares_used:spares_used \
+                  missing:spares_used:spares_used \
+                  all_and_used:-:reach_types \
+                  all_used:-:reach
+
+# $(1) check, $(2) log; reads name and item from the loop below
+spare_use_verdict = \
+  if [ "$$item" = pass ]; then \
+    test $$status -eq 0 || { echo "case $$name: the $(1) check failed the layout"; grep "^FAIL" $(2); exit 1; }; \
+    grep -E "^(PASS (scan_chains|spares_used|reach_types)|check_[a-z]+: [0-9]+ failed)" $(2) | sed "s/^/case $$name ($(1)): /"; \
+  elif [ "$$item" != - ]; then \
+    test $$status -ne 0 || { echo "case $$name: the $(1) check passed a bad layout"; exit 1; }; \
+    grep -q "^FAIL $$item:" $(2) || { echo "case $$name: no FAIL on $$item in the $(1) check"; exit 1; }; \
+    grep "^FAIL" $(2) | sed "s/^/case $$name ($(1)): /"; \
+  fi
+
+flow-spares-used-cases: $(SPARE_DEF)
+	@mkdir -p $(SPARE_USE_CASES)
+	python3 tests/cases/spare_use.py --def $(SPARE_DEF) --chains $(SPARE_CHAINS) --out $(SPARE_USE_CASES)
+	@for case in $(SPARE_USE_LIST); do \
+	  IFS=: read name floorplan spares <<< "$$case"; folder=$(SPARE_USE_CASES)/$$name; \
+	  item=$$floorplan; \
+	  if [ "$$item" != - ]; then \
+	    $(call flow_check,$$folder/6_final.def,CHECK_FINAL=1 CHECK_SPARES_USED=$$folder/spares_used.txt) \
+	      > $$folder/floorplan.log 2>&1; status=$$?; \
+	    $(call spare_use_verdict,floorplan,$$folder/floorplan.log); \
+	  fi; \
+	  item=$$spares; \
+	  python3 scripts/check_spares.py --def $$folder/6_final.def $(addprefix --lef ,$(FLOW_LEFS)) \
+	    --chains $$folder/scan_chains.txt --used $$folder/spares_used.txt > $$folder/spares.log 2>&1; status=$$?; \
+	  $(call spare_use_verdict,spare,$$folder/spares.log); \
+	done
+
+# ----------------------------------------------------------------------------
+# GDS layers of two layouts
+# ----------------------------------------------------------------------------
+# A metal-only change must leave the base layers, li1 and its contacts, and
+# met5 and via4 as they were. The comparison reads the cell definitions, the
+# top cell's instances and its own shapes, so it takes both layouts to place
+# the same cells at the same places, and it flattens nothing but the cells
+# of instances that differ.
+GDS_OLD         ?=
+GDS_NEW         ?= $(FLOW_GDS)
+GDS_FROZEN      ?= base,li1,mcon,met5,via4
+GDS_LAYER_NAMES ?= $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+GDS_CASES        = $(FLOW_WORK)/cases/gds
+KLAYOUT_PYTHON  ?= $(PYTHON_EXE)
+
+gds_compare = $(KLAYOUT_PYTHON) scripts/compare_gds_layers.py --old $(1) --new $(2) \
+  --layer-names $(GDS_LAYER_NAMES) --frozen $(GDS_FROZEN)
+
+flow-gds-compare:
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL compare_gds_layers: no Python with the klayout module (KLAYOUT_PYTHON)"; exit 1; }
+	@test -n "$(GDS_OLD)" || { echo "FAIL compare_gds_layers: GDS_OLD names no layout"; exit 1; }
+	@$(call gds_compare,$(GDS_OLD),$(GDS_NEW))
+
+# The layout against itself must pass with no layer listed. A copy with one
+# box on met2 must pass with met2 listed, and copies with one box on met5 in
+# the top cell and one on poly in the inverter's cell must fail.
+flow-gds-compare-cases:
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL compare_gds_layers: no Python with the klayout module (KLAYOUT_PYTHON)"; exit 1; }
+	@mkdir -p $(GDS_CASES)
+	@$(call gds_compare,$(GDS_NEW),$(GDS_NEW)) > $(GDS_CASES)/same.log \
+	  && grep -q "^PASS compare_gds_layers: 0 layers differ" $(GDS_CASES)/same.log \
+	  || { cat $(GDS_CASES)/same.log; echo "case same: the comparison did not pass a layout against itself"; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(GDS_CASES)/same.log | sed "s/^/case same: /"
+	@for case in met2_box:69/20:-:pass met5_box:72/20:-:fail poly_in_cell:66/20:sky130_fd_sc_hd__inv_2:fail; do \
+	  IFS=: read name layer cell verdict <<< "$$case"; \
+	  $(KLAYOUT_PYTHON) tests/cases/edit_gds.py --gds $(GDS_NEW) --out $(GDS_CASES)/$$name.gds --layer $$layer \
+	    $$([ $$cell = - ] || echo --cell $$cell) || exit 1; \
+	  $(call gds_compare,$(GDS_NEW),$(GDS_CASES)/$$name.gds) > $(GDS_CASES)/$$name.log; status=$$?; \
+	  grep -qE "^ +$$layer " $(GDS_CASES)/$$name.log || { echo "case $$name: $$layer is not listed"; exit 1; }; \
+	  if [ $$verdict = pass ]; then test $$status -eq 0; else test $$status -ne 0; fi \
+	    || { cat $(GDS_CASES)/$$name.log; echo "case $$name: the comparison did not $$verdict"; exit 1; }; \
+	  grep -E "^ +$$layer |^(PASS|FAIL)" $(GDS_CASES)/$$name.log | sed "s/^/case $$name: /"; \
 	done
 
 # Worst functional paths with input pins, for the split of cells and wires

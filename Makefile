@@ -16,6 +16,7 @@ include tools/sim.mk
 include tools/proof.mk
 include eco/eco1.mk
 include grade/grade.mk
+include eco/eco2_layout.mk
 
 # ----------------------------------------------------------------------------
 # Entry points

@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# eco2_layout.mk  Release 2.1: framing flag in metal on release 2.0
+# ----------------------------------------------------------------------------
+
+ECO2_NAME    := 90mhz_eco2
+ECO2_BASE     = $(FLOW_WORK)/results/sky130hd/clos_im/$(GRADE_NAME)
+ECO2_RESULTS  = $(FLOW_WORK)/results/sky130hd/clos_im/$(ECO2_NAME)
+ECO2_REPORTS  = $(FLOW_WORK)/reports/sky130hd/clos_im/$(ECO2_NAME)
+ECO2_LOGS     = $(FLOW_WORK)/logs/sky130hd/clos_im/$(ECO2_NAME)
+
+# Runs repeat exactly only at one thread count.
+ECO2_CORES := 4
+
+ECO2_VARS = FLOW_VARIANT=$(ECO2_NAME) FLOW_CONFIG=$(abspath flow/config_90mhz.mk) FLOW_CORES=$(ECO2_CORES) \
+            FLOW_SDC=$(abspath $(GRADE_SDC_DIR))/flow.sdc
+
+# Detailed routing is tried only when the global route of the changed nets
+# leaves at most this many gcell edges over capacity.
+ECO2_MAX_OVERFLOW := 0
+
+# ----------------------------------------------------------------------------
+# Metal-only stage
+# ----------------------------------------------------------------------------
+# The stage starts from the routed layout of release 2.0. It wires the flag
+# of each port from the spare cells of one cluster, routes the changed nets
+# alone in a scratch session, splices their wires into the patched layout
+# and writes the fill stage's database, from which the stock report and
+# stream-out steps make 6_final.*. It runs again only when the content of
+# its inputs changes.
+ECO2_INPUTS := eco/eco2.tcl eco/eco2_route.tcl eco/eco2_splice.py eco/eco2_fill.tcl \
+               flow/route_layers.tcl flow/route_layers_90mhz.tcl flow/config.mk flow/config_90mhz.mk \
+               doc/clock_leaves_2.0.csv
+ECO2_START  = $(addprefix $(ECO2_BASE)/,6_final.odb 6_final.def 6_final.sdc scan_chains.txt)
+ECO2_STAMP  = $(ECO2_RESULTS)/inputs.sha256
+
+.PHONY: eco2-stamp eco2-layout eco2-final
+$(ECO2_STAMP): eco2-stamp
+	@mkdir -p $(ECO2_RESULTS)
+	@{ sha256sum $(ECO2_INPUTS) $(ECO2_START) | sed 's# .*/# #'; echo "cores $(ECO2_CORES) overflow $(ECO2_MAX_OVERFLOW)"; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+eco2-layout: grade-route
+	@$(MAKE) --no-print-directory $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_VARS)
+
+# $(1) script, $(2) log stem, $(3) file it must leave, $(4) variables
+eco2_step = $(call flow_run,$(1),$(2),$(4)); \
+  test -s $(3) || { grep -E "^eco2|Error|ERROR" $(call flow_log,$(2)) | tail -5; exit 1; }; \
+  grep -E "^eco2" $(call flow_log,$(2))
+
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_STAMP)
+	rm -f $@ $(addprefix $(ECO2_RESULTS)/,eco2_patched.odb eco2_patched.def eco2_routed.def eco2_spliced.def)
+	cp $(ECO2_BASE)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+	cp $(ECO2_BASE)/6_final.sdc $(ECO2_RESULTS)/6_final.sdc
+	@$(call eco2_step,eco/eco2.tcl,6_1_eco2_edit,$(ECO2_RESULTS)/eco2_patched.def, \
+	  ECO2_START_DB=../$(GRADE_NAME)/6_final.odb ECO2_START_SDC=../$(GRADE_NAME)/6_final.sdc \
+	  ECO2_CHAINS=$(ECO2_BASE)/scan_chains.txt ECO2_LEAVES=$(abspath doc/clock_leaves_2.0.csv))
+	@$(call eco2_step,eco/eco2_route.tcl,6_1_eco2_route,$(ECO2_RESULTS)/eco2_routed.def, \
+	  ECO2_PATCHED_DEF=$(ECO2_RESULTS)/eco2_patched.def ECO2_CHANGED_NETS=$(ECO2_RESULTS)/changed_nets.txt \
+	  ECO2_ROUTED_DEF=$(ECO2_RESULTS)/eco2_routed.def ECO2_ROUTE_LAYERS=$(abspath flow/route_layers_90mhz.tcl) \
+	  ECO2_MAX_OVERFLOW=$(ECO2_MAX_OVERFLOW))
+	python3 eco/eco2_splice.py --patched $(ECO2_RESULTS)/eco2_patched.def --routed $(ECO2_RESULTS)/eco2_routed.def \
+	  --changed $(ECO2_RESULTS)/changed_nets.txt --start $(ECO2_BASE)/6_final.def --out $(ECO2_RESULTS)/eco2_spliced.def
+	@$(call eco2_step,eco/eco2_fill.tcl,6_1_eco2_fill,$@, \
+	  ECO2_SPLICED_DEF=$(ECO2_RESULTS)/eco2_spliced.def ECO2_CHANGED_NETS=$(ECO2_RESULTS)/changed_nets.txt)
+
+# ----------------------------------------------------------------------------
+# Final layout, stream-out and parasitics
+# ----------------------------------------------------------------------------
+# The stock report and stream-out steps run on the stage's database, and the
+# pin shapes and parasitics follow as for release 1.1's ECO.
+.PHONY: eco2-finish
+eco2-final: eco2-layout
+	@$(MAKE) --no-print-directory eco2-finish $(ECO2_VARS)
+
+eco2-finish:
+	@test $(FLOW_RESULTS)/6_final.odb -nt $(FLOW_RESULTS)/6_1_fill.odb || $(FLOW_MAKE) do-6_report do-gds
+	@sha256sum $(FLOW_GDS) | cmp -s - $(FLOW_GDS).pins || { \
+	  klayout -b -r flow/gds_pins.py -rd gds=$(FLOW_GDS) > $(ECO2_LOGS)/6_gds_pins.log \
+	    && sha256sum $(FLOW_GDS) > $(FLOW_GDS).pins; } || { cat $(ECO2_LOGS)/6_gds_pins.log; exit 1; }
+	@grep "^gds_pins" $(ECO2_LOGS)/6_gds_pins.log
+	@$(MAKE) --no-print-directory $(FLOW_SPEF)

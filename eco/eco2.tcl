@@ -376,12 +376,14 @@ foreach port $ports {
 # Connections
 # ----------------------------------------------------------------------------
 set changed [dict create]
+set lost    [dict create]
 
 proc join_pin {inst pin net} {
   set iterm [find_iterm $inst $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set ::changed [$old getName] 1
+    dict set ::lost [$old getName] 1
     $iterm disconnect
   }
   $iterm connect $net
@@ -477,20 +479,30 @@ foreach port $ports {
 # ----------------------------------------------------------------------------
 # Wires of the changed nets
 # ----------------------------------------------------------------------------
-# Every net that gained or lost a pin is routed again in full, alone.
+# A net that lost a pin loses its wires, which still reach that pin, and
+# is routed again in full. A net that only gained a pin keeps its wires,
+# and the router adds the branch to the new pin, so that a clock leaf
+# keeps the wiring that its tree was built with.
 set changed_nets [lsort -dictionary [dict keys $changed]]
 set unwired 0
+set extended 0
 foreach name $changed_nets {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} {
     error "eco2: changed net $name is missing or special"
   }
-  if {[$net getWire] ne "NULL"} {
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[dict exists $lost $name]} {
     odb::dbWire_destroy [$net getWire]
     incr unwired
+  } else {
+    incr extended
   }
 }
-puts "eco2: [llength $changed_nets] changed nets, $unwired of them had wires"
+puts "eco2: [llength $changed_nets] changed nets: $unwired lost a pin and are routed again, $extended gain a branch"
+
 
 # ----------------------------------------------------------------------------
 # Records

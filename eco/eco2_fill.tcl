@@ -15,19 +15,15 @@ set changed [split [string trim [read $channel]] \n]
 close $channel
 
 # ----------------------------------------------------------------------------
-# Antennas and design rules
+# Design rules and antennas
 # ----------------------------------------------------------------------------
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco2_antennas_final.log]
-puts "eco2_fill: $antennas nets break an antenna rule"
-if {$antennas > 0} {
-  error "eco2_fill: $antennas antenna violations, listed in $::env(REPORTS_DIR)/eco2_antennas_final.log"
-}
+set reports $::env(ECO2_FILL_REPORTS)
 
 # The rule check covers the box of each changed net's wires, with 5 um
-# around it, and stores its findings as markers of the name of the net.
+# around it, one net at a time.
 set margin [expr {5 * [$block getDbUnitsPerMicron]}]
 set findings 0
-set report $::env(REPORTS_DIR)/eco2_drc_final.rpt
+set report $reports/eco2_drc_final.rpt
 set channel [open $report w]
 foreach name $changed {
   set net [$block findNet $name]
@@ -37,7 +33,7 @@ foreach name $changed {
   }
   set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
                  [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  set file $::env(REPORTS_DIR)/eco2_drc_net.rpt
+  set file $reports/eco2_drc_net.rpt
   drt::check_drc -output_file $file -box $area -marker_name eco2_check
   set category [$block findMarkerCategory eco2_check]
   set count [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
@@ -58,5 +54,11 @@ if {$findings > 0} {
   error "eco2_fill: $findings rule findings, listed in $report"
 }
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-puts "eco2_fill: 6_1_fill.odb written"
+set antennas [check_antennas -report_file $reports/eco2_antennas_final.log]
+puts "eco2_fill: $antennas nets break an antenna rule"
+if {$antennas > 0} {
+  error "eco2_fill: $antennas antenna violations, listed in $reports/eco2_antennas_final.log"
+}
+
+write_db $::env(ECO2_FILL_DB)
+puts "eco2_fill: [file tail $::env(ECO2_FILL_DB)] written"

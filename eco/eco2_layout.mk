@@ -58,10 +58,11 @@ $(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_STAMP)
 	  ECO2_PATCHED_DEF=$(ECO2_RESULTS)/eco2_patched.def ECO2_CHANGED_NETS=$(ECO2_RESULTS)/changed_nets.txt \
 	  ECO2_ROUTED_DEF=$(ECO2_RESULTS)/eco2_routed.def ECO2_ROUTE_LAYERS=$(abspath flow/route_layers_90mhz.tcl) \
 	  ECO2_MAX_OVERFLOW=$(ECO2_MAX_OVERFLOW))
-	python3 eco/eco2_splice.py --patched $(ECO2_RESULTS)/eco2_patched.def --routed $(ECO2_RESULTS)/eco2_routed.def \
+	python3 eco/eco2_splice.py splice --patched $(ECO2_RESULTS)/eco2_patched.def --routed $(ECO2_RESULTS)/eco2_routed.def \
 	  --changed $(ECO2_RESULTS)/changed_nets.txt --start $(ECO2_BASE)/6_final.def --out $(ECO2_RESULTS)/eco2_spliced.def
 	@$(call eco2_step,eco/eco2_fill.tcl,6_1_eco2_fill,$@, \
-	  ECO2_SPLICED_DEF=$(ECO2_RESULTS)/eco2_spliced.def ECO2_CHANGED_NETS=$(ECO2_RESULTS)/changed_nets.txt)
+	  ECO2_SPLICED_DEF=$(ECO2_RESULTS)/eco2_spliced.def ECO2_CHANGED_NETS=$(ECO2_RESULTS)/changed_nets.txt \
+	  ECO2_FILL_DB=$@ ECO2_FILL_REPORTS=$(ECO2_REPORTS))
 
 # ----------------------------------------------------------------------------
 # Final layout, stream-out and parasitics
@@ -78,4 +79,7 @@ eco2-finish:
 	  klayout -b -r flow/gds_pins.py -rd gds=$(FLOW_GDS) > $(ECO2_LOGS)/6_gds_pins.log \
 	    && sha256sum $(FLOW_GDS) > $(FLOW_GDS).pins; } || { cat $(ECO2_LOGS)/6_gds_pins.log; exit 1; }
 	@grep "^gds_pins" $(ECO2_LOGS)/6_gds_pins.log
+	@python3 eco/eco2_splice.py compare --layout $(FLOW_RESULTS)/6_final.def --changed $(FLOW_RESULTS)/changed_nets.txt \
+	  --start $(ECO2_BASE)/6_final.def
 	@$(MAKE) --no-print-directory $(FLOW_SPEF)
+

@@ -15,13 +15,10 @@ set channel [open $::env(ECO2_CHANGED_NETS)]
 set changed [split [string trim [read $channel]] \n]
 close $channel
 foreach name $changed {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
+  if {[$block findNet $name] eq "NULL"} {
     error "eco2_route: no changed net $name in the patched layout"
   }
-  if {[$net getWire] ne "NULL"} {
-    error "eco2_route: changed net $name still has wires"
-  }
+  dict set routed $name 1
 }
 
 # ----------------------------------------------------------------------------
@@ -31,12 +28,14 @@ foreach name $changed {
 # neither dont_touch nor FIXED wires stop it. Every other routed net is
 # therefore made special here, each shape of its wire a special box, so
 # that its wires stand as obstacles and only the changed nets are routed.
-# This session is a scratch copy: only the changed nets' wires leave it.
+# Changed nets that kept their wires stay plain, and the router adds their
+# new branches. This session is a scratch copy: only the changed nets'
+# wires leave it.
 set held {}
 set shapes 0
 set shape [odb::dbShape]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routed [$net getName]]} {
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]

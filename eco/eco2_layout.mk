@@ -83,3 +83,51 @@ eco2-finish:
 	  --start $(ECO2_BASE)/6_final.def
 	@$(MAKE) --no-print-directory $(FLOW_SPEF)
 
+# ----------------------------------------------------------------------------
+# Timing of the change
+# ----------------------------------------------------------------------------
+# Release 2.0 and 2.1 are timed alike on their extracted parasitics, each
+# mode and corner in a session of its own: the whole design, every path
+# through the new cells, the flag flop's reset pin and every register of
+# the changed leaves. The clock pin slews of the changed leaves are read at
+# the typical corner, where sign-off limits them.
+ECO2_TIMING_DIR = $(ECO2_REPORTS)/timing
+ECO2_LAYOUTS   := $(GRADE_NAME) $(ECO2_NAME)
+
+# $(1) layout variant, $(2) mode, $(3) corner
+eco2_timing = $(call flow_run,eco/eco2_timing.tcl,eco2_timing_$(1)_$(2)_$(3), \
+  CORNERS=$(3) TIMING_DB=$(FLOW_WORK)/results/sky130hd/clos_im/$(1)/6_final.odb \
+  TIMING_SDC=$(abspath $(GRADE_SDC_DIR))/$(2).sdc TIMING_SPEF=$(FLOW_WORK)/results/sky130hd/clos_im/$(1)/6_final_$(3).spef \
+  TIMING_MODE=$(2) TIMING_CHANGED_NETS=$(ECO2_RESULTS)/changed_nets.txt \
+  TIMING_SPARES=$(FLOW_WORK)/results/sky130hd/clos_im/$(1)/spares_used.txt \
+  TIMING_REPORT=$(ECO2_TIMING_DIR)/$(1)_$(2)_$(3).tsv) \
+  || { grep -E "^FAIL|Error|ERROR" $(call flow_log,eco2_timing_$(1)_$(2)_$(3)) | tail -5; exit 1; }; \
+  grep "^eco2_timing" $(call flow_log,eco2_timing_$(1)_$(2)_$(3)) | sed "s/^/$(1): /"
+
+# $(1) layout variant
+eco2_slew = $(call flow_run,eco/eco2_clock_slew.tcl,eco2_clock_slew_$(1), \
+  CORNERS=typical TYPICAL_LIB_FILES="$(abspath $(KIT_LIB_TYPICAL) $(KIT_SRAM_LIB))" \
+  SLEW_DB=$(FLOW_WORK)/results/sky130hd/clos_im/$(1)/6_final.odb SLEW_SDC=$(abspath $(GRADE_SDC_DIR))/func.sdc \
+  SLEW_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
+  SLEW_CHANGED_NETS=$(ECO2_RESULTS)/changed_nets.txt SLEW_REPORT=$(ECO2_TIMING_DIR)/$(1)_clock_slew.tsv \
+  SLEW_SPEF=$(ECO2_TIMING_DIR)/$(1)_typical.spef) \
+  || { grep -E "Error|ERROR" $(call flow_log,eco2_clock_slew_$(1)) | tail -5; exit 1; }; \
+  grep "^eco2_clock_slew" $(call flow_log,eco2_clock_slew_$(1)) | sed "s/^/$(1): /"
+
+.PHONY: eco2-timing eco2-timing-run
+eco2-timing: eco2-final
+	@$(MAKE) --no-print-directory eco2-timing-run $(ECO2_VARS)
+
+eco2-timing-run:
+	@rm -rf $(ECO2_TIMING_DIR) && mkdir -p $(ECO2_TIMING_DIR)
+	@for layout in $(ECO2_LAYOUTS); do \
+	  for mode in func shift; do \
+	    for corner in slow fast; do \
+	      $(call eco2_timing,$${layout},$${mode},$${corner}) || exit 1; \
+	    done; \
+	  done; \
+	  $(call eco2_slew,$${layout}) || exit 1; \
+	done
+	python3 eco/eco2_timing_table.py --dir $(ECO2_TIMING_DIR) --before $(GRADE_NAME) --after $(ECO2_NAME) \
+	  --out $(ECO2_REPORTS)/eco2_timing.txt
+

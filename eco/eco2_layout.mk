@@ -131,3 +131,34 @@ eco2-timing-run:
 	python3 eco/eco2_timing_table.py --dir $(ECO2_TIMING_DIR) --before $(GRADE_NAME) --after $(ECO2_NAME) \
 	  --out $(ECO2_REPORTS)/eco2_timing.txt
 
+# ----------------------------------------------------------------------------
+# Checks of the stage seen to fail
+# ----------------------------------------------------------------------------
+# A wire of a held net moved by one pitch must fail the comparison with
+# release 2.0, and a changed net that shorts a held net must stop the fill
+# step on its rule check.
+ECO2_CASES = $(FLOW_WORK)/cases/eco2
+
+.PHONY: eco2-cases eco2-cases-run
+eco2-cases: eco2-final
+	@$(MAKE) --no-print-directory eco2-cases-run $(ECO2_VARS)
+
+eco2-cases-run:
+	@rm -rf $(ECO2_CASES) && mkdir -p $(ECO2_CASES)
+	python3 eco/eco2_cases.py --def $(ECO2_RESULTS)/eco2_spliced.def --changed $(ECO2_RESULTS)/changed_nets.txt \
+	  --out $(ECO2_CASES)
+	@if python3 eco/eco2_splice.py compare --layout $(ECO2_CASES)/held_moved.def \
+	    --changed $(ECO2_RESULTS)/changed_nets.txt --start $(ECO2_BASE)/6_final.def > $(ECO2_CASES)/held_moved.log; then \
+	  echo "case held_moved: the comparison passed a bad layout"; exit 1; \
+	fi; \
+	grep -q "FAIL net .* differs from the released layout" $(ECO2_CASES)/held_moved.log \
+	  || { echo "case held_moved: no FAIL on the moved net"; cat $(ECO2_CASES)/held_moved.log; exit 1; }; \
+	sed "s/^/case held_moved: /" $(ECO2_CASES)/held_moved.log
+	@if $(call flow_run,eco/eco2_fill.tcl,eco2_case_changed_short, \
+	    ECO2_SPLICED_DEF=$(ECO2_CASES)/changed_short.def ECO2_CHANGED_NETS=$(ECO2_RESULTS)/changed_nets.txt \
+	    ECO2_FILL_DB=$(ECO2_CASES)/changed_short.odb ECO2_FILL_REPORTS=$(ECO2_CASES)); then \
+	  echo "case changed_short: the fill step passed a bad layout"; exit 1; \
+	fi; \
+	grep -q "^eco2_fill: [1-9][0-9]* rule findings" $(call flow_log,eco2_case_changed_short) \
+	  || { echo "case changed_short: no rule findings"; tail -5 $(call flow_log,eco2_case_changed_short); exit 1; }; \
+	grep "^eco2_fill: [0-9]* rule findings" $(call flow_log,eco2_case_changed_short) | sed "s/^/case changed_short: /"

@@ -162,3 +162,31 @@ eco2-cases-run:
 	grep -q "^eco2_fill: [1-9][0-9]* rule findings" $(call flow_log,eco2_case_changed_short) \
 	  || { echo "case changed_short: no rule findings"; tail -5 $(call flow_log,eco2_case_changed_short); exit 1; }; \
 	grep "^eco2_fill: [0-9]* rule findings" $(call flow_log,eco2_case_changed_short) | sed "s/^/case changed_short: /"
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# The whole block as for release 2.0, and the four port regions with only
+# the changed nets' wires drawn, tiled ports 0 and 1 above 2 and 3.
+ECO2_PICTURES = $(ECO2_REPORTS)/pictures
+
+.PHONY: eco2-picture eco2-picture-run
+eco2-picture: eco2-final
+	@$(MAKE) --no-print-directory flow-picture-routed $(ECO2_VARS) FLOW_FINAL=eco2-finish FLOW_PICTURE=doc/layout_2.1.png
+	@$(MAKE) --no-print-directory eco2-picture-run $(ECO2_VARS)
+
+eco2-picture-run:
+	@rm -rf $(ECO2_PICTURES) && mkdir -p $(ECO2_PICTURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(ECO2_RESULTS)/6_final.def \
+	  PICTURE_CHANGED_NETS=$(ECO2_RESULTS)/changed_nets.txt PICTURE_DIR=$(ECO2_PICTURES) \
+	  $(OPENROAD_BIN) -no_init -threads $(ECO2_CORES) -exit eco/eco2_picture.tcl > $(ECO2_PICTURES)/picture.log 2>&1 \
+	  || { grep -E "Error|ERROR" $(ECO2_PICTURES)/picture.log; exit 1; }
+	@grep "^eco2_picture" $(ECO2_PICTURES)/picture.log
+	for port in 0 1 2 3; do \
+	  convert $(ECO2_PICTURES)/port$$port.png -resize 600x450 -background white -gravity center -extent 608x458 \
+	    $(ECO2_PICTURES)/tile$$port.png || exit 1; \
+	done
+	convert \( $(ECO2_PICTURES)/tile0.png $(ECO2_PICTURES)/tile1.png +append \) \
+	  \( $(ECO2_PICTURES)/tile2.png $(ECO2_PICTURES)/tile3.png +append \) -append \
+	  -colors 64 -strip PNG8:doc/layout_2.1_ports.png
+	@ls -l doc/layout_2.1.png doc/layout_2.1_ports.png

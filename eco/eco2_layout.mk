@@ -2,7 +2,7 @@
 # eco2_layout.mk  Release 2.1: framing flag in metal on release 2.0
 # ----------------------------------------------------------------------------
 
-ECO2_NAME    := 90mhz_eco2
+ECO2_NAME    ?= 90mhz_eco2
 ECO2_BASE     = $(FLOW_WORK)/results/sky130hd/clos_im/$(GRADE_NAME)
 ECO2_RESULTS  = $(FLOW_WORK)/results/sky130hd/clos_im/$(ECO2_NAME)
 ECO2_REPORTS  = $(FLOW_WORK)/reports/sky130hd/clos_im/$(ECO2_NAME)
@@ -17,6 +17,13 @@ ECO2_VARS = FLOW_VARIANT=$(ECO2_NAME) FLOW_CONFIG=$(abspath flow/config_90mhz.mk
 # Detailed routing is tried only when the global route of the changed nets
 # leaves at most this many gcell edges over capacity.
 ECO2_MAX_OVERFLOW := 0
+
+# The change as planned leaves both empty. ECO2_CLUSTERS names a port's
+# cluster (port:cluster ...) and ECO2_RELAYS the clusters whose buf0 relay
+# first_q to it (port:cluster,cluster ...); a layout made with them goes to
+# a variant of its own (ECO2_NAME).
+ECO2_CLUSTERS ?=
+ECO2_RELAYS   ?=
 
 # ----------------------------------------------------------------------------
 # Metal-only stage
@@ -36,7 +43,8 @@ ECO2_STAMP  = $(ECO2_RESULTS)/inputs.sha256
 .PHONY: eco2-stamp eco2-layout eco2-final
 $(ECO2_STAMP): eco2-stamp
 	@mkdir -p $(ECO2_RESULTS)
-	@{ sha256sum $(ECO2_INPUTS) $(ECO2_START) | sed 's# .*/# #'; echo "cores $(ECO2_CORES) overflow $(ECO2_MAX_OVERFLOW)"; } > $@.new
+	@{ sha256sum $(ECO2_INPUTS) $(ECO2_START) | sed 's# .*/# #'; echo "cores $(ECO2_CORES) overflow $(ECO2_MAX_OVERFLOW)"; \
+	   echo "clusters $(ECO2_CLUSTERS) relays $(ECO2_RELAYS)"; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 eco2-layout: grade-route
@@ -48,15 +56,18 @@ eco2_step = $(call flow_run,$(1),$(2),$(4)); \
   grep -E "^eco2" $(call flow_log,$(2))
 
 $(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_STAMP)
-	rm -f $@ $(addprefix $(ECO2_RESULTS)/,eco2_patched.odb eco2_patched.def eco2_routed.def eco2_spliced.def)
+	rm -f $@ $(addprefix $(ECO2_RESULTS)/,eco2_patched.odb eco2_patched.def eco2_route.guide eco2_routed.def \
+	  eco2_spliced.def)
 	cp $(ECO2_BASE)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc
 	cp $(ECO2_BASE)/6_final.sdc $(ECO2_RESULTS)/6_final.sdc
 	@$(call eco2_step,eco/eco2.tcl,6_1_eco2_edit,$(ECO2_RESULTS)/eco2_patched.def, \
 	  ECO2_START_DB=../$(GRADE_NAME)/6_final.odb ECO2_START_SDC=../$(GRADE_NAME)/6_final.sdc \
-	  ECO2_CHAINS=$(ECO2_BASE)/scan_chains.txt ECO2_LEAVES=$(abspath doc/clock_leaves_2.0.csv))
+	  ECO2_CHAINS=$(ECO2_BASE)/scan_chains.txt ECO2_LEAVES=$(abspath doc/clock_leaves_2.0.csv) \
+	  ECO2_CLUSTERS="$(ECO2_CLUSTERS)" ECO2_RELAYS="$(ECO2_RELAYS)")
 	@$(call eco2_step,eco/eco2_route.tcl,6_1_eco2_route,$(ECO2_RESULTS)/eco2_routed.def, \
 	  ECO2_PATCHED_DEF=$(ECO2_RESULTS)/eco2_patched.def ECO2_CHANGED_NETS=$(ECO2_RESULTS)/changed_nets.txt \
-	  ECO2_ROUTED_DEF=$(ECO2_RESULTS)/eco2_routed.def ECO2_ROUTE_LAYERS=$(abspath flow/route_layers_90mhz.tcl) \
+	  ECO2_ROUTED_DEF=$(ECO2_RESULTS)/eco2_routed.def ECO2_ROUTE_GUIDES=$(ECO2_RESULTS)/eco2_route.guide \
+	  ECO2_ROUTE_LAYERS=$(abspath flow/route_layers_90mhz.tcl) \
 	  ECO2_MAX_OVERFLOW=$(ECO2_MAX_OVERFLOW))
 	python3 eco/eco2_splice.py splice --patched $(ECO2_RESULTS)/eco2_patched.def --routed $(ECO2_RESULTS)/eco2_routed.def \
 	  --changed $(ECO2_RESULTS)/changed_nets.txt --start $(ECO2_BASE)/6_final.def --out $(ECO2_RESULTS)/eco2_spliced.def
@@ -190,3 +201,18 @@ eco2-picture-run:
 	  \( $(ECO2_PICTURES)/tile2.png $(ECO2_PICTURES)/tile3.png +append \) -append \
 	  -colors 64 -strip PNG8:doc/layout_2.1_ports.png
 	@ls -l doc/layout_2.1.png doc/layout_2.1_ports.png
+
+# ----------------------------------------------------------------------------
+# Scan shift of the changed chains
+# ----------------------------------------------------------------------------
+# The final netlist shifts through every chain of the stage's chain file,
+# and must fail with release 2.0's file, whose two changed chains are one
+# or two cells short.
+.PHONY: eco2-scan
+eco2-scan: eco2-final
+	@$(MAKE) --no-print-directory scan-sim SCAN_RESULTS=$(ECO2_RESULTS) SCAN_SIM_DIR=build/scan/sim_$(ECO2_NAME)
+	@if $(MAKE) --no-print-directory scan-sim SCAN_RESULTS=$(ECO2_RESULTS) SCAN_CHAINS=$(ECO2_BASE)/scan_chains.txt \
+	    SCAN_SIM_DIR=build/scan/sim_$(ECO2_NAME)_chains_2.0 > build/scan/sim_$(ECO2_NAME)_chains_2.0.log 2>&1; then \
+	  echo "case chains_2.0: the shift passed with release 2.0's chains"; exit 1; \
+	fi; \
+	grep -m 2 "^ERROR scan_out" build/scan/sim_$(ECO2_NAME)_chains_2.0/scan_shift.log | sed "s/^/case chains_2.0: /"

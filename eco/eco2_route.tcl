@@ -65,7 +65,7 @@ set cells [lsort [lmap inst [$block getInsts] {list [$inst getName] [[$inst getM
 # Global route
 # ----------------------------------------------------------------------------
 source $::env(ECO2_ROUTE_LAYERS)
-global_route -congestion_iterations 30 -allow_congestion \
+global_route -congestion_iterations 30 -allow_congestion -guide_file $::env(ECO2_ROUTE_GUIDES) \
   -congestion_report_file $::env(REPORTS_DIR)/eco2_congestion.rpt
 set category [$block findMarkerCategory "Global route"]
 set overflow [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
@@ -101,7 +101,7 @@ if {$now ne $cells} {
 # Changed nets out
 # ----------------------------------------------------------------------------
 # The held nets go back to plain nets without wires, since some of their
-# shapes can't be written as special wires. Only the changed nets carry
+# shapes can't be written as special wires, to a DEF or a database alike. Only the changed nets carry
 # wiring in the file that this session writes.
 foreach net $held {
   foreach swire [$net getSWires] {

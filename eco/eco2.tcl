@@ -299,8 +299,8 @@ foreach port $ports {
     set members [linsert $members [expr {$at + 1}] [list [$flop getName] [[$flop getMaster] getName] rise]]
     incr length
   }
-  puts [format "eco2: port %d flag flop in chain %d at %d, between %s and %s, %s um of scan wire" \
-    $port $index [expr {$at + 1}] $previous $next [um $cost]]
+  puts [format "eco2: port %d flag flop in chain %d after %s, before %s, %s um of scan wire" \
+    $port $index $previous $next [um $cost]]
 }
 
 # ----------------------------------------------------------------------------
@@ -603,6 +603,8 @@ puts $channel ""
 puts $channel [format "%-4s  %5s  %8s  %s" Port Chain Position "Between"]
 foreach port $ports {
   lassign [dict get $port_info $port chain] index position previous next
+  set flop [dict get $port_info $port cluster]_flop0
+  set position [lsearch -exact -index 0 [dict get $chains $index members] $flop]
   puts $channel [format "%-4s  %5s  %8s  %s -> %s" $port $index $position $previous $next]
 }
 puts $channel ""

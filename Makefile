@@ -31,6 +31,7 @@ help:
 	@echo "make views     hand-off views of release 1.1 and their checks: GDS, LEF, Liberty, netlist, SPEF and SDC"
 	@echo "make views-1.0 the same views of release 1.0"
 	@echo "make views-2.0 the same views of release 2.0, the 90 MHz grade, with the abstract compared with 1.1's"
+	@echo "make eco2-final release 2.1: the framing flag in metal and vias on release 2.0's routed layout, with eco2-timing, eco2-scan, eco2-cases and eco2-picture"
 	@echo "make model     protocol models (outside CI)"
 
 place: kit synth flow-place

@@ -137,6 +137,8 @@ The reference model counts framing errors by the rule of release 2.1, and test=f
 +    longint start;
 +
 +    note("core reset in mid-cell, each port at another word");
++
++    // empty buffers, every flag set
 +    enter_core_reset();
 +    leave_core_reset(2);
 +    for (int p = 0; p < PORTS; p++) begin
@@ -144,12 +146,15 @@ The reference model counts framing errors by the rule of release 2.1, and test=f
 +    end
 +    wait_quiet();
 +
++    // cells four cycles apart
 +    start = cycle + 4;
 +    for (int p = 0; p < PORTS; p++) begin
 +      source_hold[p] = start + 4 * p;
 +      stim.push_cell(p, 12'h1);
 +    end
 +    wait_until(start + 13);
++
++    // reset, the rest of each cell left queued
 +    for (int p = 0; p < PORTS; p++) begin
 +      if (!model.in_cell[p]) begin
 +        error($sformatf("port %0d holds no cell when the core reset falls", p));
@@ -243,7 +248,7 @@ The reference model counts framing errors by the rule of release 2.1, and test=f
 +        expected[p] = started[s][p] ? 2 + p : 0;
 +      end
 +      leave_core_reset(1 + s % 3);
-+      expect_framing($sformatf("framing flags of the ports apart, ports %b started", started[s]), expected);
++      expect_framing($sformatf("flags of the ports independent, ports %b started", started[s]), expected);
 +    end
 +  endtask
 +
@@ -273,21 +278,19 @@ The reference model counts framing errors by the rule of release 2.1, and test=f
 +    expect_framing("strays after the first cell that followed resets in a row", '{1, 2, 3, 4});
 +  endtask
 +
-+  // The flags are set before test mode, and the ports take cells while the
-+  // chains shift, so any flag may be set when the exit sequence starts. The
-+  // exit holds both pin resets low from before test_mode falls until four
-+  // cycles of each clock after it.
++  // The core runs on the pin resets in test mode and takes a cell at every
++  // port before the shift, which sets each flag in the RTL, and the shift
++  // leaves the flags of a netlist at any value. Traffic stops while the
++  // chains shift, since ready is then chain data in a netlist. The exit
++  // holds both pin resets low from before test_mode falls until four cycles
++  // of each clock after it.
 +  task automatic scan_shift_and_exit();
 +    int     delay;
 +    longint fell;
 +
-+    note("scan shift with every flag set, then the exit from test mode");
-+    for (int p = 0; p < PORTS; p++) begin
-+      stim.push_cell(p, 12'h0);
-+    end
-+    wait_quiet();
++    note("scan shift after cells taken in test mode, then the exit from test mode");
 +
-+    // entry, and the core running on the pin resets
++    // entry
 +    core_reset_level = 1'b0;
 +    reg_reset_level  = 1'b0;
 +    wait_cycles(4);
@@ -296,13 +299,16 @@ The reference model counts framing errors by the rule of release 2.1, and test=f
 +    reg_reset_level = 1'b1;
 +    release_core(delay);
 +
-+    // shift
-+    scan_en = 1'b1;
++    // cells with the core on the pin resets
 +    for (int p = 0; p < PORTS; p++) begin
 +      stim.push_stray(p, 1 + p);
 +      stim.push_cell(p, 12'(p));
 +      stim.push_stray(p, 3);
 +    end
++    wait_quiet();
++
++    // shift
++    scan_en = 1'b1;
 +    for (int c = 0; c < SCAN_SHIFT; c++) begin
 +      scan_in = 8'(stim.word());
 +      wait_cycles(1);
@@ -310,12 +316,6 @@ The reference model counts framing errors by the rule of release 2.1, and test=f
 +    scan_en = 1'b0;
 +    scan_in = 8'h00;
 +    model.scan_shifted();
-+    for (int p = 0; p < PORTS; p++) begin
-+      if (stim.source[p].size() > 0) begin
-+        error($sformatf("port %0d left %0d words untaken in test mode", p, stim.source[p].size()));
-+        stim.source[p].delete();
-+      end
-+    end
 +
 +    // exit
 +    core_reset_level = 1'b0;

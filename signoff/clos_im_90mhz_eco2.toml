@@ -34,3 +34,25 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+# ----------------------------------------------------------------------------
+# Own checks seen to fail
+# ----------------------------------------------------------------------------
+# Each fault patch applies to release 2.1's patched copy: the rule of release
+# 2.0, a flag that never sets, and a flag set one stage late from lookup_done,
+# which misses a cut at word 1 of the first cell after a reset.
+
+[[fault]]
+name  = "eco2_old_rule"
+build = "patch -s -p4 -d build/eco2/src < eco/faults/eco2_old_rule.patch"
+fails = "bench:run/test=framing,period_ns=11.111,exact_period"
+
+[[fault]]
+name  = "eco2_flag_never_set"
+build = "patch -s -p4 -d build/eco2/src < eco/faults/eco2_flag_never_set.patch"
+fails = "bench:run/test=framing,period_ns=11.111,exact_period"
+
+[[fault]]
+name  = "eco2_flag_from_lookup_done"
+build = "patch -s -p4 -d build/eco2/src < eco/faults/eco2_flag_from_lookup_done.patch"
+fails = "bench:run/test=framing,period_ns=11.111,exact_period"

@@ -841,13 +841,34 @@ chains used, and the nets routed again.
 
 The grade's bench judges release 2.1 at 11.111 ns with a patch of its own
 (``eco/eco2_bench.patch``), applied after the grade's, and its reference
-model follows the rule of the release. On every port the bench holds a
-core reset in the middle of a cell, strays before and after the first cell
-start after a reset, a cut at word 1 of the first cell after each reset,
-``sop`` held low after a reset, several resets in a row, the four flags
-independent of each other, and the exit from test mode. Fault patches that
-restore the old rule, never set the flag, or set it from ``lookup_done``
-must fail it.
+model follows the rule of the release. The cases run at the end of
+``test=framing``, since the sign-off bench takes at most 12 runs, and alone
+as ``test=framing_flags``. Each reads the framing counter of every port
+through the register port. The following table gives the cases, each on
+every port.
+
+=========================================  ====================================
+Case                                       Framing errors counted
+=========================================  ====================================
+core reset in the middle of a cell         none of the cell's remaining words
+strays before and after the first cell     only those after it
+start after a reset
+cut at word 1 of the first cell after      the cut, after each of three resets
+each reset
+``sop`` held low for 48 to 63 words        none, then strays after a cell
+after a reset
+six resets, a different set of ports       strays only at the ports started
+started after each
+four short resets while strays flow        none until a cell, then its strays
+scan shift in test mode, then the exit     none until a cell after the exit
+sequence of section 9
+=========================================  ====================================
+
+The RTL of release 2.0 fails 15 of these cases with the same bench (``make
+eco2-flag-cases``). The cut at word 1 with no stray ahead of it counts the
+same under both rules. Three fault patches must fail ``test=framing`` in
+the sign-off run: the rule of release 2.0, a flag that never sets, and a
+flag set from ``lookup_done``, which misses only the three cuts at word 1.
 
 The final netlist is proved equal to the resynthesized RTL of release 2.1,
 and every own check of the grade runs on release 2.1's layout and views:

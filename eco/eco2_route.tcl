@@ -77,7 +77,9 @@ if {$overflow > $::env(ECO2_MAX_OVERFLOW)} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $::env(REPORTS_DIR)/eco2_drc.rpt \
+# A route that has not converged after 20 iterations stops with its
+# violations, which fail the stage below.
+detailed_route -output_drc $::env(REPORTS_DIR)/eco2_drc.rpt -droute_end_iter 20 \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 set violations [detailed_route_num_drvs]
 puts "eco2_route: $violations routing violations"

@@ -187,7 +187,10 @@ Unchecked and caveats
 ---------------------
 
 The layout fails sign-off's electrical check at ss, and with relays still
-at port 2, so release 2.1 is not signed off. Sign-off's DRC deck, LVS,
-equivalence, bench, crossings and power checks were not run on this
-layout. The stage's own clock slews at typical come from the nominal
+at port 2, so release 2.1 is not signed off. A second scratch run of
+sign-off (``--only drc,lvs,routing,grid``, 19 minutes) passed on the
+five-cell layout: the KLayout deck's 236 rules with 0 violations, LVS
+over 136,107 instances, 39,938 nets and 416 ports, no open or short among
+the 39,503 signal nets, and the supply grid. Sign-off's equivalence,
+bench, crossings and power checks were not run on this layout. The stage's own clock slews at typical come from the nominal
 extraction rules and read 4 to 10 ps above sign-off's.

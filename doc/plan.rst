@@ -747,11 +747,14 @@ come only from spare buffers or inverter pairs wired into the path.
 A change lists the spare cells that it takes, and the floorplan and spare
 checks then accept those cells, a flag flop joining a chain through its own
 scan multiplexer included (section 7.8.1). The new wires run on met1 to
-met4 and their vias, so the GDS keeps its base layers, ``li1``, ``mcon``,
-``met5`` and ``via4``. ``make flow-gds-compare`` lists every GDS layer whose
-shapes differ from those of the released GDS (``GDS_OLD``), with the shapes
-only in the old and only in the new, and fails when one of the kept layers
-differs.
+met4 and their vias, so the GDS keeps its base layers, ``met5``, ``via4``
+and every cell definition. The router reaches each cell pin on ``li1``
+through an ``mcon`` via of its own, so a pin that is joined or cut adds or
+drops ``li1`` and ``mcon`` shapes in the top cell's via instances, and those
+two layers are not kept. ``make flow-gds-compare`` lists every GDS layer
+whose shapes differ from those of the released GDS (``GDS_OLD``), with the
+shapes only in the old and only in the new, and fails when one of the kept
+layers or a cell definition differs.
 
 11.6 Power and drop
 -------------------

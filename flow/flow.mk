@@ -314,14 +314,17 @@ flow-spares-used-cases: $(SPARE_DEF)
 # ----------------------------------------------------------------------------
 # GDS layers of two layouts
 # ----------------------------------------------------------------------------
-# A metal-only change must leave the base layers, li1 and its contacts, and
-# met5 and via4 as they were. The comparison reads the cell definitions, the
-# top cell's instances and its own shapes, so it takes both layouts to place
-# the same cells at the same places, and it flattens nothing but the cells
-# of instances that differ.
+# A metal-only change must leave the base layers, met5 and via4 as they
+# were, and every cell definition. The router reaches a cell's li1 pin
+# through an mcon via of its own, so a pin joined or cut adds or drops li1
+# and mcon shapes in the top cell's via instances, and those two layers are
+# not frozen. The comparison reads the cell definitions, the top cell's
+# instances and its own shapes, so it takes both layouts to place the same
+# cells at the same places, and it flattens nothing but the cells of
+# instances that differ.
 GDS_OLD         ?=
 GDS_NEW         ?= $(FLOW_GDS)
-GDS_FROZEN      ?= base,li1,mcon,met5,via4
+GDS_FROZEN      ?= base,met5,via4
 GDS_LAYER_NAMES ?= $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
 GDS_CASES        = $(FLOW_WORK)/cases/gds
 KLAYOUT_PYTHON  ?= $(PYTHON_EXE)
@@ -336,7 +339,7 @@ flow-gds-compare:
 
 # The layout against itself must pass with no layer listed. A copy with one
 # box on met2 must pass with met2 listed, and copies with one box on met5 in
-# the top cell and one on poly in the inverter's cell must fail.
+# the top cell and one on poly or li1 in the inverter's cell must fail.
 flow-gds-compare-cases:
 	@test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL compare_gds_layers: no Python with the klayout module (KLAYOUT_PYTHON)"; exit 1; }
 	@mkdir -p $(GDS_CASES)
@@ -344,7 +347,8 @@ flow-gds-compare-cases:
 	  && grep -q "^PASS compare_gds_layers: 0 layers differ" $(GDS_CASES)/same.log \
 	  || { cat $(GDS_CASES)/same.log; echo "case same: the comparison did not pass a layout against itself"; exit 1; }
 	@grep -E "^(PASS|FAIL)" $(GDS_CASES)/same.log | sed "s/^/case same: /"
-	@for case in met2_box:69/20:-:pass met5_box:72/20:-:fail poly_in_cell:66/20:sky130_fd_sc_hd__inv_2:fail; do \
+	@for case in met2_box:69/20:-:pass met5_box:72/20:-:fail poly_in_cell:66/20:sky130_fd_sc_hd__inv_2:fail \
+	    li1_in_cell:67/20:sky130_fd_sc_hd__inv_2:fail; do \
 	  IFS=: read name layer cell verdict <<< "$$case"; \
 	  $(KLAYOUT_PYTHON) tests/cases/edit_gds.py --gds $(GDS_NEW) --out $(GDS_CASES)/$$name.gds --layer $$layer \
 	    $$([ $$cell = - ] || echo --cell $$cell) || exit 1; \

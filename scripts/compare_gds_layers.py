@@ -219,16 +219,21 @@ def main():
           + f"; cells only in the old {len(result['cells_old'])}, only in the new {len(result['cells_new'])}"
           + f"; {time.time() - start:.0f} s")
 
+    # A metal-only change draws no cell anew, whatever its layers.
     broken = [key for key in differing if key in frozen]
     drawn = frozen & (set(old.layers) | set(new.layers))
     frozen_text = args.frozen.replace(",", ", ")
-    if broken:
-        print(f"FAIL compare_gds_layers: {plural(len(broken), 'frozen layer differs', 'frozen layers differ')}: "
-              + ", ".join(f"{key[0]}/{key[1]} {names.get(key, '')}".strip() for key in broken)
-              + f" (frozen: {frozen_text})")
+    redrawn = result["changed_cells"] + result["cells_old"] + result["cells_new"]
+    if broken or redrawn:
+        print("FAIL compare_gds_layers: " + "; ".join(part for part in (
+            f"{plural(len(broken), 'frozen layer differs', 'frozen layers differ')}: "
+            + ", ".join(f"{key[0]}/{key[1]} {names.get(key, '')}".strip() for key in broken)
+            + f" (frozen: {frozen_text})" if broken else "",
+            f"{plural(len(redrawn), 'cell definition differs', 'cell definitions differ')} or stands in one "
+            f"layout alone: {some(redrawn)}" if redrawn else "") if part))
         return 1
     print(f"PASS compare_gds_layers: {plural(len(differing), 'layer differs', 'layers differ')}, none of the "
-          f"{len(drawn)} frozen layers that the layouts hold ({frozen_text})")
+          f"{len(drawn)} frozen layers that the layouts hold ({frozen_text}), and no cell definition")
     return 0
 
 

@@ -402,9 +402,9 @@ Case           Fault                                               Rule that mus
 A metal-only change lists the spare cells that it takes in
 ``spares_used.txt`` of its layout variant, one cell a line with its master,
 its ingress port and its use (``flag``, ``scan_mux``, ``set_term``,
-``count_gate`` or ``hold``). With ``SPARES_USED`` naming that list, the
-floorplan check and the spare check (``make flow-spares``) read it, and
-without it no spare may be in use, as in release 2.0.
+``count_gate``, ``hold`` or ``relay``). With ``SPARES_USED`` naming that
+list, the floorplan check and the spare check (``make flow-spares``) read
+it, and without it no spare may be in use, as in release 2.0.
 
 The chain trace enters a spare cell only at the ``A1`` input of a
 multiplexer listed as ``scan_mux``. Its select must be driven from the
@@ -424,16 +424,20 @@ towards the reach of section 11.5 while it keeps an unused cell other than
 its tie cell, and a further item gives, for each spare master, the worst
 distance from a point of the rows to its nearest unused cell. That item
 fails only when a master has no unused cell left. Every listed cell must be
-a spare cell of its listed master, and a flag, scan multiplexer or hold
-buffer must hold the cluster role for that use.
+a spare cell of its listed master, and a flag, scan multiplexer, hold
+buffer or relay must hold the cluster role for that use. A relay repeats
+a functional net on its way to the change's gates, and like a hold buffer
+it must be one of the cluster's buffers or inverters.
 
 ``make flow-spares-used-cases`` writes a test layout with
 ``tests/cases/spare_use.py``, which changes the nets of the routed DEF as the
 change of release 2.1 does in ingress ports 0 and 2, with the matching scan
 chain file and list, and then copies of it. Both checks must pass the good
-layout and the copy with a listed hold buffer on a chain, and each must fail
-a bad copy on the rule given in the following table (pass: the check must
-pass, a dash: not run).
+layout, the copy with a listed hold buffer on a chain and the copy with a
+listed relay, and each must fail a bad copy on the rule given in the
+following table (pass: the check must pass, a dash: not run). An unlisted
+relay stays off every chain, and the floorplan check traces only the
+chains, so the spare check alone is run on it.
 
 =========================  ==============================================  ===============  ==============
 Case                       Fault                                           Floorplan check  Spare check
@@ -443,6 +447,9 @@ Case                       Fault                                           Floor
 ``spare_buffer_on_chain``  an unused spare buffer between two registers    scan chains      open outputs
                            of a chain
 ``hold_buffer_on_chain``   the same buffer listed as ``hold``              pass             pass
+``relay_unlisted``         an unused spare buffer of another cluster       \-               open outputs
+                           between port 0's ``first_q`` and its ``nor0``
+``relay_listed``           the same buffer listed as ``relay``             pass             pass
 ``listed_tied``            ``B`` of port 0's and gate left on the tie net  pass             tie inputs
 ``select_off_scan_en``     port 0's multiplexer selected by a reset net    scan chains      pass
 ``select_inverted``        port 0's multiplexer selected by an inverted    scan chains      pass

@@ -262,26 +262,34 @@ flow-spares-cases: $(SPARE_DEF)
 # ----------------------------------------------------------------------------
 # Spare cells in use
 # ----------------------------------------------------------------------------
-# tests/cases/spare_use.py takes spare cells in two ingress ports of the
-# layout as the change of release 2.1 does, in the nets alone, and writes
-# the matching scan chain file and list of used spares. From that good
-# layout it makes bad ones, and one more that must pass, with a spare buffer
-# listed for hold between two registers of a chain. Each case names the
-# item that must fail in the floorplan check and in the spare check, "pass"
-# where the check must pass and "-" where it is not run.
-SPARE_USE_CASES = $(FLOW_WORK)/cases/spare_use
-SPARE_USE_LIST  = good:pass:pass \
-                  unlisted_flag:scan_chains:scan_chains \
-                  spare_buffer_on_chain:scan_chains:open_outputs \
-                  hold_buffer_on_chain:pass:pass \
-                  listed_tied:pass:tie_inputs \
-                  select_off_scan_en:scan_chains:pass \
-                  select_inverted:scan_chains:pass \
-                  wrong_master:spares_used:spares_used \
-                  not_spare:spares_used:spares_used \
-                  missing:spares_used:spares_used \
-                  all_and_used:-:reach_types \
-                  all_used:-:reach
+# tests/cases/spare_use.py takes spare cells in two ingress ports of a
+# layout whose spares are all free (SPARE_USE_DEF, release 2.0's for a
+# metal-only change) as the change of release 2.1 does, in the nets alone,
+# and writes the matching scan chain file and list of used spares. From
+# that good layout it makes bad ones, and two more that must pass, with a
+# spare buffer listed for hold between two registers of a chain and one
+# listed as a relay of first_q. Each case names the item that must fail in
+# the floorplan check and in the spare check, "pass" where the check must
+# pass and "-" where it is not run. An unlisted relay stays off every chain,
+# which is all that the floorplan check traces, so only the spare check
+# runs on it.
+SPARE_USE_CASES   = $(FLOW_WORK)/cases/spare_use
+SPARE_USE_DEF    ?= $(SPARE_DEF)
+SPARE_USE_CHAINS ?= $(SPARE_CHAINS)
+SPARE_USE_LIST    = good:pass:pass \
+                    unlisted_flag:scan_chains:scan_chains \
+                    spare_buffer_on_chain:scan_chains:open_outputs \
+                    hold_buffer_on_chain:pass:pass \
+                    relay_unlisted:-:open_outputs \
+                    relay_listed:pass:pass \
+                    listed_tied:pass:tie_inputs \
+                    select_off_scan_en:scan_chains:pass \
+                    select_inverted:scan_chains:pass \
+                    wrong_master:spares_used:spares_used \
+                    not_spare:spares_used:spares_used \
+                    missing:spares_used:spares_used \
+                    all_and_used:-:reach_types \
+                    all_used:-:reach
 
 # $(1) check, $(2) log; reads name and item from the loop below
 spare_use_verdict = \
@@ -294,9 +302,9 @@ spare_use_verdict = \
     grep "^FAIL" $(2) | sed "s/^/case $$name ($(1)): /"; \
   fi
 
-flow-spares-used-cases: $(SPARE_DEF)
+flow-spares-used-cases: $(SPARE_USE_DEF)
 	@mkdir -p $(SPARE_USE_CASES)
-	python3 tests/cases/spare_use.py --def $(SPARE_DEF) --chains $(SPARE_CHAINS) --out $(SPARE_USE_CASES)
+	python3 tests/cases/spare_use.py --def $(SPARE_USE_DEF) --chains $(SPARE_USE_CHAINS) --out $(SPARE_USE_CASES)
 	@for case in $(SPARE_USE_LIST); do \
 	  IFS=: read name floorplan spares <<< "$$case"; folder=$(SPARE_USE_CASES)/$$name; \
 	  item=$$floorplan; \

@@ -859,7 +859,7 @@ if {$netlist_gates == 0} {
 # other spare cell that would carry a chain fails it.
 set buffer_pattern {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)\w*_\d+$}
 set spare_pattern  {^spare_x\d+y\d+_\w+$}
-set uses           {flag scan_mux set_term count_gate hold}
+set uses           {flag scan_mux set_term count_gate hold relay}
 
 # Used spares, one a line: INSTANCE MASTER PORT USE
 set spares_used [dict create]

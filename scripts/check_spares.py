@@ -37,6 +37,7 @@ USES = {
     "set_term":   None,
     "count_gate": None,
     "hold":       ("inv0", "inv1", "buf0", "buf1"),
+    "relay":      ("inv0", "inv1", "buf0", "buf1"),
 }
 
 SPARE_CELL = re.compile(r"^spare_x(\d+)y(\d+)_(\w+)$")

@@ -316,6 +316,27 @@ def spare_buffer_on_chain(edit, headers, chains, taken_clusters, taken_registers
     return f"{buffer} (unlisted) drives {following}/SCD in chain {index}"
 
 
+# first_q of a port through an unused spare buffer of another cluster to
+# the port's set term
+def relay_first_q(port):
+    def extra(edit, headers, chains, taken_clusters, taken_registers):
+        layout = edit.layout
+        lookup = REGISTER.format(port=port, name="lookup_done")
+        first_q = edit.net_of(lookup, "D")
+        set_terms = [(instance, pin) for instance, pin in edit.pins(first_q)
+                     if SPARE_CELL.match(instance) and instance.endswith("_nor0")]
+        if len(set_terms) != 1:
+            raise LayoutError(f"{first_q} reaches {len(set_terms)} spare set terms")
+        key = nearest_cluster(layout, layout.place[lookup], taken_clusters)
+        buffer = layout.clusters[key]["buf0"]
+        relayed = f"eco2_p{port}_relay"
+        edit.move(buffer, "A", first_q)
+        edit.move(buffer, "X", relayed)
+        edit.move(*set_terms[0], relayed)
+        return f"{buffer} (unlisted) relays {first_q} to {'/'.join(set_terms[0])}"
+    return extra
+
+
 def list_case(out, name, used, layout_folder, title=None):
     folder = out / name
     folder.mkdir(parents=True, exist_ok=True)
@@ -367,6 +388,13 @@ def main():
         list_case(out, "hold_buffer_on_chain", used + [(buffer, layout.master[buffer], first, "hold")],
                   out / "spare_buffer_on_chain", "a test layout with a hold buffer on a chain")
         print(f"spare_use: hold_buffer_on_chain: the same layout with {buffer} listed as hold")
+
+        _, details = make_case(layout, args.chains, ports, out, "relay_unlisted", extra=relay_first_q(first))
+        print(f"spare_use: relay_unlisted: {details[-1]}")
+        relay = details[-1].split()[0]
+        list_case(out, "relay_listed", used + [(relay, layout.master[relay], first, "relay")],
+                  out / "relay_unlisted", "a test layout with a relay on first_q")
+        print(f"spare_use: relay_listed: the same layout with {relay} listed as relay")
 
         # Lists
         list_case(out, "unlisted_flag", [entry for entry in used if entry[2] != first], good)

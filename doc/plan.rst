@@ -821,9 +821,21 @@ Spare          Cell          Use
 ``and0``       ``and2_1``    count gate between ``framing_q`` and its register
 =============  ============  ==================================================
 
-Each port takes the cluster nearest its framing registers. A used cluster
+Each port takes a cluster near its framing registers. A used cluster
 keeps one inverter, two buffers and a ``nand2_1``, so a hold repair can use
 the buffers, or the inverter with the ``nand2_1`` as a second inverter.
+
+The driver of ``first_q`` is a small gate, and in some ports
+``lookup_done`` and ``count_framing_error`` lie far apart. Where a branch
+to the cluster would take that driver or the ``and2_1`` over a slew or
+load limit of its Liberty model at ss, ``first_q`` is repeated through the
+``buf0`` of further clusters (relays), and the port's cluster stands
+near its framing error register. Where the driver cannot carry its other
+loads and the wire to the first relay together, those loads move to the
+relay's output, which carries ``first_q`` one buffer later, and the driver
+keeps only ``lookup_done``'s ``D`` and that wire. A relay is listed with the
+use ``relay``, and every path through a moved load is timed again at both
+corners.
 
 Every new path runs from register to register: the taps are registered
 nets, never port nets, since a flop fed from an input pin would have to

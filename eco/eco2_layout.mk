@@ -16,12 +16,18 @@ ECO2_LAYOUT_VARS = FLOW_VARIANT=$(ECO2_NAME) FLOW_CONFIG=$(abspath flow/config_9
 # leaves at most this many gcell edges over capacity.
 ECO2_MAX_OVERFLOW := 0
 
-# The change as planned leaves both empty. ECO2_CLUSTERS names a port's
-# cluster (port:cluster ...) and ECO2_RELAYS the clusters whose buf0 relay
-# first_q to it (port:cluster,cluster ...); a layout made with them goes to
-# a variant of its own (ECO2_NAME).
-ECO2_CLUSTERS ?=
-ECO2_RELAYS   ?=
+# Clusters, relays and load moves of release 2.1 (run 022). ECO2_CLUSTERS
+# names a port's cluster (port:cluster), ECO2_RELAYS the clusters whose buf0
+# relay first_q to it in order (port:cluster,cluster) and ECO2_LOAD_MOVES
+# the ports whose other first_q loads move to the first relay (port:others,
+# or port:all with lookup_done's D as well). Ports 0 and 3 take clusters
+# near their framing error registers, 880 um and 1,190 um from lookup_done,
+# and first_q crosses two relays to reach them. Port 2's nor2b_1 can't
+# carry its loads and a 170 um branch within its limits at ss, so it keeps
+# lookup_done's D and the wire to its cluster's buf0 alone.
+ECO2_CLUSTERS   ?= 0:spare_x0y1 1:spare_x0y2 2:spare_x1y2 3:spare_x3y0
+ECO2_RELAYS     ?= 0:spare_x0y5,spare_x0y3 2:spare_x1y2 3:spare_x5y2,spare_x4y1
+ECO2_LOAD_MOVES ?= 2:others
 
 # ----------------------------------------------------------------------------
 # Metal-only stage
@@ -42,7 +48,7 @@ ECO2_STAMP  = $(ECO2_RESULTS)/inputs.sha256
 $(ECO2_STAMP): eco2-stamp
 	@mkdir -p $(ECO2_RESULTS)
 	@{ sha256sum $(ECO2_INPUTS) $(ECO2_START) | sed 's# .*/# #'; echo "cores $(ECO2_CORES) overflow $(ECO2_MAX_OVERFLOW)"; \
-	   echo "clusters $(ECO2_CLUSTERS) relays $(ECO2_RELAYS)"; } > $@.new
+	   echo "clusters $(ECO2_CLUSTERS) relays $(ECO2_RELAYS) moves $(ECO2_LOAD_MOVES)"; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 eco2-layout: grade-route
@@ -54,14 +60,14 @@ eco2_step = $(call flow_run,$(1),$(2),$(4)); \
   grep -E "^eco2" $(call flow_log,$(2))
 
 $(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_STAMP)
-	rm -f $@ $(addprefix $(ECO2_RESULTS)/,eco2_patched.odb eco2_patched.def eco2_route.guide eco2_routed.def \
+	rm -f $@ $(addprefix $(ECO2_RESULTS)/,eco2_patched.odb eco2_patched.def eco2_route.guide eco2_routed.def moved_loads.txt \
 	  eco2_spliced.def)
 	cp $(ECO2_BASE)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc
 	cp $(ECO2_BASE)/6_final.sdc $(ECO2_RESULTS)/6_final.sdc
 	@$(call eco2_step,eco/eco2.tcl,6_1_eco2_edit,$(ECO2_RESULTS)/eco2_patched.def, \
 	  ECO2_START_DB=../$(GRADE_NAME)/6_final.odb ECO2_START_SDC=../$(GRADE_NAME)/6_final.sdc \
 	  ECO2_CHAINS=$(ECO2_BASE)/scan_chains.txt ECO2_LEAVES=$(abspath doc/clock_leaves_2.0.csv) \
-	  ECO2_CLUSTERS="$(ECO2_CLUSTERS)" ECO2_RELAYS="$(ECO2_RELAYS)")
+	  ECO2_CLUSTERS="$(ECO2_CLUSTERS)" ECO2_RELAYS="$(ECO2_RELAYS)" ECO2_LOAD_MOVES="$(ECO2_LOAD_MOVES)")
 	@$(call eco2_step,eco/eco2_route.tcl,6_1_eco2_route,$(ECO2_RESULTS)/eco2_routed.def, \
 	  ECO2_PATCHED_DEF=$(ECO2_RESULTS)/eco2_patched.def ECO2_CHANGED_NETS=$(ECO2_RESULTS)/changed_nets.txt \
 	  ECO2_ROUTED_DEF=$(ECO2_RESULTS)/eco2_routed.def ECO2_ROUTE_GUIDES=$(ECO2_RESULTS)/eco2_route.guide \
@@ -107,7 +113,7 @@ ECO2_LAYOUTS   := $(GRADE_NAME) $(ECO2_NAME)
 eco2_timing = $(call flow_run,eco/eco2_timing.tcl,eco2_timing_$(1)_$(2)_$(3), \
   CORNERS=$(3) TIMING_DB=$(FLOW_WORK)/results/sky130hd/clos_im/$(1)/6_final.odb \
   TIMING_SDC=$(abspath $(GRADE_SDC_DIR))/$(2).sdc TIMING_SPEF=$(FLOW_WORK)/results/sky130hd/clos_im/$(1)/6_final_$(3).spef \
-  TIMING_MODE=$(2) TIMING_CHANGED_NETS=$(ECO2_RESULTS)/changed_nets.txt \
+  TIMING_MODE=$(2) TIMING_CHANGED_NETS=$(ECO2_RESULTS)/changed_nets.txt TIMING_MOVED=$(ECO2_RESULTS)/moved_loads.txt \
   TIMING_SPARES=$(FLOW_WORK)/results/sky130hd/clos_im/$(1)/spares_used.txt \
   TIMING_REPORT=$(ECO2_TIMING_DIR)/$(1)_$(2)_$(3).tsv) \
   || { grep -E "^FAIL|Error|ERROR" $(call flow_log,eco2_timing_$(1)_$(2)_$(3)) | tail -5; exit 1; }; \

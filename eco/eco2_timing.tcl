@@ -85,6 +85,26 @@ foreach spare $spares {
   }
 }
 
+# Worst slack through each load that the stage moved from first_q to a
+# relay's output, read alike on both layouts
+set channel [open $::env(TIMING_MOVED)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {![regexp {^(\d+) (\S+) (\S+) (\S+)$} $line -> port pin_name from to]} {
+    fail "unparsed line in $::env(TIMING_MOVED): $line"
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] == 0} {
+    fail "no pin $pin_name"
+    continue
+  }
+  row moved $port $pin_name [get_full_name [get_nets -of_objects $pin]] [slack $pin max] [slack $pin min]
+}
+close $channel
+
 # Each changed net: its driver's slew and load, and whether a limit is
 # broken there, from the report of every pin over a limit
 with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3}

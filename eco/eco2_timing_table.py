@@ -113,6 +113,34 @@ def main():
         out.append(f"{port:<4}  {use:10}  {pin:34}  {show(entry[('func', 'slow')][0]):>10}  {show(entry[('func', 'fast')][1]):>10}  "
                    f"{show(entry[('shift', 'slow')][0]):>11}  {show(entry[('shift', 'fast')][1]):>10}")
 
+    # Moved loads
+    out.append("")
+    out.append("Worst slack through the loads moved from first_q to a relay, ns (setup at slow, hold at fast)")
+    out.append(f"{'Port':4}  {'Pin':24}  {'Net 2.1':38}  {'Mode':5}  {'Setup 2.0':>10}  {'Setup 2.1':>10}  "
+               f"{'Hold 2.0':>10}  {'Hold 2.1':>10}")
+    moved = {}
+    for layout in (args.before, args.after):
+        for mode in MODES:
+            for corner in CORNERS:
+                for port, pin, net, setup, hold in reports[(layout, mode, corner)].get("moved", []):
+                    entry = moved.setdefault((int(port), pin), {"net": None})
+                    entry[(layout, mode, corner)] = (number(setup), number(hold))
+                    if layout == args.after:
+                        entry["net"] = net
+    for (port, pin), entry in sorted(moved.items()):
+        for mode in MODES:
+            values = [entry.get((layout, mode, corner), (None, None))[side]
+                      for layout, corner, side in ((args.before, "slow", 0), (args.after, "slow", 0),
+                                                   (args.before, "fast", 1), (args.after, "fast", 1))]
+            out.append(f"{port:<4}  {pin:24}  {entry['net'] or '-':38}  {mode:5}  "
+                       + "  ".join(f"{show(value):>10}" for value in values))
+            # Shift mode may hold no path through a functional load.
+            for side, value in (("setup", values[1]), ("hold", values[3])):
+                if (value is None and mode == "func") or (value is not None and value < GOAL_NS):
+                    failures.append(f"{side} {show(value)} ns at the moved load {pin} in {mode}")
+    if not moved:
+        out.append("none")
+
     # Changed nets
     out.append("")
     out.append("Drivers of the changed nets at the slow corner, func: slew, load and the limits broken (value/limit)")

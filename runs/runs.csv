@@ -21,4 +21,4 @@ run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 019-release,2026-12-20,sign-off (release of 1.0 1.1 and 2.0),0.070,0,0.094,0,0,448157,39292,release run from a clean clone of e0ab938: SIGNOFF PASS clos_im 31 and clos_im_eco1 32 with record (figures of runs 014 and 016); SIGNOFF FAIL clos_im_90mhz 27 passed with record and all 19 goals; bench coverage mutants gatesim fail in the locked bench at 11.111 ns (pending); own checks pass but the grade's slow model check
 020-grade-bench,2026-12-21,bench and model checks (90 MHz grade),,,,,,,,grade bench patch: exact core clock edges (+exact_period); watchdogs as simulated time; sweep direction and stray count from the two periods; two cells for every queue in test=capacity (kills mutant 108); sign-off bench gatesim coverage (100%) mutants (30/30 and 19/20) and faults pass at 11.111 ns; same lines as release 1.1's bench at 13.333 ns but the added case; model check at the model's input condition (0.004 ns worst); clock leaf table (worst 3.2 ps headroom)
 021-release,2026-12-21,sign-off (release of 1.0 1.1 and 2.0),0.070,0,0.094,0,0,448157,39292,release run from a clean clone of fbd8d21: SIGNOFF PASS clos_im 31 and clos_im_eco1 32 (figures of runs 014 and 016) and SIGNOFF PASS clos_im_90mhz 32 with record and all 19 goals; bench coverage (100%) mutants (30/30 and 19/20) and faults pass at 11.111 ns; own checks of all three pass; clock leaf table rebuilt equal
-022-eco2-layout,2026-12-21,metal-only layout (release 2.1),0.070,0,0.093,0,0,448157,39292,release 2.1 on release 2.0's routed layout from five spare cells of one cluster per port: 48 nets rerouted and no cell added or moved (frozen); router 0 violations and 0 antenna; sign-off slack clocks and antenna pass; electrical fails at ss on the first_q drivers of ports 0 2 and 3 and and0 of ports 0 and 3; with first_q relays (90mhz_eco2r) only port 2's first_q driver stays over
+022-eco2-layout,2026-12-21,metal-only layout (release 2.1),0.064,0,0.093,0,0,448157,39292,release 2.1 on release 2.0's routed layout from five spare cells of one cluster per port with first_q relayed through spare buffers (ports 0 and 3 two each and port 2 its own cluster's buf0 with _46861_/A moved to the relay): 57 nets rerouted and no cell added or moved; router 0 violations and 0 antenna; sign-off frozen routing antenna slack clocks electrical drc and lvs pass (port 2's driver 46.6 of 48.53 fF and 1.416 of 1.486 ns at ss); goals error on the bench and die area figures that the run left out; own checks pass but reset-readback (2.0 bench model)

@@ -747,11 +747,14 @@ come only from spare buffers or inverter pairs wired into the path.
 A change lists the spare cells that it takes, and the floorplan and spare
 checks then accept those cells, a flag flop joining a chain through its own
 scan multiplexer included (section 7.8.1). The new wires run on met1 to
-met4 and their vias, so the GDS keeps its base layers, ``li1``, ``mcon``,
-``met5`` and ``via4``. ``make flow-gds-compare`` lists every GDS layer whose
-shapes differ from those of the released GDS (``GDS_OLD``), with the shapes
-only in the old and only in the new, and fails when one of the kept layers
-differs.
+met4 and their vias, so the GDS keeps its base layers, ``met5``, ``via4``
+and every cell definition. The router reaches each cell pin on ``li1``
+through an ``mcon`` via of its own, so a pin that is joined or cut adds or
+drops ``li1`` and ``mcon`` shapes in the top cell's via instances, and those
+two layers are not kept. ``make flow-gds-compare`` lists every GDS layer
+whose shapes differ from those of the released GDS (``GDS_OLD``), with the
+shapes only in the old and only in the new, and fails when one of the kept
+layers or a cell definition differs.
 
 11.6 Power and drop
 -------------------
@@ -818,9 +821,21 @@ Spare          Cell          Use
 ``and0``       ``and2_1``    count gate between ``framing_q`` and its register
 =============  ============  ==================================================
 
-Each port takes the cluster nearest its framing registers. A used cluster
+Each port takes a cluster near its framing registers. A used cluster
 keeps one inverter, two buffers and a ``nand2_1``, so a hold repair can use
 the buffers, or the inverter with the ``nand2_1`` as a second inverter.
+
+The driver of ``first_q`` is a small gate, and in some ports
+``lookup_done`` and ``count_framing_error`` lie far apart. Where a branch
+to the cluster would take that driver or the ``and2_1`` over a slew or
+load limit of its Liberty model at ss, ``first_q`` is repeated through the
+``buf0`` of further clusters (relays), and the port's cluster stands
+near its framing error register. Where the driver cannot carry its other
+loads and the wire to the first relay together, those loads move to the
+relay's output, which carries ``first_q`` one buffer later, and the driver
+keeps only ``lookup_done``'s ``D`` and that wire. A relay is listed with the
+use ``relay``, and every path through a moved load is timed again at both
+corners.
 
 Every new path runs from register to register: the taps are registered
 nets, never port nets, since a flop fed from an input pin would have to

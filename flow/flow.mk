@@ -262,26 +262,34 @@ flow-spares-cases: $(SPARE_DEF)
 # ----------------------------------------------------------------------------
 # Spare cells in use
 # ----------------------------------------------------------------------------
-# tests/cases/spare_use.py takes spare cells in two ingress ports of the
-# layout as the change of release 2.1 does, in the nets alone, and writes
-# the matching scan chain file and list of used spares. From that good
-# layout it makes bad ones, and one more that must pass, with a spare buffer
-# listed for hold between two registers of a chain. Each case names the
-# item that must fail in the floorplan check and in the spare check, "pass"
-# where the check must pass and "-" where it is not run.
-SPARE_USE_CASES = $(FLOW_WORK)/cases/spare_use
-SPARE_USE_LIST  = good:pass:pass \
-                  unlisted_flag:scan_chains:scan_chains \
-                  spare_buffer_on_chain:scan_chains:open_outputs \
-                  hold_buffer_on_chain:pass:pass \
-                  listed_tied:pass:tie_inputs \
-                  select_off_scan_en:scan_chains:pass \
-                  select_inverted:scan_chains:pass \
-                  wrong_master:spares_used:spares_used \
-                  not_spare:spares_used:spares_used \
-                  missing:spares_used:spares_used \
-                  all_and_used:-:reach_types \
-                  all_used:-:reach
+# tests/cases/spare_use.py takes spare cells in two ingress ports of a
+# layout whose spares are all free (SPARE_USE_DEF, release 2.0's for a
+# metal-only change) as the change of release 2.1 does, in the nets alone,
+# and writes the matching scan chain file and list of used spares. From
+# that good layout it makes bad ones, and two more that must pass, with a
+# spare buffer listed for hold between two registers of a chain and one
+# listed as a relay of first_q. Each case names the item that must fail in
+# the floorplan check and in the spare check, "pass" where the check must
+# pass and "-" where it is not run. An unlisted relay stays off every chain,
+# which is all that the floorplan check traces, so only the spare check
+# runs on it.
+SPARE_USE_CASES   = $(FLOW_WORK)/cases/spare_use
+SPARE_USE_DEF    ?= $(SPARE_DEF)
+SPARE_USE_CHAINS ?= $(SPARE_CHAINS)
+SPARE_USE_LIST    = good:pass:pass \
+                    unlisted_flag:scan_chains:scan_chains \
+                    spare_buffer_on_chain:scan_chains:open_outputs \
+                    hold_buffer_on_chain:pass:pass \
+                    relay_unlisted:-:open_outputs \
+                    relay_listed:pass:pass \
+                    listed_tied:pass:tie_inputs \
+                    select_off_scan_en:scan_chains:pass \
+                    select_inverted:scan_chains:pass \
+                    wrong_master:spares_used:spares_used \
+                    not_spare:spares_used:spares_used \
+                    missing:spares_used:spares_used \
+                    all_and_used:-:reach_types \
+                    all_used:-:reach
 
 # $(1) check, $(2) log; reads name and item from the loop below
 spare_use_verdict = \
@@ -294,9 +302,9 @@ spare_use_verdict = \
     grep "^FAIL" $(2) | sed "s/^/case $$name ($(1)): /"; \
   fi
 
-flow-spares-used-cases: $(SPARE_DEF)
+flow-spares-used-cases: $(SPARE_USE_DEF)
 	@mkdir -p $(SPARE_USE_CASES)
-	python3 tests/cases/spare_use.py --def $(SPARE_DEF) --chains $(SPARE_CHAINS) --out $(SPARE_USE_CASES)
+	python3 tests/cases/spare_use.py --def $(SPARE_USE_DEF) --chains $(SPARE_USE_CHAINS) --out $(SPARE_USE_CASES)
 	@for case in $(SPARE_USE_LIST); do \
 	  IFS=: read name floorplan spares <<< "$$case"; folder=$(SPARE_USE_CASES)/$$name; \
 	  item=$$floorplan; \
@@ -314,14 +322,17 @@ flow-spares-used-cases: $(SPARE_DEF)
 # ----------------------------------------------------------------------------
 # GDS layers of two layouts
 # ----------------------------------------------------------------------------
-# A metal-only change must leave the base layers, li1 and its contacts, and
-# met5 and via4 as they were. The comparison reads the cell definitions, the
-# top cell's instances and its own shapes, so it takes both layouts to place
-# the same cells at the same places, and it flattens nothing but the cells
-# of instances that differ.
+# A metal-only change must leave the base layers, met5 and via4 as they
+# were, and every cell definition. The router reaches a cell's li1 pin
+# through an mcon via of its own, so a pin joined or cut adds or drops li1
+# and mcon shapes in the top cell's via instances, and those two layers are
+# not frozen. The comparison reads the cell definitions, the top cell's
+# instances and its own shapes, so it takes both layouts to place the same
+# cells at the same places, and it flattens nothing but the cells of
+# instances that differ.
 GDS_OLD         ?=
 GDS_NEW         ?= $(FLOW_GDS)
-GDS_FROZEN      ?= base,li1,mcon,met5,via4
+GDS_FROZEN      ?= base,met5,via4
 GDS_LAYER_NAMES ?= $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
 GDS_CASES        = $(FLOW_WORK)/cases/gds
 KLAYOUT_PYTHON  ?= $(PYTHON_EXE)
@@ -336,7 +347,7 @@ flow-gds-compare:
 
 # The layout against itself must pass with no layer listed. A copy with one
 # box on met2 must pass with met2 listed, and copies with one box on met5 in
-# the top cell and one on poly in the inverter's cell must fail.
+# the top cell and one on poly or li1 in the inverter's cell must fail.
 flow-gds-compare-cases:
 	@test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL compare_gds_layers: no Python with the klayout module (KLAYOUT_PYTHON)"; exit 1; }
 	@mkdir -p $(GDS_CASES)
@@ -344,7 +355,8 @@ flow-gds-compare-cases:
 	  && grep -q "^PASS compare_gds_layers: 0 layers differ" $(GDS_CASES)/same.log \
 	  || { cat $(GDS_CASES)/same.log; echo "case same: the comparison did not pass a layout against itself"; exit 1; }
 	@grep -E "^(PASS|FAIL)" $(GDS_CASES)/same.log | sed "s/^/case same: /"
-	@for case in met2_box:69/20:-:pass met5_box:72/20:-:fail poly_in_cell:66/20:sky130_fd_sc_hd__inv_2:fail; do \
+	@for case in met2_box:69/20:-:pass met5_box:72/20:-:fail poly_in_cell:66/20:sky130_fd_sc_hd__inv_2:fail \
+	    li1_in_cell:67/20:sky130_fd_sc_hd__inv_2:fail; do \
 	  IFS=: read name layer cell verdict <<< "$$case"; \
 	  $(KLAYOUT_PYTHON) tests/cases/edit_gds.py --gds $(GDS_NEW) --out $(GDS_CASES)/$$name.gds --layer $$layer \
 	    $$([ $$cell = - ] || echo --cell $$cell) || exit 1; \

@@ -107,34 +107,35 @@ SIGNOFF_ARGS ?=
 
 ECO_CONFIG := signoff/clos_im_eco1.toml
 
-# Release 1.0 is rebuilt to GDS and its views, then the ECO of release 1.1
-# runs on its routed database. Their sign-off runs go side by side while the
-# 90 MHz grade of release 2.0 is laid out anew, the metal-only change of
-# release 2.1 is made on its routed database, and the own checks of 1.0 and
-# 1.1 run. Then the sign-off runs of 2.0 and 2.1 go side by side with the
-# own checks of both, and the clock leaf tables of both are rebuilt. Each
+# The 90 MHz grade of release 2.0 is laid out anew, and the metal-only change
+# of release 2.1 made on its routed database, while release 1.0 is rebuilt
+# to GDS and its views and the ECO of release 1.1 runs on its routed
+# database. The sign-off runs of 1.0 and 1.1 start once their layouts
+# stand, and those of 2.0 and 2.1 once the grade's views stand, beside the
+# own checks of all four releases, which only read the built layouts. Then
+# the clock leaf tables of 2.0 and 2.1 are rebuilt from their runs. Each
 # run's lines go to a log beside its folder and are printed at the end, and
 # every run and check runs even when one fails.
 RELEASES := clos_im clos_im_eco1 clos_im_90mhz clos_im_90mhz_eco2
 
 signoff_run = signoff run $(1) $(SIGNOFF_ARGS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1
 
-signoff: route flow-clocks flow-paths views-1.0 eco-final views eco-picture
+signoff: kit grade-sources eco2-sources
 	@mkdir -p build/signoff
 	status=0; \
+	$(MAKE) grade-route eco2-final eco2-synth > build/signoff/build_grade.log 2>&1 & grade=$$!; \
+	$(MAKE) route flow-clocks flow-paths views-1.0 eco-final views eco-picture || status=1; \
 	$(call signoff_run,$(SIGNOFF_CONFIG),clos_im) & first=$$!; \
 	$(call signoff_run,$(ECO_CONFIG),clos_im_eco1) & second=$$!; \
-	$(MAKE) grade-route views-2.0 grade-picture eco2-final views-2.1 eco2-picture || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
+	wait $$grade || { status=1; tail -20 build/signoff/build_grade.log; }; \
+	$(MAKE) views-2.0 grade-picture views-2.1 eco2-picture || status=1; \
 	$(call signoff_run,$(GRADE_CONFIG),clos_im_90mhz) & third=$$!; \
 	$(call signoff_run,$(ECO2_CONFIG),clos_im_90mhz_eco2) & fourth=$$!; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	$(MAKE) own-checks-grade || status=1; \
 	$(MAKE) own-checks-eco2 || status=1; \
-	wait $$third || status=1; \
-	wait $$fourth || status=1; \
+	for run in $$first $$second $$third $$fourth; do wait $$run || status=1; done; \
 	$(MAKE) grade-clock-leaves-check grade-clock-leaves-cases > build/signoff/leaves_2.0.log 2>&1 & leaves=$$!; \
 	$(MAKE) eco2-clock-leaves-check eco2-clock-leaves-cases || status=1; \
 	wait $$leaves || status=1; \

@@ -76,7 +76,7 @@ The reference model counts framing errors by the rule of release 2.1, and test=f
  
 --- a/tb/clos_im_tb.sv
 +++ b/tb/clos_im_tb.sv
-@@ -1569,6 +1569,276 @@
+@@ -1569,6 +1569,280 @@
      drain();
      check_counters(0, link_counter(0, SENT) - 1);
      fill_buffers(least);
@@ -281,9 +281,11 @@ The reference model counts framing errors by the rule of release 2.1, and test=f
 +  // The core runs on the pin resets in test mode and takes a cell at every
 +  // port before the shift, which sets each flag in the RTL, and the shift
 +  // leaves the flags of a netlist at any value. Traffic stops while the
-+  // chains shift, since ready is then chain data in a netlist. The exit
-+  // holds both pin resets low from before test_mode falls until four cycles
-+  // of each clock after it.
++  // chains shift, since ready is then chain data in a netlist. So are the
++  // register pins (interface section 9: every register shifts), whose
++  // checks stop from the shift until the register reset of the exit has
++  // cleared them. The exit holds both pin resets low from before test_mode
++  // falls until four cycles of each clock after it.
 +  task automatic scan_shift_and_exit();
 +    int     delay;
 +    longint fell;
@@ -308,6 +310,7 @@ The reference model counts framing errors by the rule of release 2.1, and test=f
 +    wait_quiet();
 +
 +    // shift
++    reg_checking = 1'b0;
 +    scan_en = 1'b1;
 +    for (int c = 0; c < SCAN_SHIFT; c++) begin
 +      scan_in = 8'(stim.word());
@@ -322,6 +325,7 @@ The reference model counts framing errors by the rule of release 2.1, and test=f
 +    reg_reset_level  = 1'b0;
 +    @(reg_tick);
 +    wait_cycles(1);
++    reg_checking = 1'b1;
 +    in_test_mode = 1'b0;
 +    wait_cycles(1);
 +    fell = reg_cycle;
@@ -353,7 +357,7 @@ The reference model counts framing errors by the rule of release 2.1, and test=f
    endtask
  
    // --------------------------------------------------------------------------
-@@ -3229,6 +3499,7 @@
+@@ -3229,6 +3503,7 @@
        "capacity"      : run_capacity();
        "errors"        : run_errors();
        "framing"       : run_framing();

@@ -291,6 +291,8 @@ Release  Commit     Run          Views        Change
 =======  =========  ===========  ===========  ========================================
 1.0      3174d7f    014          views-1.0    first release
 1.1      bf59c04    016          views        statistics counters stop at 0xFFFFFFFF
+2.0      fbd8d21    021          views-2.0    the 90 MHz grade (section 12)
+2.1      (pending)  (pending)    views-2.1    framing errors after a core reset (section 13)
 =======  =========  ===========  ===========  ========================================
 
 Release 1.1 changes only the 32 statistics counters. From 1.1 a counter
@@ -469,3 +471,105 @@ The clock slew at the registers leaves 3.2 ps on the worst leaf (section
 wires are optimistic by up to 0.034 ns of hold at ss (section 8). Every
 SRAM-based figure is an estimate, the metal density is unchecked and no
 fill is inserted.
+
+
+13. Release 2.1: framing errors after a core reset
+==================================================
+
+13.1 What changed
+-----------------
+
+Release 2.1 changes one counting rule of the 90 MHz grade (interface
+specification, sections 4.3 and 8). A word with ``sop`` low where a cell
+should begin is counted as a framing error only once the port has taken a
+cell start since the core reset, so the rest of a cell that a reset cut no
+longer counts. Every pin, its cycle behaviour, the register map, latency
+and throughput are those of release 2.0. The change was made on the routed
+layout of release 2.0 in metal and via layers alone, from its spare cells
+(specification, section 12, and run 022). Its views are built by ``make
+views-2.1`` into ``build/views/90mhz_eco2``.
+
+13.2 What the chip can swap unchanged
+-------------------------------------
+
+No cell was added, removed, moved or resized, and every net that the
+change does not touch keeps its wires, so the following are release
+2.0's:
+
+* the abstract, with every pin, shape, antenna area, obstruction and met5
+  strap (``make views-compare-abstract`` against release 2.0's abstract);
+* the outline, the keep-out, the pin order and the supply grid, with met5
+  and via4 unchanged shape for shape;
+* the port budgets of section 12.3, and the mean clock arrivals at the
+  port registers within the grade's 0.05 ns window.
+
+13.3 What the chip must take anew
+---------------------------------
+
+The timing models, netlist, parasitics and hand-off constraints come from
+release 2.1's own layout and replace those of release 2.0. For the masks,
+the base layers and met5 with via4 are release 2.0's. The layers whose
+shapes differ in the GDS are li1 and mcon, met1 to met4 and via to via3.
+Every new connection reaches a cell pin on li1 through its own contact,
+so li1 and mcon change with the wires.
+
+13.4 Spare cells used and left
+------------------------------
+
+Each port took five cells of one cluster: the flag flop, its scan
+multiplexer, the set term (``nor2_1`` and ``inv_2``) and the count gate
+(``and2_1``). Where ``first_q`` had to cross the block, buffers of other
+clusters relay it, and port 2's other ``first_q`` load moved to the relay
+so that its driver stays within its load limit at ss. The following table
+gives the clusters and relays.
+
+======  ==============  ==========================  ===========================
+Port    Cluster         Relays of ``first_q``       Cells kept by the cluster
+======  ==============  ==========================  ===========================
+0       ``x0y1``        ``x0y5``, ``x0y3`` (buf0)   inv1, buf0, buf1, nand0
+1       ``x0y2``        none                        inv1, buf0, buf1, nand0
+2       ``x1y2``        ``x1y2`` (its own buf0)     inv1, buf1, nand0
+3       ``x3y0``        ``x5y2``, ``x4y1`` (buf0)   inv1, buf0, buf1, nand0
+======  ==============  ==========================  ===========================
+
+Of the 360 spare cells, 25 are used (the list ``spares_used.txt`` beside
+the layout), and 32 clusters are still whole. Every point of the rows
+still has a cluster with unused cells within 186.4 um. The flop,
+multiplexer, ``nor2_1`` and ``and2_1`` of the four used clusters are gone,
+so the reach of those types rises to between 407.7 um (``and2_1``) and
+411.0 um (``dfrtp_1``), against 187.2 to 191.1 um for the buffer,
+inverter, ``nand2_1`` and tie cell (``make own-checks-eco2``, the spare
+check's ``reach_types``, run 023). A later change that needs a flop near
+the used clusters may need a longer wire.
+
+13.5 Clock leaves and scan chains
+---------------------------------
+
+Each flag flop hangs on an ungated ``clk_core`` leaf, which the following
+table gives with its slew at typical before and after the change.
+
+======  ============================  ========  ==========  =========
+Port    Leaf                          Branch    Slew, 2.0   Slew, 2.1
+======  ============================  ========  ==========  =========
+0       ``clknet_leaf_103_clk_core``  12.6 um   110.2 ps    117.5 ps
+1       ``clknet_leaf_43_clk_core``   18.3 um   102.5 ps    110.1 ps
+2       ``clknet_leaf_28_clk_core``   23.8 um   93.6 ps     103.7 ps
+3       ``clknet_leaf_127_clk_core``  9.6 um    100.3 ps    102.7 ps
+======  ============================  ========  ==========  =========
+
+The flags join scan chains 2 and 4, which grow from 1,085 to 1,087
+registers. The other chains keep their lengths (1,085 for chains 0, 1, 3
+and 5, 1,086 for chain 6 and 83 for chain 7 on ``clk_reg``). A tester's
+patterns for chains 2 and 4 must be generated again.
+
+13.6 What release 2.1 leaves open
+---------------------------------
+
+The rule leaves a blind window: a sender whose ``sop`` sticks low after a
+core reset is never counted. Port 2's ``first_q`` driver keeps 4% of its
+load limit at ss (46.6 of 48.5 fF). The proof that the final netlist
+equals the RTL pairs the flag flops with the RTL's registers by function,
+since their names differ, and on a wrong flag it ends with no answer
+rather than a counterexample. The open items of release 2.0 (section
+12.4) stand.
+

@@ -33,6 +33,23 @@ clos_im_90mhz,setup_slack_ns,0.069549
 clos_im_90mhz,synth_cells,32144
 clos_im_90mhz,timed_endpoints,40420
 clos_im_90mhz,wire_length_um,2.71541e+06
+clos_im_90mhz_eco2,bench_buffer_cells,32
+clos_im_90mhz_eco2,bench_grant_latency_cycles,6
+clos_im_90mhz_eco2,bench_ingress_cycles_per_cell,17
+clos_im_90mhz_eco2,bench_link_cycles_per_cell,16
+clos_im_90mhz_eco2,cell_area_um2,448157
+clos_im_90mhz_eco2,core_area_um2,2.78498e+06
+clos_im_90mhz_eco2,die_area_um2,2.82216e+06
+clos_im_90mhz_eco2,excepted_endpoints,6248
+clos_im_90mhz_eco2,exceptions,12
+clos_im_90mhz_eco2,hold_slack_ns,0.092789
+clos_im_90mhz_eco2,max_delays_ns,61.111
+clos_im_90mhz_eco2,period_ns,11.111
+clos_im_90mhz_eco2,power_mw,185.873
+clos_im_90mhz_eco2,setup_slack_ns,0.063689
+clos_im_90mhz_eco2,synth_cells,32279
+clos_im_90mhz_eco2,timed_endpoints,40436
+clos_im_90mhz_eco2,wire_length_um,2.72096e+06
 clos_im_eco1,bench_buffer_cells,32
 clos_im_eco1,bench_grant_latency_cycles,6
 clos_im_eco1,bench_ingress_cycles_per_cell,17

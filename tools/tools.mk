@@ -120,3 +120,10 @@ equivalence: $(NETLIST) $(KIT_LIB_SLOW) $(KIT_SRAM_LIB)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	cp tools/eqcheck.yaml $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml
+
+# A proof that must fail: $(1) is the proof's folder and $(2) the exit
+# status of make equivalence. Prints the checker's last verdict and succeeds
+# only when the checker exited non-zero with a verdict other than
+# equivalence, so a crash or a missing log is no failure of the proof.
+equivalence_refuted = grep -h "Verdict" $(1)/eqcheck.log | tail -1; \
+  test $(2) -ne 0 && grep -q "Verdict: " $(1)/eqcheck.log && ! grep -q "Verdict: EQUIVALENT" $(1)/eqcheck.log

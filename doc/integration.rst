@@ -292,7 +292,7 @@ Release  Commit     Run          Views        Change
 1.0      3174d7f    014          views-1.0    first release
 1.1      bf59c04    016          views        statistics counters stop at 0xFFFFFFFF
 2.0      fbd8d21    021          views-2.0    the 90 MHz grade (section 12)
-2.1      (pending)  (pending)    views-2.1    framing errors after a core reset (section 13)
+2.1      9592f60    024          views-2.1    framing errors after a core reset (section 13)
 =======  =========  ===========  ===========  ========================================
 
 Release 1.1 changes only the 32 statistics counters. From 1.1 a counter

@@ -23,3 +23,4 @@ run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 021-release,2026-12-21,sign-off (release of 1.0 1.1 and 2.0),0.070,0,0.094,0,0,448157,39292,release run from a clean clone of fbd8d21: SIGNOFF PASS clos_im 31 and clos_im_eco1 32 (figures of runs 014 and 016) and SIGNOFF PASS clos_im_90mhz 32 with record and all 19 goals; bench coverage (100%) mutants (30/30 and 19/20) and faults pass at 11.111 ns; own checks of all three pass; clock leaf table rebuilt equal
 022-eco2-layout,2026-12-21,metal-only layout (release 2.1),0.064,0,0.093,0,0,448157,39292,release 2.1 on release 2.0's routed layout from five spare cells of one cluster per port with first_q relayed through spare buffers (ports 0 and 3 two each and port 2 its own cluster's buf0 with _46861_/A moved to the relay): 57 nets rerouted and no cell added or moved; router 0 violations and 0 antenna; sign-off frozen routing antenna slack clocks electrical drc and lvs pass (port 2's driver 46.6 of 48.53 fF and 1.416 of 1.486 ns at ss); goals error on the bench and die area figures that the run left out; own checks pass but reset-readback (2.0 bench model)
 023-eco2-signoff,2026-12-21,sign-off (release 2.1),0.064,0,0.093,0,0,448157,39292,sign-off of release 2.1 with record on an empty build: first try failed gatesim on the final netlist in the scan case of the flag cases (register pins carry chain data while the chains shift); the bench patch stops the register-pin checks from the shift until the exit's register reset; SIGNOFF PASS clos_im_90mhz_eco2 31 passed with 24 of 24 goals (nets_rerouted 57 and cells added removed moved resized 0) and 3 of 3 faults; clock leaf table of 2.1
+024-release,2026-12-21,sign-off (release of 1.0 1.1 2.0 and 2.1),0.064,0,0.093,0,0,448157,39292,release run from a clean clone of 9592f60 in 73 minutes: SIGNOFF PASS clos_im 31 and clos_im_eco1 32 (figures of runs 014 and 016) and clos_im_90mhz 32 (figures of run 021) and clos_im_90mhz_eco2 32 with record and 24 of 24 goals (figures of run 023); own checks of all four pass; clock leaf tables of 2.0 and 2.1 rebuilt equal; final DEFs equal to run 023 build; CI on a clean clone with an empty home folder 8 min 35 s

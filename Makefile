@@ -18,6 +18,7 @@ include eco/eco1.mk
 include grade/grade.mk
 include eco/eco2.mk
 include eco/eco2_layout.mk
+include lp/lp.mk
 
 # ----------------------------------------------------------------------------
 # Entry points

@@ -1,1 +1,42 @@
+# ----------------------------------------------------------------------------
+# config_90mhz_lp.mk  Layout flow settings of release 2.2
+# ----------------------------------------------------------------------------
+# Release 2.2 starts from the grade's settings and changes only what is its
+# own, so that the grade's layout rebuilds unchanged.
+
 include $(dir $(lastword $(MAKEFILE_LIST)))config_90mhz.mk
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Every signal port's buffer and every SRAM clock gate is fixed at its pin
+# once the chains are stitched, ahead of global placement, so the stock
+# port buffering is left out.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/stitch_fixed.tcl
+export DONT_BUFFER_PORTS             = 1
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The spare flops' clock pins join clk_core before the tree is built.
+export SPARE_FLOP_CLOCK = clk_core
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Each SRAM clock gate is tapped a tree level ahead of its leaf, so that the
+# gated macro clock leads the registers.
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts_lp.tcl
+
+# With the port buffers at the pins the register clock's tree came out two
+# levels deep and 0.06 to 0.1 ns later than the grade's, so its root delay
+# is a clkbuf_4 in place of a clkbuf_2 (mean arrival 0.917 and 0.372 ns at
+# ss and ff on placement estimates, against 1.034 and 0.424 ns).
+export CLOCK_DELAY_CELLS = clk_core sky130_fd_sc_hd__buf_4 clk_reg sky130_fd_sc_hd__clkbuf_4
+
+# ----------------------------------------------------------------------------
+# Stage inputs that the stock rules leave out
+# ----------------------------------------------------------------------------
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_DIR)/config_90mhz_lp.mk
+$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/stitch_fixed.tcl $(FLOW_DIR)/fixed_cells.tcl
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/post_cts_lp.tcl

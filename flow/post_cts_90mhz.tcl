@@ -11,8 +11,13 @@
 # sign-off run measured as 2.595, 0.980, 1.006 and 0.373 ns. The grade's
 # trees arrive earlier, so one buffer at each root brings them within
 # 0.05 ns of both, before the constraints count the port budgets from them.
-# The cells were chosen by timing the built layout with each in place.
-foreach {clock cell} {clk_core sky130_fd_sc_hd__buf_4 clk_reg sky130_fd_sc_hd__clkbuf_2} {
+# The cells were chosen by timing the built layout with each in place, and
+# a variant with a tree of its own names its own in CLOCK_DELAY_CELLS.
+set delay_cells {clk_core sky130_fd_sc_hd__buf_4 clk_reg sky130_fd_sc_hd__clkbuf_2}
+if {[info exists ::env(CLOCK_DELAY_CELLS)]} {
+  set delay_cells $::env(CLOCK_DELAY_CELLS)
+}
+foreach {clock cell} $delay_cells {
   set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
   insert_buffer -net [$port_net getName] -buffer_cell $cell \
     -buffer_name ${clock}_delay -net_name ${clock}_delay

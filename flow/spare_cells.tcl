@@ -314,6 +314,20 @@ if {$chosen eq {}} {
 # output stays 0 whatever its clock pin sees. Outputs stay open. The flop is
 # left without dont_touch, since a dont_touch flop can stop the clock tree
 # builder (ODB-0370).
+#
+# Where SPARE_FLOP_CLOCK names a clock port, each flop's clock pin joins that
+# port's net instead, with its reset held off by the tie cell's high output,
+# so the tree builder balances it and a later metal-only change finds it on
+# a timed leaf.
+set flop_clock_net NULL
+if {[info exists ::env(SPARE_FLOP_CLOCK)] && $::env(SPARE_FLOP_CLOCK) ne ""} {
+  set clock_port [$block findBTerm $::env(SPARE_FLOP_CLOCK)]
+  if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
+    error "spare_cells: no clock port $::env(SPARE_FLOP_CLOCK) with a net"
+  }
+  set flop_clock_net [$clock_port getNet]
+}
+
 set cells 0
 set area  0
 foreach cluster $chosen {
@@ -321,6 +335,9 @@ foreach cluster $chosen {
   set name  "${::spare::prefix}_x${column}y${row}"
   set level [dict get $::spare::levels $y]
   set tie_net [odb::dbNet_create $block "${name}_lo"]
+  if {$flop_clock_net ne "NULL"} {
+    set high_net [odb::dbNet_create $block "${name}_hi"]
+  }
   set left $x
   foreach {role master_name} $cluster_cells {
     set master [$db findMaster $master_name]
@@ -335,11 +352,18 @@ foreach cluster $chosen {
     if {$role eq "tie"} {
       incr left $site
       [$inst findITerm LO] connect $tie_net
+      if {$flop_clock_net ne "NULL"} {
+        [$inst findITerm HI] connect $high_net
+      }
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm connect $tie_net
       }
+    }
+    if {$role eq "flop0" && $flop_clock_net ne "NULL"} {
+      [$inst findITerm CLK] connect $flop_clock_net
+      [$inst findITerm RESET_B] connect $high_net
     }
     if {$role ne "flop0"} {
       $inst setDoNotTouch 1

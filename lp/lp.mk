@@ -36,3 +36,43 @@ LP_VARS = $(GRADE_VARS) FLOW_VARIANT=$(LP_NAME) FLOW_CONFIG=$(abspath flow/confi
 
 lp-synth: lp-sources
 	$(MAKE) --no-print-directory synth $(LP_VARS)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+.PHONY: lp-place lp-report lp-route lp-classes
+lp-place: kit lp-synth
+	@$(MAKE) --no-print-directory flow-place $(LP_VARS)
+
+lp-report: lp-place
+	@$(MAKE) --no-print-directory flow-report $(LP_VARS)
+
+lp-route: lp-place
+	@$(MAKE) --no-print-directory flow-final flow-spef $(LP_VARS)
+
+lp-classes: lp-route
+	@$(MAKE) --no-print-directory flow-classes $(LP_VARS) CLASSES_STAGE=3_place
+	@$(MAKE) --no-print-directory flow-classes $(LP_VARS) CLASSES_STAGE=4_cts
+	@$(MAKE) --no-print-directory flow-classes $(LP_VARS) CLASSES_STAGE=6_final \
+	  CLASSES_PARASITICS=$(LP_RESULTS)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# The whole block, and the two clock gates of one bank at its macro's clock
+# pins, side by side.
+LP_PICTURE_BANK := buffer\[1\].u_bank_0
+LP_PICTURES     := build/lp/pictures
+
+.PHONY: lp-picture
+lp-picture: lp-route
+	@$(MAKE) --no-print-directory flow-picture-routed $(LP_VARS) FLOW_PICTURE=doc/layout_2.2.png
+	@rm -rf $(LP_PICTURES) && mkdir -p $(LP_PICTURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(LP_RESULTS)/6_final.def \
+	  PICTURE_BANK='$(LP_PICTURE_BANK)' PICTURE_DIR=$(LP_PICTURES) \
+	  $(OPENROAD_BIN) -no_init -exit flow/gate_picture.tcl > $(LP_PICTURES)/picture.log 2>&1 \
+	  || { grep -E "Error|ERROR" $(LP_PICTURES)/picture.log; exit 1; }
+	@grep "^gate_picture" $(LP_PICTURES)/picture.log
+	convert $(LP_PICTURES)/gate0.png $(LP_PICTURES)/gate1.png +append -colors 64 -strip PNG8:doc/layout_2.2_gates.png
+	@ls -l doc/layout_2.2.png doc/layout_2.2_gates.png

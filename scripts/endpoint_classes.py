@@ -16,6 +16,7 @@ CLASSES = [
     ("single-cycle match",              r"^(u_request_grant|u_match|buffer\[\d\]\.u_queues)\.", r"^u_match\."),
     ("match to queue heads",            r"^u_match\.",                     r"^buffer\[\d\]\.u_queues\."),
     ("counter stop logic",              r".",                              r"^u_stats\."),
+    ("SRAM clock gate enables",         r".",                              r"\.u_(write|read)_gate\.u_cell$"),
     ("SRAM read data, half-cycle",      r"\.u_sram$",                      r"."),
     ("address and write buses",         r".",                              r"\.u_sram$"),
     ("crossbar gather",                 r".",                              r"^u_crossbar\.word_data"),

@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------------
+# post_cts_lp.tcl  SRAM clock gates tapped a level early, then repair
+# ----------------------------------------------------------------------------
+
+# The tree balances each gate's output against the registers, so the gated
+# macro clock came out up to 0.05 ns after their mean arrival. Each gate's
+# clock pin moves from its leaf net to the net that feeds the leaf buffer,
+# one tree level earlier, so the macro clock leads the registers. That gains
+# hold at the macro's inputs and the half-cycle read capture, and the
+# macro's input setup and the gate's enable pay for it.
+set block [ord::get_db_block]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {clk0 clk1} {
+    set gate [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
+    set clock_pin [$gate findITerm CLK]
+    set leaf_net [$clock_pin getNet]
+    set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+    if {![regexp {__(clk)?buf_[0-9]+$} [[$leaf_buffer getMaster] getName]]} {
+      error "post_cts_lp: [$leaf_buffer getName] ahead of [$gate getName] is no buffer"
+    }
+    set trunk_net [[$leaf_buffer findITerm A] getNet]
+    $gate setDoNotTouch 0
+    $clock_pin disconnect
+    $clock_pin connect $trunk_net
+    $gate setDoNotTouch 1
+    puts "Clock gate tap: [$gate getName] from [$leaf_net getName] to [$trunk_net getName]"
+    incr moved
+  }
+}
+puts "Clock gate taps moved: $moved"
+
+source [file join [file dirname [info script]] post_cts_90mhz.tcl]

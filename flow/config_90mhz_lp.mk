@@ -28,11 +28,13 @@ export SPARE_FLOP_CLOCK = clk_core
 # gated macro clock leads the registers.
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts_lp.tcl
 
-# With the port buffers at the pins the register clock's tree came out two
-# levels deep and 0.06 to 0.1 ns later than the grade's, so its root delay
-# is a clkbuf_4 in place of a clkbuf_2 (mean arrival 0.917 and 0.372 ns at
-# ss and ff on placement estimates, against 1.034 and 0.424 ns).
-export CLOCK_DELAY_CELLS = clk_core sky130_fd_sc_hd__buf_4 clk_reg sky130_fd_sc_hd__clkbuf_4
+# The retapped gates load the upper tree, and with the port buffers at the
+# pins the register clock's tree came out two levels deep, so both root
+# delays are chosen anew on placement estimates: a clkbuf_16 for clk_core
+# (2.343 and 0.949 ns at ss and ff, against 2.400 and 0.964 ns with a buf_4)
+# and a clkbuf_4 for clk_reg (0.917 and 0.372 ns, against 1.034 and 0.424
+# ns with a clkbuf_2).
+export CLOCK_DELAY_CELLS = clk_core sky130_fd_sc_hd__clkbuf_16 clk_reg sky130_fd_sc_hd__clkbuf_4
 
 # ----------------------------------------------------------------------------
 # Stage inputs that the stock rules leave out

@@ -76,3 +76,92 @@ lp-picture: lp-route
 	@grep "^gate_picture" $(LP_PICTURES)/picture.log
 	convert $(LP_PICTURES)/gate0.png $(LP_PICTURES)/gate1.png +append -colors 64 -strip PNG8:doc/layout_2.2_gates.png
 	@ls -l doc/layout_2.2.png doc/layout_2.2_gates.png
+
+# ----------------------------------------------------------------------------
+# Macro clock window of each bank
+# ----------------------------------------------------------------------------
+# Read capture, macro input hold and gate enable slack of every bank at ss
+# and ff in mode func, with the macro clock arrivals, on the extracted final
+# layouts of releases 2.0 and 2.2. Every gated macro clock must arrive no
+# later than the registers' mean and at most 0.2 ns later than in 2.0 at ff.
+LP_BANKS       := build/lp/banks
+LP_BANKS_TABLE ?= doc/sram_clocks_2.2.csv
+
+# $(1) variant, $(2) settings, $(3) table stem
+lp_bank_timing = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(2)) \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) KIT_DIR=$(FLOW_KIT) NUM_CORES=4 $(FLOW_TOOL_VARS) \
+  -o $(FLOW_WORK)/results/sky130hd/clos_im/$(1)/1_1_yosys_canonicalize.rtlil run \
+  RUN_SCRIPT=$(abspath scripts/sram_clock_timing.tcl) RUN_LOG_NAME_STEM=banks BANKS_DB=6_final.odb \
+  BANKS_SDC=6_final.sdc BANKS_MODE_SDC=$(abspath $(GRADE_SDC_DIR))/func.sdc \
+  BANKS_SPEF_DIR=$(FLOW_WORK)/results/sky130hd/clos_im/$(1) BANKS_OUT=$(abspath $(3)) > /dev/null \
+  && grep "^sram_clock_timing:" $(FLOW_WORK)/logs/sky130hd/clos_im/$(1)/banks.log \
+  || { grep -E "Error|ERROR" $(FLOW_WORK)/logs/sky130hd/clos_im/$(1)/banks.log | tail -3; exit 1; }
+
+.PHONY: lp-bank-timing lp-bank-timing-case
+lp-bank-timing: lp-route grade-route
+	@rm -rf $(LP_BANKS) && mkdir -p $(LP_BANKS)
+	@$(call lp_bank_timing,$(GRADE_NAME),flow/config_90mhz.mk,$(LP_BANKS)/release_2.0.tsv)
+	@$(call lp_bank_timing,$(LP_NAME),flow/config_90mhz_lp.mk,$(LP_BANKS)/release_2.2.tsv)
+	python3 scripts/sram_clock_table.py --before $(LP_BANKS)/release_2.0.tsv --after $(LP_BANKS)/release_2.2.tsv \
+	  --out $(LP_BANKS_TABLE) --runs "from the final layouts of releases 2.0 and 2.2 (make lp-bank-timing)"
+
+# Release 2.0's ungated macros, some clocked after the registers' mean, must
+# fail as the new layout.
+lp-bank-timing-case: lp-bank-timing
+	@if python3 scripts/sram_clock_table.py --before $(LP_BANKS)/release_2.0.tsv --after $(LP_BANKS)/release_2.0.tsv \
+	    --out $(LP_BANKS)/case.csv > $(LP_BANKS)/case.log 2>&1; then \
+	  echo "lp-bank-timing-case: FAIL, the table passed release 2.0 as the gated layout"; exit 1; \
+	fi
+	@sed "s/^/case release 2.0 as 2.2: /" $(LP_BANKS)/case.log
+	@grep -q "no clock gate" $(LP_BANKS)/case.log \
+	  && echo "lp-bank-timing-case: PASS, the table fails on a layout without gates"
+
+# ----------------------------------------------------------------------------
+# Power by consumer
+# ----------------------------------------------------------------------------
+# The instance power of the sign-off runs of releases 2.0 and 2.2, grouped by
+# consumer, with the enabled share of each macro clock pin in 2.2's workload
+# run beside the bench's own count of enabled cycles.
+LP_POWER_BEFORE ?= build/signoff/clos_im_$(GRADE_NAME)
+LP_POWER_AFTER  ?= build/signoff/clos_im_$(LP_NAME)
+LP_POWER_TABLE  ?= doc/power_2.2.csv
+LP_POWER_RUNS   ?= from the sign-off runs in $(LP_POWER_BEFORE) and $(LP_POWER_AFTER) (make lp-power)
+
+.PHONY: lp-power lp-power-case
+lp-power:
+	python3 scripts/power_consumers.py --before $(LP_POWER_BEFORE) --after $(LP_POWER_AFTER) \
+	  --out $(LP_POWER_TABLE) --runs "$(LP_POWER_RUNS)"
+
+# A run folder whose workload activity is missing must fail.
+lp-power-case:
+	@rm -rf build/lp/power_case && mkdir -p build/lp/power_case/run
+	@ln -s $(abspath $(LP_POWER_AFTER))/power build/lp/power_case/run/power
+	@if python3 scripts/power_consumers.py --before $(LP_POWER_BEFORE) --after build/lp/power_case/run \
+	    --out build/lp/power_case/table.csv > build/lp/power_case/case.log 2>&1; then \
+	  echo "lp-power-case: FAIL, the table passed a run without activity"; exit 1; \
+	fi
+	@sed "s/^/case no activity: /" build/lp/power_case/case.log | tail -1
+	@echo "lp-power-case: PASS, the table fails on a run without activity"
+
+# ----------------------------------------------------------------------------
+# Committed tables rebuilt
+# ----------------------------------------------------------------------------
+# Each table rebuilt in a release run must equal the committed one below its
+# first line, which names the runs.
+
+# $(1) rebuilt table, $(2) committed table, $(3) check name
+table_check = tail -n +2 $(1) > $(1).body; tail -n +2 $(2) > $(1).committed; \
+  if cmp -s $(1).body $(1).committed; then \
+    echo "$(3): PASS, the rebuilt table equals $(2)"; \
+  else \
+    diff $(1).committed $(1).body | head -10; echo "$(3): FAIL, the rebuilt table differs from $(2)"; exit 1; \
+  fi
+
+.PHONY: lp-bank-timing-check lp-power-check
+lp-bank-timing-check:
+	@$(MAKE) --no-print-directory lp-bank-timing LP_BANKS_TABLE=build/lp/sram_clocks.csv
+	@$(call table_check,build/lp/sram_clocks.csv,doc/sram_clocks_2.2.csv,lp-bank-timing-check)
+
+lp-power-check:
+	@$(MAKE) --no-print-directory lp-power LP_POWER_TABLE=build/lp/power.csv
+	@$(call table_check,build/lp/power.csv,doc/power_2.2.csv,lp-power-check)

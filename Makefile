@@ -29,12 +29,14 @@ include lp/lp.mk
 help:
 	@echo "make check     CI: lock, design and bench of every release, the 90 MHz grade through placement with its floorplan check, equivalence and early sign-off, reset checks and match proof"
 	@echo "make place     kit, synthesis and the flow through global placement (75 MHz)"
-	@echo "make signoff   releases 1.0, 1.1, 2.0 and 2.1 to GDS and views, the four sign-off runs and the project's own checks"
+	@echo "make signoff   releases 1.0, 1.1, 2.0, 2.1 and 2.2 to GDS and views, the five sign-off runs and the project's own checks"
 	@echo "make views     hand-off views of release 1.1 and their checks: GDS, LEF, Liberty, netlist, SPEF and SDC"
 	@echo "make views-1.0 the same views of release 1.0"
 	@echo "make views-2.0 the same views of release 2.0, the 90 MHz grade, with the abstract compared with 1.1's"
 	@echo "make views-2.1 the same views of release 2.1, the metal-only change of the grade"
 	@echo "make eco2-final release 2.1: the framing flag in metal and vias on release 2.0's routed layout, with eco2-timing, eco2-scan, eco2-cases and eco2-picture"
+	@echo "make lp-route  release 2.2: the grade's low-power base layout with gated SRAM clocks, to GDS"
+	@echo "make views-2.2 the same views of release 2.2, with the abstract compared with 2.0's"
 	@echo "make model     protocol models (outside CI)"
 
 place: kit synth flow-place
@@ -60,7 +62,7 @@ signoff-early: flow-place
 # The ECO of release 1.1, the 90 MHz grade and its release 2.1: lock, design
 # description and bench of each patched copy. The benches of 2.0 and 2.1
 # differ from release 1.1's, so their mutants run too.
-.PHONY: signoff-ci-eco signoff-ci-grade signoff-ci-eco2
+.PHONY: signoff-ci-eco signoff-ci-grade signoff-ci-eco2 signoff-ci-lp
 signoff-ci-eco: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco1
 
@@ -70,11 +72,14 @@ signoff-ci-grade: grade-sources
 signoff-ci-eco2: eco2-sources
 	signoff run $(ECO2_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_$(ECO2_NAME)
 
-# The four sign-off runs go side by side with the other checks, each into
-# a log that is printed at the end, and every check runs even when one fails.
-CHECK_RUNS := signoff-ci signoff-ci-eco signoff-ci-grade signoff-ci-eco2
+signoff-ci-lp: lp-sources
+	signoff run $(LP_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_$(LP_NAME)
 
-check: kit eco-sources grade-sources eco2-sources
+# The five sign-off runs go side by side with the other checks, each into
+# a log that is printed at the end, and every check runs even when one fails.
+CHECK_RUNS := signoff-ci signoff-ci-eco signoff-ci-grade signoff-ci-eco2 signoff-ci-lp
+
+check: kit eco-sources grade-sources eco2-sources lp-sources
 	@mkdir -p build/signoff
 	@status=0; runs=""; \
 	for run in $(CHECK_RUNS); do \
@@ -108,38 +113,45 @@ SIGNOFF_ARGS ?=
 
 ECO_CONFIG := signoff/clos_im_eco1.toml
 
-# The 90 MHz grade of release 2.0 is laid out anew, and the metal-only change
-# of release 2.1 made on its routed database, while release 1.0 is rebuilt
-# to GDS and its views and the ECO of release 1.1 runs on its routed
-# database. The sign-off runs of 1.0 and 1.1 start once their layouts
-# stand, and those of 2.0 and 2.1 once the grade's views stand, beside the
-# own checks of all four releases, which only read the built layouts. Then
-# the clock leaf tables of 2.0 and 2.1 are rebuilt from their runs. Each
+# The 90 MHz grade of release 2.0 is laid out anew, the metal-only change
+# of release 2.1 made on its routed database and the base layout of release
+# 2.2 built, while release 1.0 is rebuilt to GDS and its views and the ECO
+# of release 1.1 runs on its routed database. The sign-off runs of 1.0 and
+# 1.1 start once their layouts stand, those of 2.0 and 2.1 once the views of
+# the grade stand, and that of 2.2 once 1.0's and 1.1's have ended, which
+# keeps three runs at most side by side. The own checks of all five
+# releases only read the built layouts. Then the clock leaf tables of 2.0,
+# 2.1 and 2.2 and the power table of 2.2 are rebuilt from their runs. Each
 # run's lines go to a log beside its folder and are printed at the end, and
 # every run and check runs even when one fails.
-RELEASES := clos_im clos_im_eco1 clos_im_90mhz clos_im_90mhz_eco2
+RELEASES := clos_im clos_im_eco1 clos_im_90mhz clos_im_90mhz_eco2 clos_im_90mhz_lp
 
 signoff_run = signoff run $(1) $(SIGNOFF_ARGS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1
 
-signoff: kit grade-sources eco2-sources
+signoff: kit grade-sources eco2-sources lp-sources
 	@mkdir -p build/signoff
 	status=0; \
-	$(MAKE) grade-route eco2-final eco2-synth > build/signoff/build_grade.log 2>&1 & grade=$$!; \
+	$(MAKE) grade-route eco2-final eco2-synth lp-route > build/signoff/build_grade.log 2>&1 & grade=$$!; \
 	$(MAKE) route flow-clocks flow-paths views-1.0 eco-final views eco-picture || status=1; \
 	$(call signoff_run,$(SIGNOFF_CONFIG),clos_im) & first=$$!; \
 	$(call signoff_run,$(ECO_CONFIG),clos_im_eco1) & second=$$!; \
 	wait $$grade || { status=1; tail -20 build/signoff/build_grade.log; }; \
-	$(MAKE) views-2.0 grade-picture views-2.1 eco2-picture || status=1; \
+	$(MAKE) views-2.0 grade-picture views-2.1 eco2-picture views-2.2 lp-picture || status=1; \
 	$(call signoff_run,$(GRADE_CONFIG),clos_im_90mhz) & third=$$!; \
 	$(call signoff_run,$(ECO2_CONFIG),clos_im_90mhz_eco2) & fourth=$$!; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
 	$(MAKE) own-checks-grade || status=1; \
 	$(MAKE) own-checks-eco2 || status=1; \
-	for run in $$first $$second $$third $$fourth; do wait $$run || status=1; done; \
+	for run in $$first $$second; do wait $$run || status=1; done; \
+	$(call signoff_run,$(LP_CONFIG),clos_im_90mhz_lp) & fifth=$$!; \
+	$(MAKE) -k own-checks-lp lp-bank-timing-check lp-bank-timing-case || status=1; \
+	for run in $$third $$fourth $$fifth; do wait $$run || status=1; done; \
 	$(MAKE) grade-clock-leaves-check grade-clock-leaves-cases > build/signoff/leaves_2.0.log 2>&1 & leaves=$$!; \
-	$(MAKE) eco2-clock-leaves-check eco2-clock-leaves-cases || status=1; \
+	$(MAKE) eco2-clock-leaves-check eco2-clock-leaves-cases > build/signoff/leaves_2.1.log 2>&1 & leaves_eco2=$$!; \
+	$(MAKE) lp-clock-leaves-check lp-clock-leaves-cases lp-power-check lp-power-case || status=1; \
 	wait $$leaves || status=1; \
-	cat build/signoff/leaves_2.0.log; \
+	wait $$leaves_eco2 || status=1; \
+	cat build/signoff/leaves_2.0.log build/signoff/leaves_2.1.log; \
 	for name in $(RELEASES); do echo "== signoff run of $$name"; cat build/signoff/$$name.log; done; \
 	exit $$status

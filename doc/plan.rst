@@ -194,6 +194,10 @@ all four byte masks set, and port 1 only reads. The macro samples its inputs
 at the rising edge and gives read data after the falling edge, so the
 capture register has half a cycle. It sits at the read pins of its bank.
 
+From release 2.2 the wrapper clocks each port of its macro through a clock
+gate of its own, enabled by that port's chip select, and the capture
+register stays on the ungated clock (section 13.1).
+
 The macro's Liberty is typical only, so timing derates it by 10% and every
 figure that rests on it is an estimate. The memory release withdraws the
 512 x 32 shape. The technology set-up generates the kit views from the
@@ -258,6 +262,10 @@ both at 1 and shifts at 20 MHz on both clocks. The clock gates of the label
 entries are ``sky130_fd_sc_hd__sdlclkp`` cells with ``scan_en`` on their test
 enable. Scan uses eight chains, chains 0 to 6 on ``clk_core``, balanced, and
 chain 7 on ``clk_reg``.
+
+Up to release 2.1 the core clock reaches every SRAM clock pin ungated. In
+release 2.2 it reaches them through 16 more gates of the same cell, one for
+each macro port, with ``scan_en`` on their test enable (section 13).
 
 7. Floorplan and power grid
 ===========================
@@ -891,3 +899,173 @@ the abstract against release 2.0's, the timing models, the reset runs, the
 scan shift through all chains with their new lengths, the four-state reset
 check and the clock leaf table with the new loads. The spare check and the
 chain trace read the list of spare cells that the change used.
+
+13. Release 2.2: gated SRAM clocks
+==================================
+
+13.1 Gates
+----------
+
+Release 2.2 is a new base layout of the 90 MHz grade with the function of
+release 2.1 and less power. Each ``sram_bank`` clocks the two ports of its
+macro through clock gates of its own (``clock_gate``, a
+``sky130_fd_sc_hd__sdlclkp_1``). A port's clock pin rises only at the end
+of a cycle that selects the port. The eight banks hold 16 gates, which the
+following table gives for one bank.
+
+================  =========  ================  ===========  ==============
+Gate              Macro pin  Enable            Test enable  Chip select
+================  =========  ================  ===========  ==============
+``u_write_gate``  ``clk0``   ``write_select``  ``scan_en``  ``csb0``, kept
+``u_read_gate``   ``clk1``   ``read_select``   ``scan_en``  ``csb1``, kept
+================  =========  ================  ===========  ==============
+
+The chip selects stay connected, and both selects are held off in test
+mode as before. The read capture register stays on the ungated core clock
+and loads in every cycle. The change is the patch ``lp/lp_rtl.patch``,
+applied to the copy after the patches of release 2.1. Every pin, its cycle
+behaviour, the register map, latency, throughput and the drop-in rules of
+section 11.1 are those of release 2.1, and the abstract is compared with
+release 2.0's.
+
+13.2 Power
+----------
+
+On the bench's workload the SRAM macros draw 143.0 mW of the grade's
+185.8 mW (run 021). Of that, 115.2 mW is the 14.4 mW per macro that the
+limits add (section 11.6), which no design change moves, and 27.6 mW is
+the energy of the macro view's clock pins, which the view charges on every
+edge whether the port is selected or not.
+
+Each buffer writes in at most 16 of 17 cycles and is not read more often
+than it is written. Every access falls in one of its two banks, and at
+most 1.88 of a buffer's four macro clock pins are therefore enabled in a
+cycle, or 47.1% of the pins. The clock-pin share then falls to at most 13.0 mW, and the
+totals to at most 171.2 mW for the block and 128.4 mW for the macros. The
+goals of the release are a power of at most 176 mW and a macro power of at
+most 131 mW.
+
+``make lp-gate-activity`` counts the rising edges at each macro clock pin
+in the workload run at 11.111 ns, with a monitor bound into every bank
+beside the bench. It fails when the edges at a pin differ in number from
+the cycles that select its port, or when the 16 pins are enabled in more
+than that share of their cycles. The following table gives its counts on
+the RTL of release 2.2, over the 2,516 core cycles after the release of
+the core reset.
+
+=========================  ===========  ==========  =======
+Banks                      Write edges  Read edges  Enabled
+=========================  ===========  ==========  =======
+bank 0 of each buffer      1,280        1,280       50.9%
+bank 1 of each buffer      0            0           0.0%
+all 16 pins                5,120        5,120       25.4%
+=========================  ===========  ==========  =======
+
+No buffer of the workload takes a slot above 15, and bank 1 stays idle. In
+the 1,031 cycles in which every link is granted in every slot, 48.4% of the
+pins are selected, more than the bound, because the buffers then drain the
+cells stored before the grants begin. Over the run each cell is written
+once and read once, and power is taken over the whole run. On the RTL of
+release 2.1 every pin rises in every cycle, and ``make
+lp-gate-activity-case`` requires the count to fail on each of the eight
+banks.
+
+13.3 Macro clock window
+-----------------------
+
+The gate delays each macro clock against the tree. A late macro clock cuts
+both the half-cycle read capture (+2.5 ns at ss) and hold at the macro's
+address, data and select pins. The address and write buses kept +0.269 ns
+of hold at ff in run 018. Against the 0.05 ns goal, the gated macro clock
+may therefore arrive at most about 0.2 ns later than in release 2.0 at ff,
+and up to about 2 ns earlier before the macro's input setup runs out. The
+tree taps each gate early enough that its output reaches the macro pin no
+later than the clock reaches the registers of the tree's leaves. Macro
+input hold at ff is the binding check. The gate's enable is timed to the gate's own clock pin,
+which is earlier than the macro's, and is expected to keep about +2.2 ns at
+ss.
+
+13.4 Stopped clocks and test mode
+---------------------------------
+
+While a port's clock is stopped the macro holds its read output at the
+last word read. The capture register loads that word again in every cycle,
+and ``read_valid`` marks a fresh word. The crossbar never takes a held
+one.
+
+In test mode both selects are held off, so the array is never written or
+read in scan capture, whatever the gates' test enable does in shift. In
+shift ``scan_en`` opens every gate, and the macros then see clock edges
+with both chip selects off.
+
+13.5 Base layers
+----------------
+
+As a new base layout, release 2.2 takes in the following fixes of the base
+layers:
+
+* every port buffer stands within 50 um of its pin and is fixed before
+  global placement;
+* the timing model check drives every input through the hand-off driving
+  cell on both sides, the model and the flat layout, and holds every port
+  group within 0.020 ns;
+* the clock pin of every spare flop joins an ungated ``clk_core`` leaf
+  before the tree is built, with its data input tied and its reset held
+  off.
+
+The spares are otherwise those of release 2.0 (section 11.5): about 1% of
+the placed cells, every type within 200 um of every point of the rows, out
+of the scan chains, and counted apart from the function.
+
+13.6 Verification
+-----------------
+
+The bench of release 2.1 judges release 2.2 unchanged at 11.111 ns with
+exact edges. Two fault patches in ``lp/faults/`` must fail it in the
+sign-off run, each in the run that the following table gives.
+
+============================  ==============================  ===================
+Fault                         Change                          Run that must fail
+============================  ==============================  ===================
+``gate_enable_late``          every gate enabled from its     ``test=workload``
+                              select registered one cycle
+``gates_swapped_one_bank``    bank 1 of buffer 2 gates        ``test=capacity``
+                              ``clk0`` by ``read_select``
+                              and ``clk1`` by
+                              ``write_select``
+============================  ==============================  ===================
+
+A late enable loses the first access of every burst of writes or reads.
+The swapped bank holds slots 16 to 31 of its buffer, which only the
+capacity run fills among the runs that pass on release 2.2.
+
+Two runs of the bench fail on the RTL of release 2.2, ``test=stored_fault``
+with 5 errors and ``test=counters`` with 134, and the other ten pass. The
+bench's SRAM model flips a stored bit at the next rising edge of a macro's
+write clock after the bench arms the fault, and the bench arms it with the
+block idle and allows four cycles. With the gates no idle macro sees that
+edge and no bit flips (``stored word 2103e0b9 not found in any bank``).
+The stored-check failures that both runs expect then never occur. The RTL is not
+at fault, since the macro keeps its array while its clock is stopped. The
+bench is held at release 2.1's, and both runs fail until its model takes
+the fault without the write clock. Sign-off's coverage and mutant checks
+need every run to pass with no mutant on, and they stop on
+``test=stored_fault`` without a figure for release 2.2.
+
+13.7 Builds
+-----------
+
+Release 2.2 builds from its own patched copy, settings and layout variant
+(``90mhz_lp``), and releases 1.0 to 2.1 still rebuild to the figures of
+their release runs. The following table gives the targets of the release.
+
+=================================  ============================================
+Target                             Result
+=================================  ============================================
+``make lp-sources``                patched copy of the RTL and bench
+``make lp-synth``                  synthesis of the copy, with the 16 gates
+                                   kept
+``make lp-gate-activity``          enabled cycles of the 16 macro clock pins
+``make lp-gate-activity-case``     the same count on release 2.1's RTL, which
+                                   must fail
+=================================  ============================================

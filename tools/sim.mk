@@ -55,10 +55,12 @@ reg-reset-cut:
 # ----------------------------------------------------------------------------
 
 # File list of the bench with the kit's cell models: $(1) list, $(2) RTL
-# files, $(3) bench folder
+# files, $(3) bench folder. The SRAM model comes from SIM_MODELS.
+SIM_MODELS ?= tb
+
 bench_list = { echo "+define+FUNCTIONAL"; echo "+define+UNIT_DELAY="; \
   echo "-v $(KIT_CELL_MODEL)/primitives.v"; echo "-v $(KIT_CELL_MODEL)/sky130_fd_sc_hd.v"; \
-  echo "$(CURDIR)/tb/sram_fault_pkg.sv"; echo "$(CURDIR)/tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"; \
+  echo "$(CURDIR)/$(SIM_MODELS)/sram_fault_pkg.sv"; echo "$(CURDIR)/$(SIM_MODELS)/sky130_sram_1kbyte_1rw1r_32x256_8.sv"; \
   for file in $(2); do echo "$(CURDIR)/$$file"; done; \
   echo "$(CURDIR)/$(3)/clos_im_model_pkg.sv"; echo "$(CURDIR)/$(3)/clos_im_tb.sv"; } > $(1)
 

@@ -205,3 +205,43 @@ lp-gate-activity-case: lp-sources eco2-sources
 	  test $$ungated -eq 8 \
 	    && echo "lp-gate-activity-case: PASS, the table fails on the ungated pins of all 8 banks of release 2.1" \
 	    || { echo "lp-gate-activity-case: FAIL, $$ungated banks of release 2.1 reported ungated, 8 expected"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Bench with an unclocked stored-bit fault
+# ----------------------------------------------------------------------------
+# The locked bench's SRAM model takes an armed stored-bit fault only at a
+# rising edge of the macro's write clock, which a gated macro does not see
+# while the block is idle, so test=stored_fault and test=counters fail on
+# release 2.2 (tb/pending). Here a copy of the bench whose model also takes
+# the fault with its clocks stopped runs every run of release 2.2, and must
+# pass them all, while the locked bench must fail exactly those two.
+LP_MODEL_BENCH := build/lp/model_bench
+LP_MODEL_PATCH := tests/cases/sram_flip_unclocked.patch
+LP_RUNS         = $(shell python3 -c 'import json, re; \
+  print(" ".join(",".join(arg[1:] for arg in entry.split() if not re.match(r"\+(period_ns=|exact_period)", arg)) \
+  for entry in json.load(open("$(LP_DESIGN)"))["bench"]["plusargs"]))')
+LP_PENDING_RUNS := test=stored_fault test=counters
+
+lp_bench_runs = $(MAKE) --no-print-directory bench-runs $(LP_VARS) RUNS_DIR=$(1) RUNS_BENCH=$(2) SIM_MODELS=$(2) \
+  RUNS_TESTS="$(LP_RUNS)" RUNS_PLUSARGS="+period_ns=11.111 +exact_period"
+
+.PHONY: lp-bench-model
+lp-bench-model: lp-sources
+	@rm -rf $(LP_MODEL_BENCH) && mkdir -p $(LP_MODEL_BENCH)
+	@cp -r $(LP_SRC)/tb $(LP_MODEL_BENCH)/
+	@patch -s -p1 -d $(LP_MODEL_BENCH) < $(LP_MODEL_PATCH)
+	@$(call lp_bench_runs,$(LP_MODEL_BENCH)/runs_unclocked,$(LP_MODEL_BENCH)/tb)
+	@$(call lp_bench_runs,$(LP_MODEL_BENCH)/runs_locked,$(LP_SRC)/tb)
+	@status=0; \
+	for run in $(LP_RUNS); do \
+	  unclocked=$$(cat $(LP_MODEL_BENCH)/runs_unclocked/$$run.status); \
+	  locked=$$(cat $(LP_MODEL_BENCH)/runs_locked/$$run.status); \
+	  grep -q "^BENCH PASS" $(LP_MODEL_BENCH)/runs_unclocked/$$run.log || unclocked=1; \
+	  grep -q "^BENCH PASS" $(LP_MODEL_BENCH)/runs_locked/$$run.log || locked=1; \
+	  case " $(LP_PENDING_RUNS) " in *" $$run "*) expected=1;; *) expected=0;; esac; \
+	  if [ $$unclocked -ne 0 ]; then echo "FAIL lp-bench-model: $$run fails with the unclocked fault"; status=1; fi; \
+	  if [ $$locked -ne 0 ] && [ $$expected -eq 0 ]; then echo "FAIL lp-bench-model: $$run fails on the locked bench"; status=1; fi; \
+	  if [ $$locked -eq 0 ] && [ $$expected -ne 0 ]; then echo "FAIL lp-bench-model: $$run passes on the locked bench, drop it from tb/pending"; status=1; fi; \
+	done; \
+	test $$status -eq 0 && echo "lp-bench-model: PASS, every run passes with the unclocked fault and the locked bench fails $(LP_PENDING_RUNS) alone"; \
+	exit $$status

@@ -432,3 +432,73 @@ documents did not give are marked as examples in the case.
        flop is a plain flop with reset.
      - ``make flow-spares`` (no spare on a chain) and the scan shift
        simulation of every chain
+
+5. Review of release 2.2
+========================
+
+A reviewer read the requirements and the whole plan, with the SRAM macro's
+views and release 2.0's clock leaf table, and worked cases through section
+13 of the specification. No serious fault was found, and no requirement
+was eased. The following table gives the findings, what was done, and the
+test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - L1
+     - A 135 ps clock slew bar does not give the spare-flop room it was
+       set for. Of release 2.0's 304 ungated ``clk_core`` leaves, 91 pass
+       150 ps with a flop of the nearest cluster hung on them, and 90 of
+       those were already at or below 135 ps
+       (``clknet_leaf_55_clk_core``, a ``buf_4``, goes from 81.3 ps to
+       206.7 ps with a cluster 163 um away).
+     - moderate
+     - The slew bar is dropped. Every spare flop's clock pin joins an
+       ungated ``clk_core`` leaf before the tree is built, with its data
+       tied and its reset held off, so the tree balances and times it and
+       a later metal-only change keeps the tree whole.
+     - sign-off clocks and slack of release 2.2 with the 36 spare flops as
+       sinks (run 026); the spare check's cases of a spare flop on a gated
+       leaf and with a tied clock (``make own-checks-lp``)
+   * - L2
+     - The plan had the direction of the macro input hold wrong. A gated
+       macro clock that arrives late cuts both the half-cycle read capture
+       and hold at the macro's address, data and select pins. The address
+       and write buses kept +0.269 ns of hold at ff (run 018), so a macro
+       clock more than about 0.2 ns later at ff fails the 0.05 ns goal.
+     - moderate
+     - Window stated (specification, section 13.3). The tree taps each
+       gate a level ahead of its leaf, so that every macro clock arrives
+       before the registers' mean, and macro input hold at ff is named as
+       the binding check.
+     - ``make lp-bank-timing`` (``doc/sram_clocks_2.2.csv``: read capture,
+       macro input hold and gate enable of all eight banks at ss and ff,
+       beside release 2.0's)
+   * - L3
+     - The enabled clock-pin rate was overstated. A buffer cannot be read
+       more often than it is written, so at most 1.88 of four pins are
+       enabled (47.1%), not 1.94, and the clock-pin share is at most
+       13.0 mW (171.2 mW and 128.4 mW expected).
+     - minor
+     - Figures corrected in the plan. The power run's enabled share of
+       each macro clock pin is compared with the bench's own count.
+     - ``make lp-power`` (``doc/power_2.2.csv``) beside ``make
+       lp-gate-activity``
+
+The reviewer found the following sound: the Liberty's 9.589 pJ per clock
+edge under every select, 27.6 mW for the 16 pins at 90 MHz and 115.2 mW of
+assumed macro power, consistent with 143.0 mW of 185.8 mW; reads and
+writes cycle by cycle with gated clocks, a bank switch at a cell boundary,
+and the held macro output, which always comes with ``read_valid`` low; the
+two fault patches, which fail the bench; scan shift with the selects held
+off, capture with the gates closed, the exit from test mode, and a core
+reset in mid-traffic, which cannot cut a clock pulse because the gate's
+latch is closed while the clock is high; the gate enable's setup of about
++2.2 ns at ss; room for the port buffers within 50 um on each edge; the
+spare reach of 200 um with release 2.0's recipe; and every drop-in item.

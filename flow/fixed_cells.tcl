@@ -105,7 +105,9 @@ proc pin_centre {bterm} {
 # Port buffers
 # ----------------------------------------------------------------------------
 # Inputs get a buf_4, which drives the wire into the core; outputs a buf_2,
-# which drives the chip's 20 fF. Each is kept as it is by the repairs.
+# which drives the chip's 20 fF. Each buffer and the net between it and its
+# pin are kept as they are by the repairs, which would otherwise put hold
+# buffers ahead of an input's buffer.
 #
 # The clock gates' test enables hang on scan_en with dont_touch, which stops
 # the port buffering, so the mark is lifted around it.
@@ -145,6 +147,7 @@ foreach bterm [$block getBTerms] {
   lassign [pin_centre $bterm] x y
   set distance [fix_at $inst $x $y]
   $inst setDoNotTouch 1
+  $net setDoNotTouch 1
   set worst [expr {max($worst, $distance)}]
   incr buffers
 }

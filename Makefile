@@ -86,7 +86,8 @@ check: kit eco-sources grade-sources eco2-sources lp-sources
 	  $(MAKE) --no-print-directory $$run > build/signoff/$$run.log 2>&1 & runs="$$runs $$!"; \
 	done; \
 	$(MAKE) -k --no-print-directory grade-check-placed reset-check reset-readback match-proof \
-	  grade-bench-compare grade-drift-case eco2-flag-cases || status=1; \
+	  grade-bench-compare grade-drift-case eco2-flag-cases \
+	  lp-bench-model lp-gate-activity lp-gate-activity-case || status=1; \
 	for run in $$runs; do wait $$run || status=1; done; \
 	for run in $(CHECK_RUNS); do echo "== $$run"; cat build/signoff/$$run.log; done; \
 	exit $$status

@@ -34,6 +34,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_sync = cmp -s $(1) $(2) || cp $(1) $(2)
 
 .PHONY: flow-inputs flow-floorplan flow-place flow-report flow-picture flow-check flow-check-routed flow-check-cases
+.PHONY: flow-check-port-buffer-cases
 .PHONY: flow-spares flow-spares-cases flow-spares-used-cases flow-gds-compare flow-gds-compare-cases
 .PHONY: flow-cts flow-route flow-eco flow-final flow-spef flow-clocks flow-clocks-cases flow-picture-routed views-variant flow-paths
 
@@ -195,9 +196,14 @@ FLOW_CHECK_CONFIG ?= $(FLOW_CONFIG)
 # spare check read it, and without it no spare may be in use.
 SPARES_USED ?=
 
+# PORT_BUFFERS=1 adds the item port_buffers, for a layout that buffers every
+# signal port at its pin.
+PORT_BUFFERS ?=
+
 flow_check = CHECK_LEFS="$(FLOW_LEFS)" CHECK_DEF=$(1) CHECK_CONFIG=$(FLOW_CHECK_CONFIG) \
   CHECK_NETLIST=$(FLOW_NETLIST) CHECK_PIN_ORDER=$(FLOW_PIN_ORDER) \
-  $(if $(SPARES_USED),CHECK_SPARES_USED=$(abspath $(SPARES_USED))) $(2) \
+  $(if $(SPARES_USED),CHECK_SPARES_USED=$(abspath $(SPARES_USED))) \
+  $(if $(PORT_BUFFERS),CHECK_PORT_BUFFERS=$(PORT_BUFFERS)) $(2) \
   $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
 flow_check_report = grep -E "^(PASS|FAIL|NOTE|NOT CHECKED|check_floorplan)" $(1)
 
@@ -227,6 +233,29 @@ flow-check-cases: flow-place
 	    || { echo "case $$name: no FAIL on $$item"; exit 1; }; \
 	  grep "^FAIL" $(FLOW_WORK)/cases/$$name.log | sed "s/^/case $$name: /"; \
 	done
+
+# A placed layout that passes port_buffers must fail it once the buffer of
+# an ingress pin is moved 100 um east, twice its reach.
+PORT_BUFFER_CASES = $(FLOW_WORK)/cases/$(FLOW_VARIANT)/port_buffers
+PORT_BUFFER_PORT  = ing0_data[0]
+
+flow-check-port-buffer-cases: flow-place
+	@mkdir -p $(PORT_BUFFER_CASES)
+	@$(call flow_check,$(FLOW_PLACED),CHECK_PORT_BUFFERS=1) > $(PORT_BUFFER_CASES)/placed.log 2>&1; \
+	  grep "port_buffers:" $(PORT_BUFFER_CASES)/placed.log | sed "s/^/case placed: /"; \
+	  grep -q "^PASS port_buffers:" $(PORT_BUFFER_CASES)/placed.log \
+	    || { echo "case placed: the layout does not pass port_buffers, so no case is made from it"; exit 1; }
+	CASE_LEFS="$(FLOW_LEFS)" CASE_DEF=$(FLOW_PLACED) CASE_DIR=$(PORT_BUFFER_CASES) CASE_PORT='$(PORT_BUFFER_PORT)' \
+	  CASE_SHIFT_UM=100 $(PNR_EXE) -no_init -exit tests/cases/moved_port_buffer.tcl > $(PORT_BUFFER_CASES)/case.log 2>&1 \
+	  || { tail -3 $(PORT_BUFFER_CASES)/case.log; exit 1; }
+	@grep "^port_buffer_moved:" $(PORT_BUFFER_CASES)/case.log
+	@if $(call flow_check,$(PORT_BUFFER_CASES)/port_buffer_moved.def,CHECK_PORT_BUFFERS=1) \
+	    > $(PORT_BUFFER_CASES)/port_buffer_moved.log 2>&1; then \
+	  echo "case port_buffer_moved: the check passed a bad layout"; exit 1; \
+	fi
+	@grep -q "^FAIL port_buffers:" $(PORT_BUFFER_CASES)/port_buffer_moved.log \
+	  || { echo "case port_buffer_moved: no FAIL on port_buffers"; exit 1; }
+	@grep "^FAIL" $(PORT_BUFFER_CASES)/port_buffer_moved.log | sed "s/^/case port_buffer_moved: /"
 
 # ----------------------------------------------------------------------------
 # Spare cells

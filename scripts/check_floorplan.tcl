@@ -28,6 +28,9 @@ set pin_tolerance       0.005
 set max_routing_layer   met4
 set min_routing_layer   met1
 set clock_gate_master   sky130_fd_sc_hd__sdlclkp_*
+set port_buffer_reach   50.0
+set port_buffer_master  {__(buf|bufbuf|clkbuf|inv|clkinv)_\d+$}
+set port_buffer_exempt  {clk_core clk_reg}
 
 set sram_master  sky130_sram_1kbyte_1rw1r_32x256_8
 set bank_pattern {buffer\\?\[(\d+)\\?\]\.u_bank_(\d+)}
@@ -764,6 +767,99 @@ if {[llength $problems] == 0} {
   report PASS pin_order "[dict size $pin_place] signal pins ([join $counts {, }]) on the edge and layer, in the order and within $pin_tolerance um of the centre given in $order_name"
 } else {
   report FAIL pin_order "[llength $problems] faults: [join [lrange $problems 0 4] {; }]"
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# With CHECK_PORT_BUFFERS set, every signal port but the clocks has a buffer
+# or inverter of its own: the only load of an input's net, the only driver
+# of an output's. The cell is fixed and lies within the reach of its pin,
+# measured from the centre of the pin shape to the nearest point of the
+# cell's outline. Antenna diodes on the net are left out.
+if {[info exists ::env(CHECK_PORT_BUFFERS)] && $::env(CHECK_PORT_BUFFERS) == 1} {
+  set unbuffered {}
+  set unfixed {}
+  set distant {}
+  set buffered 0
+  set worst_distance -1.0
+  set worst_port ""
+  set buffer_ports [lmap name $signal_ports {expr {$name in $port_buffer_exempt ? [continue] : $name}}]
+  foreach name $buffer_ports {
+    set bterm [$block findBTerm $name]
+    set net   [$bterm getNet]
+    if {$net eq "NULL"} {
+      lappend unbuffered "$name has no net"
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set role  [expr {$input ? "load" : "driver"}]
+    set cells {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match *__diode_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {$input || [$iterm isOutputSignal]} {
+        lappend cells $inst
+      }
+    }
+    if {[llength [$net getBTerms]] != 1} {
+      lappend unbuffered "$name shares its net with [expr {[llength [$net getBTerms]] - 1}] other ports"
+      continue
+    }
+    if {[llength $cells] != 1} {
+      lappend unbuffered "$name has [llength $cells] cells as ${role}s"
+      continue
+    }
+    set inst   [lindex $cells 0]
+    set master [[$inst getMaster] getName]
+    if {![regexp $port_buffer_master $master]} {
+      lappend unbuffered "$name has [$inst getName], a [regsub {^sky130_fd_sc_hd__} $master {}], as its $role"
+      continue
+    }
+    incr buffered
+    if {![$inst isFixed]} {
+      lappend unfixed "[$inst getName] of $name is [$inst getPlacementStatus]"
+    }
+    if {![dict exists $pin_box $name]} {
+      lappend distant "$name, which has no single pin shape to measure from"
+      continue
+    }
+    lassign [dict get $pin_box $name] x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2.0}]
+    set y [expr {($y1 + $y2) / 2.0}]
+    lassign [bbox_of $inst] cx1 cy1 cx2 cy2
+    set distance [um [expr {hypot(max($cx1 - $x, 0, $x - $cx2), max($cy1 - $y, 0, $y - $cy2))}]]
+    if {$distance > $worst_distance} {
+      set worst_distance $distance
+      set worst_port "$name ([$inst getName])"
+    }
+    if {$distance > $port_buffer_reach} {
+      lappend distant [format "%s %.1f um from %s" [$inst getName] $distance $name]
+    }
+  }
+  if {[llength $buffer_ports] == 0} {
+    lappend unbuffered "no signal ports"
+  }
+
+  set detail "$buffered of [llength $buffer_ports] signal ports with a buffer of their own"
+  if {$worst_port ne ""} {
+    append detail [format ", worst distance %.1f um at %s, limit %.0f um from the pin centre to the nearest point of the cell" \
+      $worst_distance $worst_port $port_buffer_reach]
+  }
+  set faults {}
+  foreach {list title} {unbuffered "unbuffered" unfixed "not fixed" distant "beyond the limit"} {
+    set count [llength [set $list]]
+    if {$count > 0} {
+      lappend faults "$count $title, such as [join [lrange [set $list] 0 2] {, }]"
+    }
+  }
+  if {[llength $faults] == 0} {
+    report PASS port_buffers "$detail; each the only load of an input's net or the only driver of an output's, and fixed"
+  } else {
+    report FAIL port_buffers "$detail; [join $faults {; }]"
+  }
 }
 
 # ----------------------------------------------------------------------------

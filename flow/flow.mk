@@ -35,7 +35,7 @@ flow_sync = cmp -s $(1) $(2) || cp $(1) $(2)
 
 .PHONY: flow-inputs flow-floorplan flow-place flow-report flow-picture flow-check flow-check-routed flow-check-cases
 .PHONY: flow-check-port-buffer-cases
-.PHONY: flow-spares flow-spares-cases flow-spares-used-cases flow-gds-compare flow-gds-compare-cases
+.PHONY: flow-spares flow-spares-cases flow-spares-clock-cases flow-spares-used-cases flow-gds-compare flow-gds-compare-cases
 .PHONY: flow-cts flow-route flow-eco flow-final flow-spef flow-clocks flow-clocks-cases flow-picture-routed views-variant flow-paths
 
 flow-inputs: $(FLOW_KIT)/kit.mk
@@ -266,8 +266,12 @@ SPARE_DEF    ?= $(FLOW_PLACED)
 SPARE_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 SPARE_CASES   = $(FLOW_WORK)/cases/spares
 
+# SPARE_CLOCKED=1 holds each unused spare flop to a clock from an ungated
+# leaf of clk_core and a reset held high, where release 2.0 tied every input.
+SPARE_CLOCKED ?=
+
 spare_check = python3 scripts/check_spares.py --def $(1) $(addprefix --lef ,$(FLOW_LEFS)) --chains $(SPARE_CHAINS) \
-  $(if $(SPARES_USED),--used $(SPARES_USED))
+  $(if $(SPARES_USED),--used $(SPARES_USED)) $(if $(SPARE_CLOCKED),--clocked-flops)
 
 flow-spares: $(SPARE_DEF)
 	@mkdir -p $(FLOW_REPORTS)
@@ -286,6 +290,26 @@ flow-spares-cases: $(SPARE_DEF)
 	  grep -q "^FAIL $$item:" $(SPARE_CASES)/$$name.log \
 	    || { echo "case $$name: no FAIL on $$item"; exit 1; }; \
 	  grep "^FAIL" $(SPARE_CASES)/$$name.log | sed "s/^/case $$name: /"; \
+	done
+
+# A layout whose spare flops pass on their clocks must fail once one flop's
+# clock pin is moved to the output of a clock gate or to its tie net.
+SPARE_CLOCK_CASES = $(FLOW_WORK)/cases/$(FLOW_VARIANT)/spare_clocks
+
+flow-spares-clock-cases: $(SPARE_DEF)
+	@mkdir -p $(SPARE_CLOCK_CASES)
+	@$(call spare_check,$(SPARE_DEF)) --clocked-flops > $(SPARE_CLOCK_CASES)/layout.log 2>&1; \
+	  grep "spare_clocks:" $(SPARE_CLOCK_CASES)/layout.log | sed "s/^/case layout: /"; \
+	  grep -q "^PASS spare_clocks:" $(SPARE_CLOCK_CASES)/layout.log \
+	    || { echo "case layout: the layout does not pass spare_clocks, so no case is made from it"; exit 1; }
+	python3 tests/cases/bad_spares.py --def $(SPARE_DEF) --out $(SPARE_CLOCK_CASES) --clock-cases
+	@for name in gated_clock tied_clock; do \
+	  if $(call spare_check,$(SPARE_CLOCK_CASES)/spares_$$name.def) --clocked-flops > $(SPARE_CLOCK_CASES)/$$name.log 2>&1; then \
+	    echo "case $$name: the check passed a bad layout"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL spare_clocks:" $(SPARE_CLOCK_CASES)/$$name.log \
+	    || { echo "case $$name: no FAIL on spare_clocks"; exit 1; }; \
+	  grep "^FAIL" $(SPARE_CLOCK_CASES)/$$name.log | sed "s/^/case $$name: /"; \
 	done
 
 # ----------------------------------------------------------------------------

@@ -30,6 +30,15 @@ CLUSTER = {
 }
 TIE_PINS = ("LO", "HI")
 
+# A clocked spare flop takes its clock from a leaf of the core clock's tree
+# and its reset from the tie cell's HI output.
+CLOCK_PORT    = "clk_core"
+CLOCK_PIN     = "CLK"
+RESET_PIN     = "RESET_B"
+TREE_CELL     = re.compile(r"__(buf|bufbuf|clkbuf|inv|clkinv|clkinvlp|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$")
+TREE_INVERTER = re.compile(r"__(clk)?inv")
+CLOCK_GATE    = re.compile(r"__sdlclkp_\d+$")
+
 # Uses in a list of taken spares, with the cluster roles that a use is held to
 USES = {
     "flag":       ("flop0",),
@@ -42,6 +51,7 @@ USES = {
 
 SPARE_CELL = re.compile(r"^spare_x(\d+)y(\d+)_(\w+)$")
 SPARE_NET  = re.compile(r"^spare_x(\d+)y(\d+)_lo$")
+HIGH_NET   = re.compile(r"^spare_x(\d+)y(\d+)_hi$")
 SUPPLY_USE = ("POWER", "GROUND")
 
 
@@ -246,6 +256,43 @@ def clip(box, limit):
 
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The source of a clock pin's net, traced back through buffers and inverters:
+# ("leaf", levels) where the core clock port is reached with the clock
+# upright, otherwise a fault kind and its detail.
+def clock_source(net, nets, pin_net, components, direction):
+    levels, inverted = 0, False
+    while levels <= 64:
+        pins = nets.get(net, [])
+        drivers = [(instance, pin) for instance, pin in pins
+                   if instance != "PIN" and direction(instance, pin) == "OUTPUT"]
+        ports = [pin for instance, pin in pins if instance == "PIN"]
+        if not drivers:
+            if CLOCK_PORT not in ports:
+                return "off_tree", f"{net} has no driver" + (f" but port {', '.join(ports)}" if ports else "")
+            if inverted:
+                return "inverted", f"{net} carries {CLOCK_PORT} inverted"
+            return "leaf", levels
+        if len(drivers) > 1:
+            return "off_tree", f"{net} has {len(drivers)} drivers"
+        instance, pin = drivers[0]
+        master = components[instance]["master"]
+        if CLOCK_GATE.search(master):
+            return "gated", f"{net} is behind the clock gate {instance}"
+        if master == CLUSTER["tie"]:
+            return "tied", f"{net} is tied by {instance}/{pin}"
+        if not TREE_CELL.search(master):
+            return "off_tree", f"{net} is driven by {instance}, a {master.replace('sky130_fd_sc_hd__', '')}"
+        inverted ^= bool(TREE_INVERTER.search(master))
+        net = pin_net.get((instance, "A"))
+        if net is None:
+            return "off_tree", f"{instance}/A is open"
+        levels += 1
+    return "off_tree", f"{net} is more than 64 levels below any port"
+
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 class Report:
@@ -270,6 +317,8 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain file of the layout")
     parser.add_argument("--reach", type=float, default=REACH_UM)
     parser.add_argument("--used", help="spare cells taken by a metal-only change (spares_used.txt)")
+    parser.add_argument("--clocked-flops", action="store_true",
+                        help="unused spare flops run on an ungated leaf of the core clock, reset held high")
     args = parser.parse_args()
 
     try:
@@ -304,10 +353,12 @@ def main():
             continue
         key = f"x{match.group(1)}y{match.group(2)}"
         clusters.setdefault(key, {})[match.group(3)] = name
-    misnamed += [name for name in nets if name.startswith("spare_") and not SPARE_NET.match(name)]
+    misnamed += [name for name in nets if name.startswith("spare_") and not SPARE_NET.match(name)
+                 and not (args.clocked_flops and HIGH_NET.match(name))]
     report(not misnamed, "spare_names",
            f"{len(misnamed)} spare cells or nets off the pattern spare_x<column>y<row>_<role>, such as {some(misnamed)}"
-           if misnamed else "every spare cell is spare_x<column>y<row>_<role>, every tie net spare_x<column>y<row>_lo")
+           if misnamed else "every spare cell is spare_x<column>y<row>_<role>, every tie net spare_x<column>y<row>_lo"
+           + (" or _hi" if args.clocked_flops else ""))
 
     spares = {name for cluster in clusters.values() for name in cluster.values()}
     incomplete = []
@@ -362,22 +413,29 @@ def main():
     def pin_use(name, pin):
         return macros[components[name]["master"]]["pins"].get(pin, {"direction": "", "use": "SIGNAL"})
 
+    # With clocked flops each cluster has a second tie net, from the HI pin
+    # to the flop's reset, and the flop's clock pin is judged below.
     open_inputs, foreign_inputs, bad_ties, driving, left_tied = [], [], [], [], []
     for key, cluster in sorted(clusters.items()):
         tie_net = f"spare_{key}_lo"
+        high_net = f"spare_{key}_hi"
+        tie_nets = {tie_net: TIE_PINS}
+        if args.clocked_flops:
+            tie_nets = {tie_net: ("LO",), high_net: ("HI",)}
         members = set(cluster.values())
         tie = cluster.get("tie")
-        if tie_net not in nets:
-            bad_ties.append(f"{key} has no net {tie_net}")
-        else:
-            drivers = [pin for pin in nets[tie_net] if pin[0] == tie and pin[1] in TIE_PINS]
-            strangers = [f"{instance}/{pin}" for instance, pin in nets[tie_net]
+        for net_name, tie_pins in tie_nets.items():
+            if net_name not in nets:
+                bad_ties.append(f"{key} has no net {net_name}")
+                continue
+            drivers = [pin for pin in nets[net_name] if pin[0] == tie and pin[1] in tie_pins]
+            strangers = [f"{instance}/{pin}" for instance, pin in nets[net_name]
                          if instance not in members or instance == "PIN"
                          or (instance != tie and pin_use(instance, pin)["direction"] != "INPUT")]
             if len(drivers) != 1:
-                bad_ties.append(f"{tie_net} is not driven by {tie} alone")
+                bad_ties.append(f"{net_name} is not driven by {tie} alone")
             if strangers:
-                bad_ties.append(f"{tie_net} reaches {some(strangers)}")
+                bad_ties.append(f"{net_name} reaches {some(strangers)}")
         for role, name in cluster.items():
             for pin, info in macros[components[name]["master"]]["pins"].items():
                 if info["use"] in SUPPLY_USE:
@@ -389,18 +447,25 @@ def main():
                     elif info["direction"] == "INPUT" and net == tie_net:
                         left_tied.append(f"{name}/{pin}")
                     continue
+                clocked = args.clocked_flops and role == "flop0"
                 if info["direction"] == "INPUT":
+                    wanted = high_net if clocked and pin == RESET_PIN else tie_net
+                    if clocked and pin == CLOCK_PIN:
+                        continue
                     if net is None:
                         open_inputs.append(f"{name}/{pin}")
-                    elif net != tie_net:
+                    elif net != wanted:
                         foreign_inputs.append(f"{name}/{pin} on {net}")
                 elif net is not None:
                     others = [p for p in nets[net] if p != (name, pin)]
-                    if not (role == "tie" and net == tie_net) and others:
+                    if not (role == "tie" and net in tie_nets) and others:
                         driving.append(f"{name}/{pin} drives {net}")
     tie_faults = open_inputs or foreign_inputs or bad_ties or left_tied
     report(not tie_faults, "tie_inputs",
-           ("every spare input is on its cluster's tie net, which reaches only spare inputs of that cluster"
+           ("every spare input but the flops' clocks is on its cluster's tie net, the flops' resets on the "
+            "HI net, and each reaches only spare inputs of that cluster"
+            if args.clocked_flops and not used else
+            "every spare input is on its cluster's tie net, which reaches only spare inputs of that cluster"
             if not used else
             f"every input of an unused spare is on its cluster's tie net, which reaches only spare inputs of "
             f"that cluster, and no input of the {len(used)} used spares is on it")
@@ -414,6 +479,37 @@ def main():
            f"{len(driving)} spare outputs drive nets: {some(driving)}" if driving
            else "no spare output drives a net" if not used
            else f"no output of an unused spare drives a net ({len(used)} used spares left out)")
+
+    # Clocks of the unused spare flops, each traced back to the core clock
+    # port through buffers and inverters alone
+    if args.clocked_flops:
+        faults = {}
+        levels = []
+        for key, cluster in sorted(clusters.items()):
+            flop = cluster.get("flop0")
+            if flop is None or flop in used:
+                continue
+            net = pin_net.get((flop, CLOCK_PIN))
+            if net is None:
+                kind, detail = "open", f"{flop}/{CLOCK_PIN} is open"
+            else:
+                kind, detail = clock_source(net, nets, pin_net, components,
+                                            lambda instance, pin: pin_use(instance, pin)["direction"])
+            if kind == "leaf":
+                levels.append(detail)
+            else:
+                faults.setdefault(kind, []).append(f"{flop}: {detail}")
+        titles = {"tied": "tied", "gated": "on gated leaves", "inverted": "on inverted nets",
+                  "off_tree": "off the tree", "open": "open"}
+        if not levels and not faults:
+            report(False, "spare_clocks", "no unused spare flop")
+        elif faults:
+            report(False, "spare_clocks", f"{len(levels)} unused spare flops on ungated {CLOCK_PORT} leaves; " +
+                   "; ".join(f"{len(found)} {titles[kind]}: {some(found, 2)}" for kind, found in sorted(faults.items())))
+        else:
+            report(True, "spare_clocks",
+                   f"{len(levels)} unused spare flops clocked from ungated {CLOCK_PORT} leaves, "
+                   f"{min(levels)} to {max(levels)} buffers and inverters below the port, none behind a clock gate")
 
     # Scan chains
     chained = {name for chain in chains.values() for name in chain["cells"]}

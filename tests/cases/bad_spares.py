@@ -33,9 +33,25 @@ def statement_name(statement):
     return words[1] if len(words) > 1 and words[0] == "-" else None
 
 
+def move_connection(nets, connection, target):
+    source = next((i for i, s in enumerate(nets) if connection in s.split("+", 1)[0]), None)
+    if source is None:
+        raise SystemExit(f"bad_spares: {connection} is on no net")
+    nets[source] = re.sub(r"\s*" + re.escape(connection), "", nets[source], count=1)
+    words = nets[target].split(None, 2)
+    nets[target] = f"{words[0]} {words[1]} {connection} {words[2] if len(words) > 2 else ''}".rstrip()
+
+
+def placements(text):
+    return {match.group(1): (int(match.group(2)), int(match.group(3))) for match in
+            re.finditer(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M)}
+
+
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
+# A cluster whose flop is clocked also leaves its HI net and the flop's pin
+# on a clock leaf.
 def without_cluster(text, key):
     prefix = f"spare_{key}_"
     match, components = split_section(text, "COMPONENTS")
@@ -44,7 +60,9 @@ def without_cluster(text, key):
         raise SystemExit(f"bad_spares: no cluster {key}")
     text = join_section(text, "COMPONENTS", match, kept)
     match, nets = split_section(text, "NETS")
-    kept = [s for s in nets if statement_name(s) != f"spare_{key}_lo"]
+    kept = [s for s in nets if statement_name(s) not in (f"spare_{key}_lo", f"spare_{key}_hi")]
+    clock = f"( {prefix}flop0 CLK )"
+    kept = [re.sub(r"\s*" + re.escape(clock), "", s, count=1) for s in kept]
     if any(f"( {prefix}" in s for s in kept):
         raise SystemExit(f"bad_spares: cluster {key} has pins on nets other than its tie net")
     return join_section(text, "NETS", match, kept)
@@ -53,9 +71,6 @@ def without_cluster(text, key):
 def with_functional_input(text, cell, pin):
     match, nets = split_section(text, "NETS")
     connection = f"( {cell} {pin} )"
-    tie_index = next((i for i, s in enumerate(nets) if connection in s), None)
-    if tie_index is None:
-        raise SystemExit(f"bad_spares: {cell}/{pin} is on no net")
     target = None
     for index, statement in enumerate(nets):
         name = statement_name(statement)
@@ -66,10 +81,36 @@ def with_functional_input(text, cell, pin):
             break
     if target is None:
         raise SystemExit("bad_spares: no functional net found")
-    nets[tie_index] = re.sub(r"\s*" + re.escape(connection), "", nets[tie_index], count=1)
-    words = nets[target].split(None, 2)
-    nets[target] = f"{words[0]} {words[1]} {connection} {words[2] if len(words) > 2 else ''}".rstrip()
+    move_connection(nets, connection, target)
     return join_section(text, "NETS", match, nets), statement_name(nets[target])
+
+
+# The flop's clock pin moved to the output of the nearest clock gate, or to
+# its cluster's tie net
+def with_gated_clock(text, key):
+    flop = f"spare_{key}_flop0"
+    places = placements(text)
+    match, nets = split_section(text, "NETS")
+    gated = []
+    for index, statement in enumerate(nets):
+        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split("+", 1)[0]):
+            if pin == "GCLK" and instance in places:
+                gated.append((abs(places[instance][0] - places[flop][0]) + abs(places[instance][1] - places[flop][1]),
+                              index, instance))
+    if not gated:
+        raise SystemExit("bad_spares: no net driven by a clock gate")
+    _, target, gate = min(gated)
+    move_connection(nets, f"( {flop} CLK )", target)
+    return join_section(text, "NETS", match, nets), f"{statement_name(nets[target])} of clock gate {gate}"
+
+
+def with_tied_clock(text, key):
+    match, nets = split_section(text, "NETS")
+    target = next((i for i, s in enumerate(nets) if statement_name(s) == f"spare_{key}_lo"), None)
+    if target is None:
+        raise SystemExit(f"bad_spares: no net spare_{key}_lo")
+    move_connection(nets, f"( spare_{key}_flop0 CLK )", target)
+    return join_section(text, "NETS", match, nets), f"spare_{key}_lo"
 
 
 def southwest_cluster(text):
@@ -89,6 +130,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the bad DEFs")
     parser.add_argument("--cluster", help="cluster to remove, such as x0y0; default the one nearest the southwest corner")
     parser.add_argument("--input", default=None, help="spare input moved to a functional net, such as spare_x3y2_inv0/A")
+    parser.add_argument("--clock-cases", action="store_true",
+                        help="also write a clocked spare flop moved to a gated leaf and to its tie net")
     args = parser.parse_args()
 
     text = Path(args.def_file).read_text()
@@ -107,6 +150,12 @@ def main():
     moved, net = with_functional_input(text, cell, pin)
     (out / "spares_functional_input.def").write_text(moved)
     print(f"bad_spares: spares_functional_input.def has {cell}/{pin} on net {net}")
+
+    if args.clock_cases:
+        for name, case in (("gated_clock", with_gated_clock), ("tied_clock", with_tied_clock)):
+            bad, net = case(text, key)
+            (out / f"spares_{name}.def").write_text(bad)
+            print(f"bad_spares: spares_{name}.def has spare_{key}_flop0/CLK on {net}")
     return 0
 
 

@@ -99,7 +99,7 @@ models-flat-%: $(FLOW_VIEWS)/clos_im_%.sdc $(MODELS_NETLIST) $(MODELS_SPEF)
 	@mkdir -p $(MODELS_WORK)
 	@rm -f $(MODELS_WORK)/flat_$*.txt $(MODELS_WORK)/slews_$*.txt
 	@$(call models_standalone,$<)
-	@$(call models_read_sdc,$<,$(call models_mode,$*),$(call models_corner,$*),$(MODELS_NETLIST),$(MODELS_WORK)/flat_$*.txt,$(MODELS_WORK)/flat_$*.log,CHECK_SLEWS_OUT=$(MODELS_WORK)/slews_$*.txt)
+	@$(call models_read_sdc,$<,$(call models_mode,$*),$(call models_corner,$*),$(MODELS_NETLIST),$(MODELS_WORK)/flat_$*.txt,$(MODELS_WORK)/flat_$*.log,CHECK_SLEWS_OUT=$(MODELS_WORK)/slews_$*.txt $(models_pins))
 	@echo "PASS clos_im_$*.sdc stands alone and reads without a warning, with clos_im.v and clos_im_$(call models_corner,$*).spef"
 	@$(call models_check,flat,$(call models_mode,$*),$(call models_corner,$*),CHECK_FLAT=$(MODELS_WORK)/flat_$*.txt \
 	    CHECK_SDC=$(abspath $(MODELS_SDC_DIR)/$(call models_mode,$*).sdc)) > $(MODELS_WORK)/project_$*.log 2>&1; status=$$?; \
@@ -127,7 +127,18 @@ views-check-model: $(addprefix models-model-,$(MODELS_CASES))
 # drives the RC network of the port's wire. Both sides are therefore timed
 # with each input driven by an ideal ramp at the slews that the driving
 # cells gave on the flat layout, the condition the model is written at.
-models_ramps = CHECK_SLEWS=$(MODELS_WORK)/slews_$(1).txt
+# MODELS_DRIVE=cells keeps the hand-off driving cells on both sides instead,
+# and compares the model with the flat layout's own table, for a layout
+# whose input wires are short enough for the lumped load to stand in.
+MODELS_DRIVE ?= ramps
+ifeq ($(filter $(MODELS_DRIVE),ramps cells),)
+$(error MODELS_DRIVE is $(MODELS_DRIVE), not ramps or cells)
+endif
+MODELS_FLAT  = $(if $(filter cells,$(MODELS_DRIVE)),flat,ramp)
+
+models_ramps  = CHECK_SLEWS=$(MODELS_WORK)/slews_$(1).txt
+models_pins   = $(if $(filter cells,$(MODELS_DRIVE)),CHECK_PINS=1)
+models_inputs = $(if $(filter cells,$(MODELS_DRIVE)),CHECK_LOADS=$(MODELS_WORK)/slews_$(1).txt $(models_pins),$(call models_ramps,$(1)))
 
 models-ramp-%: models-flat-%
 	@rm -f $(MODELS_WORK)/ramp_$*.txt
@@ -137,18 +148,19 @@ models-ramp-%: models-flat-%
 	    echo "FAIL the flat layout with input ramps, $*:"; grep -Ei "warning|error" $(MODELS_WORK)/ramp_$*.log | head -3; exit 1; fi
 
 # Each model must also read without a warning or an error.
-models-model-%: models-ramp-% $(MODELS_LIBERTY)
+models-model-%: models-$(MODELS_FLAT)-% $(MODELS_LIBERTY)
 	@$(call models_check,model,$(call models_mode,$*),$(call models_corner,$*),CHECK_MODEL=$(FLOW_VIEWS)/clos_im_$(call models_corner,$*).lib \
-	    $(call models_ramps,$*) CHECK_FLAT=$(MODELS_WORK)/ramp_$*.txt CHECK_TABLE=$(MODELS_WORK)/model_$*.txt) \
+	    $(call models_inputs,$*) CHECK_FLAT=$(MODELS_WORK)/$(MODELS_FLAT)_$*.txt CHECK_TABLE=$(MODELS_WORK)/model_$*.txt) \
 	    > $(MODELS_WORK)/model_$*.log 2>&1; status=$$?; cat $(MODELS_WORK)/model_$*.log; \
 	  if grep -Eiq "warning|error" $(MODELS_WORK)/model_$*.log; then \
 	    echo "FAIL clos_im_$(call models_corner,$*).lib does not read clean"; exit 1; fi; \
 	  exit $$status
 
 # The fast model timed at the slow corner must fail, and so must the slow
-# model with every pin load 10% high, which the ramps keep out of the slacks.
-models_cut = $(call models_check,model,func,slow,CHECK_MODEL=$(2) $(call models_ramps,func_slow) \
-    CHECK_FLAT=$(MODELS_WORK)/ramp_func_slow.txt CHECK_TABLE=$(MODELS_WORK)/cut/model_$(1).txt) \
+# model with every pin load 10% high. Under ramps only the input-load check
+# sees the loads.
+models_cut = $(call models_check,model,func,slow,CHECK_MODEL=$(2) $(call models_inputs,func_slow) \
+    CHECK_FLAT=$(MODELS_WORK)/$(MODELS_FLAT)_func_slow.txt CHECK_TABLE=$(MODELS_WORK)/cut/model_$(1).txt) \
     > $(MODELS_WORK)/cut/model_$(1).log 2>&1; status=$$?; \
   grep -E "^(FAIL|check_model)" $(MODELS_WORK)/cut/model_$(1).log | sed "s/^/case $(3): /"; \
   if [ $$status -eq 0 ] || ! grep -Eq "^FAIL $(4)" $(MODELS_WORK)/cut/model_$(1).log; then \
@@ -160,7 +172,7 @@ models_high_loads = awk '$$1 ~ /^(rise_|fall_)?capacitance$$/ { sub(/;$$/, "", $
   $$1 ~ /_capacitance_range$$/ { split($$0, part, /[(,)]/); $$0 = sprintf("%s(%.6f, %.6f);", part[1], part[2] * 1.1, part[3] * 1.1) } \
   { print }'
 
-views-check-model-cut: models-ramp-func_slow $(MODELS_LIBERTY)
+views-check-model-cut: models-$(MODELS_FLAT)-func_slow $(MODELS_LIBERTY)
 	@mkdir -p $(MODELS_WORK)/cut
 	@$(call models_cut,corner,$(FLOW_VIEWS)/clos_im_fast.lib,fast model at slow,,a model of the wrong corner)
 	@$(models_high_loads) $(FLOW_VIEWS)/clos_im_slow.lib > $(MODELS_WORK)/cut/clos_im_loads.lib

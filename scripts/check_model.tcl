@@ -78,6 +78,8 @@ set ::clock_tree_built 1
 # by a ramp at the slews that the driving cells gave on the flat layout, as
 # the model was written. The driving cells are left out while the file is
 # read, since OpenSTA keeps a driving cell over a later input transition.
+# With CHECK_LOADS instead, both sides keep the driving cells, and the file
+# gives only the flat loads that the model's pins are held to.
 if {![info exists ::env(CHECK_SLEWS)]} {
   read_sdc $::env(CHECK_SDC)
 } else {
@@ -115,6 +117,26 @@ if {![info exists ::env(CHECK_SLEWS)]} {
   }
 }
 
+# Flat load of each input, the last column of either file
+set loads_file ""
+foreach name {CHECK_SLEWS CHECK_LOADS} {
+  if {[info exists ::env($name)]} {
+    set loads_file $::env($name)
+    break
+  }
+}
+if {$loads_file ne ""} {
+  set input_loads {}
+  set channel [open $loads_file]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] != 6 || ![string is double -strict [lindex $line 5]]} {
+      error "check_model: unparsed line in $loads_file: $line"
+    }
+    dict set input_loads [lindex $line 0] [lindex $line 5]
+  }
+  close $channel
+}
+
 # ----------------------------------------------------------------------------
 # Worst slack of each group
 # ----------------------------------------------------------------------------
@@ -145,9 +167,30 @@ foreach {group side checks patterns} $groups {
   }
 }
 
+# With CHECK_PINS each data input also gets rows of its own, since a long
+# wire on one pin hides behind its group's worst path. Clocks and resets are
+# left out.
+set pin_rows {}
+if {[info exists ::env(CHECK_PINS)] && $::env(CHECK_PINS) == 1} {
+  set left_out [lmap port [get_ports {rst_core_n rst_reg_n}] {get_full_name $port}]
+  foreach clock [all_clocks] {
+    lappend left_out {*}[lmap source [get_property $clock sources] {get_full_name $source}]
+  }
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $left_out} {
+      continue
+    }
+    foreach check {setup hold} {
+      set path_delay [expr {$check eq "setup" ? "max" : "min"}]
+      lappend pin_rows [list $name in $check [worst_slack in $port $path_delay]]
+    }
+  }
+}
+
 if {[info exists ::env(CHECK_TABLE)]} {
   set channel [open $::env(CHECK_TABLE) w]
-  foreach row $rows {
+  foreach row [concat $rows $pin_rows] {
     puts $channel [format "%-9s %-4s %-5s %9s" {*}$row]
   }
   close $channel
@@ -179,12 +222,19 @@ if {![info exists ::env(CHECK_FLAT)]} {
 # between their slew and load points. With both sides driven by the same
 # input ramps, no group of releases 1.0, 1.1 and 2.0 differed by more than
 # 0.004 ns. A model without the 5% derate is 0.10 ns or more off at the
-# outputs, so the tolerance lies between the two. The project's own mode
-# files on the flat layout differ from the hand-off files only by the
-# rounding of the hand-off arrivals to 1 ps.
-if {$design eq "model"} {
+# outputs, so the tolerance lies between the two. With the driving cells on
+# both sides, an input's wire adds the gap between a lumped load and its RC
+# network, up to 0.034 ns of hold on release 2.0's ing3_data[3] at ss, so
+# the same tolerance holds only for a layout with a buffer at every input
+# pin. The project's own mode files on the flat layout differ from the
+# hand-off files only by the rounding of the hand-off arrivals to 1 ps.
+if {$design eq "model" && [info exists input_slews]} {
   set tolerance 0.020
   set reason "table interpolation gave at most 0.004 ns, a missing 5% derate 0.10 ns or more"
+  set subject [file tail $::env(CHECK_MODEL)]
+} elseif {$design eq "model"} {
+  set tolerance 0.020
+  set reason "each input pin's wire, lumped in the model, must be short enough to stay within it"
   set subject [file tail $::env(CHECK_MODEL)]
 } else {
   set tolerance 0.002
@@ -194,6 +244,8 @@ if {$design eq "model"} {
 puts "check_model: $subject against the flat layout ([file tail $::env(CHECK_FLAT)]), $mode mode, $corner corner"
 if {[info exists input_slews]} {
   puts "check_model: inputs driven by ramps at the slews in [file tail $::env(CHECK_SLEWS)], no driving cells"
+} elseif {$design eq "model"} {
+  puts "check_model: inputs driven by the driving cells of [file tail $::env(CHECK_SDC)], through each pin's wire on the flat side"
 }
 puts "check_model: tolerance $tolerance ns: $reason"
 
@@ -245,15 +297,61 @@ foreach row $rows {
   }
 }
 
+# Input pins, shown where they fail and by the worst of each check. A pin
+# without a path on either side has no row to judge.
+set pin_failures 0
+set worst_pins {setup {} hold {}}
+foreach row $pin_rows {
+  lassign $row name side check slack
+  set key [list $name $side $check]
+  if {![dict exists $flat $key]} {
+    set verdict "FAIL $key: not in the flat table"
+  } else {
+    set reference [dict get $flat $key]
+    if {$slack eq "none" && $reference eq "none"} {
+      continue
+    }
+    if {"none" in [list $slack $reference]} {
+      set verdict "FAIL $name $check: no path (flat $reference, compared $slack)"
+    } else {
+      set diff [format %.3f [expr {$slack - $reference}]]
+      if {[dict get $worst_pins $check] eq {} || abs($diff) > abs([lindex [dict get $worst_pins $check] 1])} {
+        dict set worst_pins $check [list $name $diff $reference $slack]
+      }
+      set verdict [expr {abs($diff) > $tolerance ? "FAIL $name $check: $slack against $reference, $diff ns off" : ""}]
+    }
+  }
+  if {$verdict ne ""} {
+    if {$pin_failures < 8} {
+      puts $verdict
+    }
+    incr pin_failures
+  }
+}
+if {$pin_failures > 8} {
+  puts "FAIL [expr {$pin_failures - 8}] more input pins off"
+}
+if {[llength $pin_rows] > 0} {
+  set worst {}
+  dict for {check entry} $worst_pins {
+    if {$entry ne {}} {
+      lassign $entry name diff reference slack
+      lappend worst "$check $diff ns at $name ($slack against $reference)"
+    }
+  }
+  puts "check_model: [expr {[llength $pin_rows] / 2}] input pins, worst [join $worst {, }]"
+  incr failures $pin_failures
+}
+
 # ----------------------------------------------------------------------------
 # Input loads
 # ----------------------------------------------------------------------------
-# The ramps leave the model's pin capacitances out of the slacks above, so
-# each is held to the load of its net on the flat layout, which the model
-# carries to 1e-6 pF.
+# The ramps leave the model's pin capacitances out of the slacks above, and
+# a driving cell barely feels a few per cent of its load, so each is held to
+# the load of its net on the flat layout, which the model carries to 1e-6 pF.
 set load_failures 0
-set summary "every group within $tolerance ns"
-if {$design eq "model" && [info exists input_slews]} {
+set summary "every group[expr {[llength $pin_rows] > 0 ? " and input pin" : ""}] within $tolerance ns"
+if {$design eq "model" && [info exists input_loads]} {
   set load_tolerance 0.0001
   set model_loads {}
   foreach lib_pin [get_lib_pins -of_objects [get_property [get_cells u_block] liberty_cell]] {
@@ -261,8 +359,7 @@ if {$design eq "model" && [info exists input_slews]} {
   }
   set worst_name ""
   set worst_diff 0.0
-  dict for {name values} $input_slews {
-    set flat_load [lindex $values 4]
+  dict for {name flat_load} $input_loads {
     if {![dict exists $model_loads $name]} {
       puts "FAIL $name load: no such pin in the model"
       incr load_failures
@@ -285,7 +382,7 @@ if {$design eq "model" && [info exists input_slews]} {
     puts "FAIL [expr {$load_failures - 8}] more input loads off"
   }
   puts [format "check_model: input loads against the flat nets, tolerance %s pF: %d pins, worst %s %.6f pF" \
-    $load_tolerance [dict size $input_slews] $worst_name $worst_diff]
+    $load_tolerance [dict size $input_loads] $worst_name $worst_diff]
   append summary ", every input load within $load_tolerance pF"
 }
 

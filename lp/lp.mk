@@ -36,3 +36,212 @@ LP_VARS = $(GRADE_VARS) FLOW_VARIANT=$(LP_NAME) FLOW_CONFIG=$(abspath flow/confi
 
 lp-synth: lp-sources
 	$(MAKE) --no-print-directory synth $(LP_VARS)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+.PHONY: lp-place lp-report lp-route lp-classes
+lp-place: kit lp-synth
+	@$(MAKE) --no-print-directory flow-place $(LP_VARS)
+
+lp-report: lp-place
+	@$(MAKE) --no-print-directory flow-report $(LP_VARS)
+
+lp-route: lp-place
+	@$(MAKE) --no-print-directory flow-final flow-spef $(LP_VARS)
+
+lp-classes: lp-route
+	@$(MAKE) --no-print-directory flow-classes $(LP_VARS) CLASSES_STAGE=3_place
+	@$(MAKE) --no-print-directory flow-classes $(LP_VARS) CLASSES_STAGE=4_cts
+	@$(MAKE) --no-print-directory flow-classes $(LP_VARS) CLASSES_STAGE=6_final \
+	  CLASSES_PARASITICS=$(LP_RESULTS)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# The whole block, and the two clock gates of one bank at its macro's clock
+# pins, side by side.
+LP_PICTURE_BANK := buffer\[1\].u_bank_0
+LP_PICTURES     := build/lp/pictures
+
+.PHONY: lp-picture
+lp-picture: lp-route
+	@$(MAKE) --no-print-directory flow-picture-routed $(LP_VARS) FLOW_PICTURE=doc/layout_2.2.png
+	@rm -rf $(LP_PICTURES) && mkdir -p $(LP_PICTURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(LP_RESULTS)/6_final.def \
+	  PICTURE_BANK='$(LP_PICTURE_BANK)' PICTURE_DIR=$(LP_PICTURES) \
+	  $(OPENROAD_BIN) -no_init -exit flow/gate_picture.tcl > $(LP_PICTURES)/picture.log 2>&1 \
+	  || { grep -E "Error|ERROR" $(LP_PICTURES)/picture.log; exit 1; }
+	@grep "^gate_picture" $(LP_PICTURES)/picture.log
+	convert $(LP_PICTURES)/gate0.png $(LP_PICTURES)/gate1.png +append -colors 64 -strip PNG8:doc/layout_2.2_gates.png
+	@ls -l doc/layout_2.2.png doc/layout_2.2_gates.png
+
+# ----------------------------------------------------------------------------
+# Macro clock window of each bank
+# ----------------------------------------------------------------------------
+# Read capture, macro input hold and gate enable slack of every bank at ss
+# and ff in mode func, with the macro clock arrivals, on the extracted final
+# layouts of releases 2.0 and 2.2. Every gated macro clock must arrive no
+# later than the registers' mean and at most 0.2 ns later than in 2.0 at ff.
+LP_BANKS       := build/lp/banks
+LP_BANKS_TABLE ?= doc/sram_clocks_2.2.csv
+
+# $(1) variant, $(2) settings, $(3) table stem
+lp_bank_timing = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(2)) \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) KIT_DIR=$(FLOW_KIT) NUM_CORES=4 $(FLOW_TOOL_VARS) \
+  -o $(FLOW_WORK)/results/sky130hd/clos_im/$(1)/1_1_yosys_canonicalize.rtlil run \
+  RUN_SCRIPT=$(abspath scripts/sram_clock_timing.tcl) RUN_LOG_NAME_STEM=banks BANKS_DB=6_final.odb \
+  BANKS_SDC=6_final.sdc BANKS_MODE_SDC=$(abspath $(GRADE_SDC_DIR))/func.sdc \
+  BANKS_SPEF_DIR=$(FLOW_WORK)/results/sky130hd/clos_im/$(1) BANKS_OUT=$(abspath $(3)) > /dev/null \
+  && grep "^sram_clock_timing:" $(FLOW_WORK)/logs/sky130hd/clos_im/$(1)/banks.log \
+  || { grep -E "Error|ERROR" $(FLOW_WORK)/logs/sky130hd/clos_im/$(1)/banks.log | tail -3; exit 1; }
+
+.PHONY: lp-bank-timing lp-bank-timing-case
+lp-bank-timing: lp-route grade-route
+	@rm -rf $(LP_BANKS) && mkdir -p $(LP_BANKS)
+	@$(call lp_bank_timing,$(GRADE_NAME),flow/config_90mhz.mk,$(LP_BANKS)/release_2.0.tsv)
+	@$(call lp_bank_timing,$(LP_NAME),flow/config_90mhz_lp.mk,$(LP_BANKS)/release_2.2.tsv)
+	python3 scripts/sram_clock_table.py --before $(LP_BANKS)/release_2.0.tsv --after $(LP_BANKS)/release_2.2.tsv \
+	  --out $(LP_BANKS_TABLE) --runs "from the final layouts of releases 2.0 and 2.2 (make lp-bank-timing)"
+
+# Release 2.0's ungated macros, some clocked after the registers' mean, must
+# fail as the new layout.
+lp-bank-timing-case: lp-bank-timing
+	@if python3 scripts/sram_clock_table.py --before $(LP_BANKS)/release_2.0.tsv --after $(LP_BANKS)/release_2.0.tsv \
+	    --out $(LP_BANKS)/case.csv > $(LP_BANKS)/case.log 2>&1; then \
+	  echo "lp-bank-timing-case: FAIL, the table passed release 2.0 as the gated layout"; exit 1; \
+	fi
+	@sed "s/^/case release 2.0 as 2.2: /" $(LP_BANKS)/case.log
+	@grep -q "no clock gate" $(LP_BANKS)/case.log \
+	  && echo "lp-bank-timing-case: PASS, the table fails on a layout without gates"
+
+# ----------------------------------------------------------------------------
+# Power by consumer
+# ----------------------------------------------------------------------------
+# The instance power of the sign-off runs of releases 2.0 and 2.2, grouped by
+# consumer, with the enabled share of each macro clock pin in 2.2's workload
+# run beside the bench's own count of enabled cycles.
+LP_POWER_BEFORE ?= build/signoff/clos_im_$(GRADE_NAME)
+LP_POWER_AFTER  ?= build/signoff/clos_im_$(LP_NAME)
+LP_POWER_TABLE  ?= doc/power_2.2.csv
+LP_POWER_RUNS   ?= from the sign-off runs in $(LP_POWER_BEFORE) and $(LP_POWER_AFTER) (make lp-power)
+
+.PHONY: lp-power lp-power-case
+lp-power:
+	python3 scripts/power_consumers.py --before $(LP_POWER_BEFORE) --after $(LP_POWER_AFTER) \
+	  --out $(LP_POWER_TABLE) --runs "$(LP_POWER_RUNS)"
+
+# A run folder whose workload activity is missing must fail.
+lp-power-case:
+	@rm -rf build/lp/power_case && mkdir -p build/lp/power_case/run
+	@ln -s $(abspath $(LP_POWER_AFTER))/power build/lp/power_case/run/power
+	@if python3 scripts/power_consumers.py --before $(LP_POWER_BEFORE) --after build/lp/power_case/run \
+	    --out build/lp/power_case/table.csv > build/lp/power_case/case.log 2>&1; then \
+	  echo "lp-power-case: FAIL, the table passed a run without activity"; exit 1; \
+	fi
+	@sed "s/^/case no activity: /" build/lp/power_case/case.log | tail -1
+	@echo "lp-power-case: PASS, the table fails on a run without activity"
+
+# ----------------------------------------------------------------------------
+# Committed tables rebuilt
+# ----------------------------------------------------------------------------
+# Each table rebuilt in a release run must equal the committed one below its
+# first line, which names the runs.
+
+# $(1) rebuilt table, $(2) committed table, $(3) check name
+table_check = tail -n +2 $(1) > $(1).body; tail -n +2 $(2) > $(1).committed; \
+  if cmp -s $(1).body $(1).committed; then \
+    echo "$(3): PASS, the rebuilt table equals $(2)"; \
+  else \
+    diff $(1).committed $(1).body | head -10; echo "$(3): FAIL, the rebuilt table differs from $(2)"; exit 1; \
+  fi
+
+.PHONY: lp-bank-timing-check lp-power-check
+lp-bank-timing-check:
+	@$(MAKE) --no-print-directory lp-bank-timing LP_BANKS_TABLE=build/lp/sram_clocks.csv
+	@$(call table_check,build/lp/sram_clocks.csv,doc/sram_clocks_2.2.csv,lp-bank-timing-check)
+
+lp-power-check:
+	@$(MAKE) --no-print-directory lp-power LP_POWER_TABLE=build/lp/power.csv
+	@$(call table_check,build/lp/power.csv,doc/power_2.2.csv,lp-power-check)
+
+# ----------------------------------------------------------------------------
+# Enabled cycles of the gated macro clocks
+# ----------------------------------------------------------------------------
+# A monitor bound into every SRAM bank counts the core cycles, the selects
+# and the edges at the macro's clock pins of the bench's workload run, beside
+# the locked bench. The table fails on a run that does not pass, a line it
+# can't read, a bank without a count, a pin that rises in a cycle that does
+# not select it, or a share of the 16 pins over the power goal's bound.
+LP_ACTIVITY         := build/lp/gate_activity.txt
+LP_ACTIVITY_DIR     := build/lp/activity
+LP_ACTIVITY_RUN     := test=workload
+LP_ACTIVITY_LIMIT   := 47.1
+LP_ACTIVITY_MONITOR := tests/gate_activity.sv
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# $(1) design description, $(2) bench folder, $(3) run folder, $(4) table
+lp_activity = $(MAKE) --no-print-directory bench-runs RUNS_DIR=$(3) RUNS_BENCH=$(2) RUNS_TESTS=$(LP_ACTIVITY_RUN) \
+    RUNS_RTL="$(call design_files,$(1)) $(LP_ACTIVITY_MONITOR)" RUNS_PLUSARGS="+period_ns=11.111 +exact_period" \
+  && python3 scripts/gate_activity.py --log $(3)/$(LP_ACTIVITY_RUN).log --status $(3)/$(LP_ACTIVITY_RUN).status \
+    --run "$(LP_ACTIVITY_RUN) at 11.111 ns with exact edges" --limit $(LP_ACTIVITY_LIMIT) --out $(4)
+
+.PHONY: lp-gate-activity lp-gate-activity-case
+lp-gate-activity: lp-sources
+	@$(call lp_activity,$(LP_DESIGN),$(LP_SRC)/tb,$(LP_ACTIVITY_DIR)/release_2.2,$(LP_ACTIVITY))
+
+# Release 2.1's RTL has no gates, so its macro clock pins rise in every
+# cycle and the table must fail on every bank.
+lp-gate-activity-case: lp-sources eco2-sources
+	@rm -f $(LP_ACTIVITY_DIR)/release_2.1.txt
+	@if ( $(call lp_activity,$(ECO2_DESIGN),$(ECO2_SRC)/tb,$(LP_ACTIVITY_DIR)/release_2.1,$(LP_ACTIVITY_DIR)/release_2.1.txt) ) \
+	    > $(LP_ACTIVITY_DIR)/release_2.1.log 2>&1; then \
+	  echo "lp-gate-activity-case: FAIL, the table passed release 2.1's ungated pins"; exit 1; \
+	fi
+	@grep "^FAIL gate_activity" $(LP_ACTIVITY_DIR)/release_2.1.log | sed "s/^/case release 2.1: /"
+	@ungated=$$(grep -c "^FAIL gate_activity: .*not gated$$" $(LP_ACTIVITY_DIR)/release_2.1.log); \
+	  test $$ungated -eq 8 \
+	    && echo "lp-gate-activity-case: PASS, the table fails on the ungated pins of all 8 banks of release 2.1" \
+	    || { echo "lp-gate-activity-case: FAIL, $$ungated banks of release 2.1 reported ungated, 8 expected"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Bench with an unclocked stored-bit fault
+# ----------------------------------------------------------------------------
+# The locked bench's SRAM model takes an armed stored-bit fault only at a
+# rising edge of the macro's write clock, which a gated macro does not see
+# while the block is idle, so test=stored_fault and test=counters fail on
+# release 2.2 (tb/pending). Here a copy of the bench whose model also takes
+# the fault with its clocks stopped runs every run of release 2.2, and must
+# pass them all, while the locked bench must fail exactly those two.
+LP_MODEL_BENCH := build/lp/model_bench
+LP_MODEL_PATCH := tests/cases/sram_flip_unclocked.patch
+LP_RUNS         = $(shell python3 -c 'import json, re; \
+  print(" ".join(",".join(arg[1:] for arg in entry.split() if not re.match(r"\+(period_ns=|exact_period)", arg)) \
+  for entry in json.load(open("$(LP_DESIGN)"))["bench"]["plusargs"]))')
+LP_PENDING_RUNS := test=stored_fault test=counters
+
+lp_bench_runs = $(MAKE) --no-print-directory bench-runs $(LP_VARS) RUNS_DIR=$(1) RUNS_BENCH=$(2) SIM_MODELS=$(2) \
+  RUNS_TESTS="$(LP_RUNS)" RUNS_PLUSARGS="+period_ns=11.111 +exact_period"
+
+.PHONY: lp-bench-model
+lp-bench-model: lp-sources
+	@rm -rf $(LP_MODEL_BENCH) && mkdir -p $(LP_MODEL_BENCH)
+	@cp -r $(LP_SRC)/tb $(LP_MODEL_BENCH)/
+	@patch -s -p1 -d $(LP_MODEL_BENCH) < $(LP_MODEL_PATCH)
+	@$(call lp_bench_runs,$(LP_MODEL_BENCH)/runs_unclocked,$(LP_MODEL_BENCH)/tb)
+	@$(call lp_bench_runs,$(LP_MODEL_BENCH)/runs_locked,$(LP_SRC)/tb)
+	@status=0; \
+	for run in $(LP_RUNS); do \
+	  unclocked=$$(cat $(LP_MODEL_BENCH)/runs_unclocked/$$run.status); \
+	  locked=$$(cat $(LP_MODEL_BENCH)/runs_locked/$$run.status); \
+	  grep -q "^BENCH PASS" $(LP_MODEL_BENCH)/runs_unclocked/$$run.log || unclocked=1; \
+	  grep -q "^BENCH PASS" $(LP_MODEL_BENCH)/runs_locked/$$run.log || locked=1; \
+	  case " $(LP_PENDING_RUNS) " in *" $$run "*) expected=1;; *) expected=0;; esac; \
+	  if [ $$unclocked -ne 0 ]; then echo "FAIL lp-bench-model: $$run fails with the unclocked fault"; status=1; fi; \
+	  if [ $$locked -ne 0 ] && [ $$expected -eq 0 ]; then echo "FAIL lp-bench-model: $$run fails on the locked bench"; status=1; fi; \
+	  if [ $$locked -eq 0 ] && [ $$expected -ne 0 ]; then echo "FAIL lp-bench-model: $$run passes on the locked bench, drop it from tb/pending"; status=1; fi; \
+	done; \
+	test $$status -eq 0 && echo "lp-bench-model: PASS, every run passes with the unclocked fault and the locked bench fails $(LP_PENDING_RUNS) alone"; \
+	exit $$status

@@ -174,9 +174,14 @@ LEAVES_TABLE   ?= doc/clock_leaves_2.0.csv
 LEAVES_WORK    ?= build/leaves/$(GRADE_NAME)
 LEAVES_THREADS ?= 4
 
+# LEAVES_SPARES_CLOCKED=1 takes a spare flop as free while its data pin is
+# tied, for a layout whose spare flops run on the tree from the start.
+LEAVES_SPARES_CLOCKED ?=
+
 # $(1) sign-off folder, $(2) cell library, $(3) parasitics, $(4) report stem
 leaves_session = LEAVES_DB=$(1)/layout/final.odb LEAVES_LIBS="$(2) $(KIT_SRAM_LIB)" \
   LEAVES_SDC=$(abspath $(GRADE_SDC_DIR))/func.sdc LEAVES_SPEF=$(3) LEAVES_RC=$(KIT_PLATFORM_DIR)/setRC.tcl \
+  $(if $(LEAVES_SPARES_CLOCKED),LEAVES_SPARES_CLOCKED=1) \
   LEAVES_TABLE=$(4).tsv $(OPENROAD_BIN) -no_init -no_splash -threads $(LEAVES_THREADS) -exit scripts/clock_leaves.tcl \
   > $(4).log 2>&1 || { grep -E "Error|ERROR" $(4).log | tail -3; exit 1; }; \
   grep "^clock_leaves:" $(4).log || { echo "FAIL clock_leaves: no summary line in $(4).log"; exit 1; }

@@ -245,3 +245,72 @@ lp-bench-model: lp-sources
 	done; \
 	test $$status -eq 0 && echo "lp-bench-model: PASS, every run passes with the unclocked fault and the locked bench fails $(LP_PENDING_RUNS) alone"; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Checks of the low-power layout
+# ----------------------------------------------------------------------------
+# Every signal port but the clocks has a fixed buffer at its pin, and the
+# spare flops run on ungated leaves of clk_core. The short input wires let
+# the timing models be checked with the hand-off driving cells on both
+# sides.
+LP_VARS += PORT_BUFFERS=1 SPARE_CLOCKED=1 MODELS_DRIVE=cells
+
+# ----------------------------------------------------------------------------
+# Hand-off views of release 2.2
+# ----------------------------------------------------------------------------
+# The views come from the variant's own layout, and the abstract is compared
+# with release 2.0's among the own checks.
+
+.PHONY: views-2.2
+views-2.2: lp-route views-2.0
+	@$(MAKE) --no-print-directory views-variant $(LP_VARS) VIEWS_CHECKS=
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The final netlist against the synthesis of release 2.2's RTL, with the
+# SRAM clock gates
+
+.PHONY: lp-equivalence
+lp-equivalence: lp-synth
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(LP_RESULTS)/6_final.v $(LP_VARS)
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+# The grade's leaf table, rebuilt from release 2.2's sign-off run. Its spare
+# flops are on the tree from the start, so a flop counts as free while its
+# data pin is tied.
+
+LP_LEAVES = LEAVES_SIGNOFF=build/signoff/clos_im_$(LP_NAME) LEAVES_TABLE=doc/clock_leaves_2.2.csv \
+            LEAVES_COMMITTED=doc/clock_leaves_2.2.csv LEAVES_WORK=build/leaves/$(LP_NAME) \
+            LEAVES_REBUILT=build/leaves/table_$(LP_NAME).csv LEAVES_CASES=build/leaves/cases_$(LP_NAME) \
+            LEAVES_SPARES_CLOCKED=1
+
+.PHONY: lp-clock-leaves lp-clock-leaves-check lp-clock-leaves-cases
+lp-clock-leaves:
+	@$(MAKE) --no-print-directory grade-clock-leaves $(LP_LEAVES)
+
+lp-clock-leaves-check:
+	@$(MAKE) --no-print-directory grade-clock-leaves-check $(LP_LEAVES)
+
+lp-clock-leaves-cases:
+	@$(MAKE) --no-print-directory grade-clock-leaves-cases $(LP_LEAVES)
+
+# ----------------------------------------------------------------------------
+# Own checks of release 2.2
+# ----------------------------------------------------------------------------
+# The floorplan check runs on the placed and the final layout, each with the
+# port buffers, and the spare check on the final layout with clocked flops.
+# The timing models are checked with driving cells, which the cut models
+# must still fail.
+LP_CHECK_VARS = $(LP_VARS) SPARE_DEF=$(LP_RESULTS)/6_final.def
+
+.PHONY: own-checks-lp
+own-checks-lp: lp-route lp-sources
+	@$(MAKE) --no-print-directory -k flow-check flow-check-routed flow-check-cases flow-check-port-buffer-cases \
+	  flow-clocks views-compare-abstract views-compare-abstract-cases views-abstract-cases \
+	  views-check-sdc views-check-sdc-cut views-check-model views-check-model-cut \
+	  flow-spares flow-spares-cases flow-spares-clock-cases \
+	  scan-sim scan-sim-cut reset-check reset-readback lp-equivalence \
+	  $(LP_CHECK_VARS)

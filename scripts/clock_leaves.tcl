@@ -50,13 +50,17 @@ row wire $wire_layer [format %.5f $wire_ff_per_um]
 # Spare flops
 # ----------------------------------------------------------------------------
 # A spare flop counts while its clock pin is still on its cluster's tie net.
+# A layout whose spare flops are clocked from the start (LEAVES_SPARES_CLOCKED)
+# counts them while their data pin is.
+set tied_pin [expr {[info exists ::env(LEAVES_SPARES_CLOCKED)] && $::env(LEAVES_SPARES_CLOCKED) == 1 ? "D" : "CLK"}]
 set spares {}
 foreach inst [$block getInsts] {
   if {![regexp {^(spare_x\d+y\d+)_flop\d+$} [$inst getName] -> cluster]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
-  if {[$clock_pin getNet] eq "NULL" || ![string match spare_*_lo [[$clock_pin getNet] getName]]} {
+  set tied [$inst findITerm $tied_pin]
+  if {[$tied getNet] eq "NULL" || ![string match spare_*_lo [[$tied getNet] getName]]} {
     continue
   }
   lassign [$clock_pin getAvgXY] found x y

@@ -508,6 +508,8 @@ def main():
                    "; ".join(f"{len(found)} {titles[kind]}: {some(found, 2)}" for kind, found in sorted(faults.items())))
         else:
             report(True, "spare_clocks",
+                   f"{len(levels)} unused spare flops on the {CLOCK_PORT} net itself, ahead of the tree"
+                   if max(levels) == 0 else
                    f"{len(levels)} unused spare flops clocked from ungated {CLOCK_PORT} leaves, "
                    f"{min(levels)} to {max(levels)} buffers and inverters below the port, none behind a clock gate")
 

@@ -157,8 +157,8 @@ models-model-%: models-$(MODELS_FLAT)-% $(MODELS_LIBERTY)
 	  exit $$status
 
 # The fast model timed at the slow corner must fail, and so must the slow
-# model with every pin load 10% high. Under ramps only the input-load check
-# sees the loads.
+# model with every pin load 10% high, which moves the slacks too little to
+# be seen, so it must fail on its loads.
 models_cut = $(call models_check,model,func,slow,CHECK_MODEL=$(2) $(call models_inputs,func_slow) \
     CHECK_FLAT=$(MODELS_WORK)/$(MODELS_FLAT)_func_slow.txt CHECK_TABLE=$(MODELS_WORK)/cut/model_$(1).txt) \
     > $(MODELS_WORK)/cut/model_$(1).log 2>&1; status=$$?; \

@@ -33,4 +33,29 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gate taps moved: $moved"
 
+# The wrapper's sdlclkp_1 drove each macro clock pin at 135 to 145 ps at tt,
+# within 15 ps of the 150 ps limit, so each SRAM gate becomes an sdlclkp_4.
+# That is done on the built tree, since a larger cell before placement moved
+# the whole tree by 0.1 ns and out of the clock arrival window, and the gates
+# are legalized where they stand and fixed again.
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set sized {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin {clk0 clk1} {
+      set gate [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
+      $gate setDoNotTouch 0
+      $gate setPlacementStatus PLACED
+      $gate swapMaster $gate_master
+      lappend sized $gate
+    }
+  }
+}
+detailed_placement
+foreach gate $sized {
+  $gate setPlacementStatus FIRM
+  $gate setDoNotTouch 1
+}
+puts "SRAM clock gates sized up: [llength $sized]"
+
 source [file join [file dirname [info script]] post_cts_90mhz.tcl]

@@ -4,11 +4,13 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
 
 CLOCK_HZ = 1e9 / 11.111
+FIGURES = ["power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw"]
 
 # The first group whose instance and cell patterns both match takes it.
 GROUPS = [
@@ -81,6 +83,16 @@ def main():
     tables = {}
     for label, folder in (("before", args.before), ("after", args.after)):
         tables[label] = read_power(Path(folder) / "power" / "instances.tsv")
+    figures = {}
+    for label, folder in (("before", args.before), ("after", args.after)):
+        report = Path(folder) / "report.json"
+        if not report.is_file():
+            sys.exit(f"power_consumers: no report {report}")
+        found = json.loads(report.read_text()).get("figures", {})
+        for name in FIGURES:
+            if name not in found:
+                sys.exit(f"power_consumers: {report} has no figure {name}")
+        figures[label] = found
     rates = macro_clock_rates(Path(args.after) / "activity" / "activity.tcl")
     if len(rates) != 16:
         sys.exit(f"power_consumers: {len(rates)} macro clock pins in the activity, 16 expected")
@@ -95,6 +107,8 @@ def main():
             total["after"] += after[1]
             output.write(f"{group},{before[0]},{before[1] * 1e3:.2f},{after[0]},{after[1] * 1e3:.2f}\n")
         output.write(f"total,,{total['before'] * 1e3:.2f},,{total['after'] * 1e3:.2f}\n")
+        for name in FIGURES:
+            output.write(f"sign-off {name},,{figures['before'][name]:.2f},,{figures['after'][name]:.2f}\n")
         seq_before, seq_after = tables["before"][1], tables["after"][1]
         output.write(f"of which flops and latches,{seq_before[0]},{seq_before[1] * 1e3:.2f},"
                      f"{seq_after[0]},{seq_after[1] * 1e3:.2f}\n")
@@ -106,7 +120,8 @@ def main():
         output.write("\nlargest instances,cell,mW\n")
         for power, name, cell in tables["after"][2][:12]:
             output.write(f"{name},{cell},{power * 1e3:.3f}\n")
-    print(f"power_consumers: total {total['before'] * 1e3:.1f} mW before, {total['after'] * 1e3:.1f} mW after; "
+    print(f"power_consumers: {figures['before']['power_mw']:.1f} mW before, {figures['after']['power_mw']:.1f} mW after, "
+          f"cells alone {total['before'] * 1e3:.1f} and {total['after'] * 1e3:.1f} mW; "
           f"macro clock pins enabled {mean * 100:.1f}% of cycles")
 
 

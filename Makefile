@@ -119,8 +119,8 @@ ECO_CONFIG := signoff/clos_im_eco1.toml
 # 2.2 built, while release 1.0 is rebuilt to GDS and its views and the ECO
 # of release 1.1 runs on its routed database. The sign-off runs of 1.0 and
 # 1.1 start once their layouts stand, those of 2.0 and 2.1 once the views of
-# the grade stand, and that of 2.2 once 1.0's and 1.1's have ended, which
-# keeps three runs at most side by side. The own checks of all five
+# the grade stand, and that of 2.2 once those four have ended, since three
+# runs side by side ran out of memory in their fault checks. The own checks of all five
 # releases only read the built layouts. Then the clock leaf tables of 2.0,
 # 2.1 and 2.2 and the power table of 2.2 are rebuilt from their runs. Each
 # run's lines go to a log beside its folder and are printed at the end, and
@@ -144,10 +144,10 @@ signoff: kit grade-sources eco2-sources lp-sources
 	$(MAKE) own-checks-eco || status=1; \
 	$(MAKE) own-checks-grade || status=1; \
 	$(MAKE) own-checks-eco2 || status=1; \
-	for run in $$first $$second; do wait $$run || status=1; done; \
+	for run in $$first $$second $$third $$fourth; do wait $$run || status=1; done; \
 	$(call signoff_run,$(LP_CONFIG),clos_im_90mhz_lp) & fifth=$$!; \
 	$(MAKE) -k own-checks-lp lp-bank-timing-check lp-bank-timing-case || status=1; \
-	for run in $$third $$fourth $$fifth; do wait $$run || status=1; done; \
+	wait $$fifth || status=1; \
 	$(MAKE) grade-clock-leaves-check grade-clock-leaves-cases > build/signoff/leaves_2.0.log 2>&1 & leaves=$$!; \
 	$(MAKE) eco2-clock-leaves-check eco2-clock-leaves-cases > build/signoff/leaves_2.1.log 2>&1 & leaves_eco2=$$!; \
 	$(MAKE) lp-clock-leaves-check lp-clock-leaves-cases lp-power-check lp-power-case || status=1; \

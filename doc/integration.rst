@@ -295,6 +295,9 @@ Release  Commit     Run          Views        Change
 2.1      9592f60    024          views-2.1    framing errors after a core reset (section 13)
 =======  =========  ===========  ===========  ========================================
 
+Release 2.2, with gated SRAM clocks (section 14), is built and checked
+beside them but is not signed off.
+
 Release 1.1 changes only the 32 statistics counters. From 1.1 a counter
 stops at 0xFFFFFFFF, where release 1.0 wrapped to 0 (interface sections 6.3
 and 7.2). Register writes, addresses, latency and throughput are those of
@@ -573,3 +576,131 @@ since their names differ, and on a wrong flag it ends with no answer
 rather than a counterexample. The open items of release 2.0 (section
 12.4) stand.
 
+
+
+14. Release 2.2: gated SRAM clocks
+==================================
+
+14.1 What changed
+-----------------
+
+Release 2.2 is a new base layout of the 90 MHz grade with less power
+(specification, section 13). Each SRAM macro port's clock passes a clock
+gate of its own, enabled by the port's chip select, so the macros draw
+clock-pin energy only in the cycles that select them. Every pin, its cycle
+behaviour, the register map, latency and throughput are those of release
+2.1, framing rule included. Its views are built by ``make views-2.2`` into
+``build/views/90mhz_lp``.
+
+14.2 What the chip can swap unchanged
+-------------------------------------
+
+The following are those of releases 2.0 and 2.1 and were compared with
+release 2.0's:
+
+* every signal pin, its shape, layer and place, and the pin order
+  (sign-off's frozen check against release 2.0's routed layout, and ``make
+  views-compare-abstract`` against release 2.0's abstract);
+* the met5 supply straps, the outline, the core and the keep-out;
+* the port budgets of section 12.3;
+* the mean clock arrivals at the port registers, within the grade's 0.05 ns
+  window. The following table gives them from the sign-off run of release
+  2.2 (run 026) beside release 2.0's (run 018).
+
+=========  ======================  ============  ============  ============
+Clock      Corner                  1.1, notes    2.0, run 018  2.2, run 026
+=========  ======================  ============  ============  ============
+clk_core   ss, 1.60 V, 100 C       2.546 ns      2.550 ns      2.563 ns
+clk_core   ff, 1.95 V, -40 C       0.953 ns      0.978 ns      0.958 ns
+clk_reg    ss, 1.60 V, 100 C       0.986 ns      0.977 ns      0.960 ns
+clk_reg    ff, 1.95 V, -40 C       0.364 ns      0.363 ns      0.374 ns
+=========  ======================  ============  ============  ============
+
+14.3 What the chip must take anew
+---------------------------------
+
+Every mask, the timing models, netlist, parasitics and hand-off
+constraints come from release 2.2's own layout. The antenna areas of the
+abstract's pins are those of the new routing. The following table gives
+the power on the bench's workload at 90 MHz, from the sign-off runs of
+releases 2.0 (run 024) and 2.2 (run 026). Both rest on the SRAM's typical
+view, with the 14.4 mW a macro that the limits add (115.2 mW), and are
+estimates.
+
+===========================  ==============  ==============
+Part                         Release 2.0     Release 2.2
+===========================  ==============  ==============
+Block                        185.8 mW        166.0 mW
+SRAM macros                  143.0 mW        122.3 mW
+Clock network                12.2 mW         13.0 mW
+Registers                    21.7 mW         21.9 mW
+Other logic                  9.0 mW          8.7 mW
+===========================  ==============  ==============
+
+The macro clock pins are enabled in 25.2% of the workload's cycles in the
+power run and 25.4% in the bench's own count (``make lp-gate-activity``),
+against at most 47.1% in sustained traffic. The static drop inside the
+block is 0.081% (1.45 mV, run 026), against 0.089% in release 2.0.
+``doc/power_2.2.csv`` gives the power by consumer (``make lp-power``).
+
+14.4 Gated macro clocks
+-----------------------
+
+The 16 gates (``sdlclkp_4``) stand within 15 um of their macros' clock
+pins, and the tree taps each one a level ahead of its leaf, so every
+macro clock arrives before the registers' mean arrival, by 0.058 to
+0.118 ns at ff and 0.268 to 0.358 ns at ss, and at least 0.053 ns before
+release 2.0's at ff. Hold at the macros' address, data and select pins is the
+binding check of the window, and read data still comes half a cycle
+after the macro clock. A chip that retimes the block's clock must keep
+the macro clock at most about 0.2 ns later than release 2.0's at ff. The
+following table gives the worst slack of the SRAM paths of all eight
+banks, from ``doc/sram_clocks_2.2.csv`` (``make lp-bank-timing``, on the
+flow's extraction).
+
+==============================  ============  ============  ============
+Path                            Corner        Release 2.0   Release 2.2
+==============================  ============  ============  ============
+Half-cycle read capture         ss            +2.515 ns     +2.543 ns
+Macro input hold                ff            +0.269 ns     +0.358 ns
+Gate enable setup               ss            none          +2.129 ns
+==============================  ============  ============  ============
+
+While a port's clock is stopped the macro holds its read output, and the
+capture register loads it again with ``read_valid`` low. In test mode the
+selects stay off, so scan never writes or reads the arrays.
+
+14.5 Port buffers, spare flops and clock leaves
+-----------------------------------------------
+
+Every signal port has its own buffer, fixed within 50 um of its pin before
+global placement (the farthest 7.9 um, ``reg_addr[7]``), and the net
+between pin and buffer is kept as it is. An input pin therefore carries
+only its short wire and one buffer, and the timing models agree with the
+flat layout within 0.005 ns in every port group with the hand-off driving
+cell on both sides (``make views-check-model`` in its driving-cell mode),
+where release 2.0's lumped-pin difference reached 0.034 ns of hold.
+
+The 36 spare flops hang on ungated ``clk_core`` leaves, with data tied low
+and reset held off, and the tree was balanced and timed with them. A
+metal-only change that uses one keeps the clock tree whole. The clock leaf
+table of release 2.2 is ``doc/clock_leaves_2.2.csv`` (``make
+lp-clock-leaves``), whose worst leaf (``clknet_leaf_127_clk_core``,
+122.4 ps) keeps 27.6 ps of the 150 ps limit at tt, against 3.2 ps in
+release 2.0. The gated macro clock nets, driven by the ``sdlclkp_4``
+gates, stay below it.
+
+14.6 What release 2.2 leaves open
+---------------------------------
+
+Release 2.2 is not signed off. The locked bench of release 2.1 judges it
+unchanged, and two of its runs fail: its SRAM model takes an armed
+stored-bit fault only at a rising edge of the macro's write clock, and a
+gated idle macro sees none (``test=stored_fault`` and ``test=counters``).
+Gate-level simulation of those runs fails alike, and coverage and the
+mutant draw can't run. With a copy of the model that also takes the fault
+while the clocks are stopped, all twelve runs pass (``make
+lp-bench-model``). The items stand in the pending list until the bench's
+model is changed. The open items of releases 2.0 and 2.1 (sections 12.4
+and 13.6) stand, but the lumped-pin difference of section 8, which release
+2.2's port buffers remove.

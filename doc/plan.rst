@@ -909,7 +909,8 @@ chain trace read the list of spare cells that the change used.
 Release 2.2 is a new base layout of the 90 MHz grade with the function of
 release 2.1 and less power. Each ``sram_bank`` clocks the two ports of its
 macro through clock gates of its own (``clock_gate``, a
-``sky130_fd_sc_hd__sdlclkp_1``). A port's clock pin rises only at the end
+``sky130_fd_sc_hd__sdlclkp_1``, which the layout sizes up to
+``sdlclkp_4``). A port's clock pin rises only at the end
 of a cycle that selects the port. The eight banks hold 16 gates, which the
 following table gives for one bank.
 
@@ -1068,4 +1069,13 @@ Target                             Result
 ``make lp-gate-activity``          enabled cycles of the 16 macro clock pins
 ``make lp-gate-activity-case``     the same count on release 2.1's RTL, which
                                    must fail
+``make lp-bench-model``            every run with an SRAM model that takes the
+                                   stored-bit fault while its clocks are
+                                   stopped, beside the locked bench
+``make lp-route``                  the layout to GDS
+``make lp-bank-timing``            read capture, macro input hold and gate
+                                   enable of every bank beside release 2.0's
+``make lp-power``                  power by consumer beside release 2.0's
+``make views-2.2``                 the hand-off views
+``make own-checks-lp``             the own checks of the layout and views
 =================================  ============================================

@@ -61,8 +61,12 @@ Clock       Cell        ss, ff estimate     ss, ff in sign-off
 clk_reg     clkbuf_2    1.034, 0.424 ns     1.075, 0.424 ns
 clk_reg     clkbuf_4    0.917, 0.372 ns     0.961, 0.375 ns
 clk_core    buf_4       2.400, 0.964 ns     2.606, 0.966 ns
-clk_core    clkbuf_16   2.343, 0.949 ns     ARRIVAL_CORE
+clk_core    clkbuf_16   2.343, 0.949 ns     2.563, 0.958 ns
 ==========  ==========  ==================  ===================
+
+The sign-off figures of the last row are those of the final layout (run
+026), where clk_reg reads 0.960 and 0.374 ns; the other rows' come from
+sign-off runs of earlier layouts of this run.
 
 The final netlist then showed hold buffers between 49 ingress data pins
 and their fixed buffers, which the repair of the tree stage had put on the
@@ -109,7 +113,7 @@ input hold at ff keeps at least +0.358 ns in every bank, against +0.269 ns
 in release 2.0, and the gate enables keep +2.123 ns at ss. The table of
 every bank is ``doc/sram_clocks_2.2.csv`` (``make lp-bank-timing``). On
 the flow's extraction the register bridge's read result misses setup by
-0.046 ns at ss, where sign-off's extraction gives the block SETUP_SIGNOFF
+0.046 ns at ss, where sign-off's extraction gives the block +0.132 ns
 of setup slack (run 026).
 
 Unchecked

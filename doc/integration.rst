@@ -693,8 +693,10 @@ gates, stay below it.
 14.6 What release 2.2 leaves open
 ---------------------------------
 
-Release 2.2 is not signed off. The locked bench of release 2.1 judges it
-unchanged, and two of its runs fail: its SRAM model takes an armed
+Release 2.2 is not signed off: the release run of commit c8a839d (run
+027) fails it on the bench items below alone, with every other check and
+goal passing. The locked bench of release 2.1 judges it unchanged, and two
+of its runs fail: its SRAM model takes an armed
 stored-bit fault only at a rising edge of the macro's write clock, and a
 gated idle macro sees none (``test=stored_fault`` and ``test=counters``).
 Gate-level simulation of those runs fails alike, and coverage and the

@@ -26,3 +26,4 @@ run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 024-release,2026-12-21,sign-off (release of 1.0 1.1 2.0 and 2.1),0.064,0,0.093,0,0,448157,39292,release run from a clean clone of 9592f60 in 73 minutes: SIGNOFF PASS clos_im 31 and clos_im_eco1 32 (figures of runs 014 and 016) and clos_im_90mhz 32 (figures of run 021) and clos_im_90mhz_eco2 32 with record and 24 of 24 goals (figures of run 023); own checks of all four pass; clock leaf tables of 2.0 and 2.1 rebuilt equal; final DEFs equal to run 023 build; CI on a clean clone with an empty home folder 8 min 35 s
 025-lp-layout,2026-12-21,GDS (release 2.2),0.132,0,0.101,0,0,448963,38429,base layout of release 2.2 with the 16 SRAM macro clocks gated by their chip selects: port buffers and gates fixed at their pins before global placement and port nets kept out of the repairs; spare flops clocked from clk_core before the tree; gates tapped a tree level ahead of their leaves (every macro clock 0.058 to 0.118 ns ahead of the registers' mean at ff) and sized up to sdlclkp_4 on the built tree; root delays clkbuf_16 and clkbuf_4 for the grade's arrival windows; macro input hold +0.358 ns at ff against +0.269 ns in 2.0; slacks from run 026
 026-lp-signoff,2026-12-21,sign-off (release 2.2),0.132,0,0.101,0,0,448963,38429,sign-off of release 2.2 with record: SIGNOFF OPEN clos_im_90mhz_lp 27 passed and 21 of 21 goals (power 166.0 mW and macro power 122.3 mW against 185.8 and 143.0 mW); bench test=stored_fault and test=counters with their gate-level runs and coverage and mutants open in tb/pending since the locked bench's SRAM model takes stored-bit faults only at a write clock edge; both gate faults caught; clock leaf table worst 122.4 ps (27.6 ps headroom); own checks pass; a first try on the sdlclkp_1 layout ended in the fault check when other runs took the memory
+027-release,2026-12-21,sign-off (release of 1.0 1.1 2.0 2.1 and 2.2),0.132,0,0.101,0,0,448963,38429,release run from a clean clone of c8a839d in 165 minutes: SIGNOFF PASS clos_im 31 and clos_im_eco1 32 and clos_im_90mhz 32 and clos_im_90mhz_eco2 32 with the figures of runs 014 016 021 and 023; SIGNOFF FAIL clos_im_90mhz_lp 28 passed with 21 of 21 goals and the figures of run 026 (failed: bench and gatesim test=stored_fault and test=counters and coverage and mutants on the locked bench SRAM model); own checks of all five pass; tables and pictures rebuilt equal; CI on a clean clone with an empty home folder 14 min 41 s beside it

@@ -78,6 +78,15 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   // Stored-bit fault
   // --------------------------------------------------------------------------
 
+  // The array keeps a flipped bit whether its clocks run or not, so a request
+  // is taken every nanosecond as well as at the write clock's edge.
+  initial begin
+    forever begin
+      #1;
+      flip_stored_bit();
+    end
+  end
+
   function automatic void flip_stored_bit();
     if (!sram_fault_pkg::flip_armed) begin
       return;

@@ -198,6 +198,8 @@ cycle where ``gnt_slot`` is high, and ignored in every other cycle. A
 ``gnt_slot`` pulse is honoured only if at least 16 cycles have passed since
 the last honoured one, or if it is the first since the core reset ended. A
 pulse that is not honoured is ignored together with its grants.
+``gnt_slot`` is sampled in every cycle, so a level held high is a pulse in
+each cycle.
 
 For each slot the block matches the valid grants to the four buffers. A link
 and a buffer can be paired if the buffer's queue for the granted destination
@@ -331,15 +333,20 @@ two register accesses                               never overlap: each ``reg_ac
 The register port runs on ``clk_reg``. The requester raises ``reg_req``
 with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and holds all four until it
 samples ``reg_ack`` high. ``reg_ack`` is high for exactly one ``clk_reg``
-cycle and ends exactly one access, and for a read ``reg_rdata`` holds the
-data in that cycle. Outside the ``reg_ack`` cycle ``reg_rdata`` is 0.
+cycle and ends exactly one access. For a read ``reg_rdata`` holds the data
+in that cycle, and for a write it is 0. Outside the ``reg_ack`` cycle
+``reg_rdata`` is 0.
 
 ``reg_req`` high in any cycle after the ``reg_ack`` cycle requests a new
 access with the address and data of that cycle. The requester can therefore
 keep ``reg_req`` high and present the next access in the cycle after
 ``reg_ack``, or drop ``reg_req`` and raise it later. The port never takes the
 address and data of the ``reg_ack`` cycle as a new access. An access takes at
-most 12 ``clk_reg`` cycles while the core runs.
+most 12 ``clk_reg`` cycles while the core runs, counted from the first cycle
+with ``reg_req`` high to the ``reg_ack`` cycle, both included. ``clk_reg``
+may stop in any cycle after ``reg_ack`` while ``reg_req`` is low.
+``clk_core`` may stop while the block holds no cell, and an access then
+waits until it runs again.
 
 Every address is acknowledged. An address that holds no register reads 0 and
 ignores writes. Outside a core reset every access is performed exactly once,
@@ -391,7 +398,9 @@ i    Ingress port counter        Link counter
 ===  ==========================  =========================================
 
 A cell is counted as sent when its word 15 leaves the link, and an ingress
-counter counts when the cell is queued or dropped. A register read sees a
+counter counts when the cell is queued or dropped, a framing error at edge
+n + 3 for its word transferred in cycle n, and a grant that found no cell at
+edge 3 of its slot (``gnt_slot`` in cycle 0). A register read sees a
 count at most three cycles after its event. The fields of a label entry other
 than valid are unknown until the entry is first written.
 
@@ -430,7 +439,8 @@ requested data to the requested register and to no other. The core
 continues to switch cells.
 
 An access that the core completed before ``rst_core_n`` fell can still be
-acknowledged in the first three ``clk_reg`` cycles after it falls. A read
+acknowledged: its ``reg_ack`` can rise at any of the first three ``clk_reg``
+edges after ``rst_core_n`` falls. A read
 acknowledged then returns the value read before the reset. A read that the
 core reset interrupts is repeated after the release and returns the value at
 that time. A read never returns a value that the register did not hold.
@@ -449,7 +459,8 @@ are clocked by ``clk_core`` and chain 7 by ``clk_reg``, both at 20 MHz in
 shift mode. In functional operation ``scan_out`` carries chain data that has
 no meaning.
 
-To leave test mode, both pin resets must be low before ``test_mode`` falls
+``test_mode`` rises only while both pin resets are low. To leave test mode,
+both pin resets must be low before ``test_mode`` falls
 and must stay low for at least four cycles of their own clock after it.
 The framing flags of release 2.1 are scan registers, so shifting leaves
 them at any value, and this sequence clears them with the rest of the

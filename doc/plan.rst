@@ -220,7 +220,8 @@ register      ``clk_reg``   50 ns       50 ns       ``reg_port`` and the registe
 
 The two clocks are asynchronous in both modes. Setup uncertainty is 0.4 ns
 and hold uncertainty 0.05 ns, with 5% on-chip variation, for both clocks in
-both modes.
+both modes. The register port's crossing rests on three ``clk_core`` cycles
+being shorter than one ``clk_reg`` cycle in mode ``func``.
 
 The register port crosses with a four-phase handshake. The register side
 holds the access in registers and raises a request level, which the core
@@ -244,13 +245,15 @@ release unless its done level had already risen.
 Address, data and read result cross in registers that have no reset and
 change only while the other side ignores them. The register side loads the
 access only while both levels are low, and the core side loads the read
-result one cycle before it raises the done level. A register reset drops
-the request level at once and holds the port for at least two ``clk_reg``
-cycles (100 ns) before a new access can load the address and data. The core
-side sees the request fall within three ``clk_core`` cycles (40 ns), so it
-never copies the access while it changes. A read whose done level has reached
-the register side before a core reset is acknowledged with the result read
-before the reset, which the reset leaves in place.
+result one cycle before it raises the done level. The core side copies an
+access at most three ``clk_core`` cycles after the request level rises (two
+synchronizer stages, then the copy), 40 ns at 75 MHz and 33 ns at 90 MHz.
+That is before the next ``clk_reg`` edge, 50 ns after the rise, which is the
+first at which the address and data can change, in a register reset or out
+of one, so the core side never copies an access while it changes. A read
+whose done level has reached the register side before a core reset is
+acknowledged with the result read before the reset, which the reset leaves
+in place.
 
 Each reset is asserted asynchronously and released through a two-stage
 reset synchronizer in its own domain. In ``test_mode`` the synchronizer

@@ -7,6 +7,15 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config_90mhz.mk
 
 # ----------------------------------------------------------------------------
+# SRAM view
+# ----------------------------------------------------------------------------
+# The kit set-up's copy of the macro view that holds every signal input pin
+# to the view's default transition limit of 0.5 ns, which repair then meets.
+export ADDITIONAL_LIBS = $(KIT_SRAM_LIB_INPUT_LIMIT)
+export SLOW_LIB_FILES  = $(KIT_LIB_SLOW) $(KIT_SRAM_LIB_INPUT_LIMIT)
+export FAST_LIB_FILES  = $(KIT_LIB_FAST) $(KIT_SRAM_LIB_INPUT_LIMIT)
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 # Every signal port's buffer and every SRAM clock gate is fixed at its pin

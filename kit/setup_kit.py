@@ -24,6 +24,11 @@ SRAM_LIBRARY = PDK_ROOT / "sky130A/libs.ref/sky130_sram_macros"
 SRAM_ANTENNA = "ANTENNAGATEAREA 0.06 ;"
 SRAM_INPUT_PINS = 57
 SRAM_PIN_SLEW_LIMIT = re.compile(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", re.MULTILINE)
+# The macro view's default transition limit, which OpenSTA applies to output
+# pins alone, and the signal input pins (clocks aside) that release 2.2's
+# copy of the view holds to it.
+SRAM_DEFAULT_SLEW = re.compile(r"^\s*default_max_transition\s*:\s*([0-9.]+)\s*;", re.MULTILINE)
+SRAM_SIGNAL_INPUTS = ("din0", "addr0", "wmask0", "csb0", "web0", "addr1", "csb1")
 
 # The memory release withdraws the 512x32 macro (sky130_sram_2kbyte_1rw1r_32x512_8).
 WITHDRAWN_SHAPE = re.compile(rb"32x512|512x32", re.IGNORECASE)
@@ -83,11 +88,42 @@ def sram_lef(text):
 
 def sram_liberty(text):
     # The 0.04 ns limit on address and mask pins is met by no cell, and stops
-    # the flow's repair at the slow corner. The SDC sets the limit instead.
+    # the flow's repair at the slow corner. Without it the timer holds the
+    # macro's input pins only to the SDC's design limit.
     result, removed = SRAM_PIN_SLEW_LIMIT.subn("", text)
     if removed == 0:
         raise SystemExit(f"setup_kit: no 0.04 ns max_transition found in the {SRAM} Liberty")
     return result
+
+
+def sram_liberty_input_limit(text):
+    # Release 2.2's copy: every signal input bus and pin of the macro carries
+    # the view's default limit as a pin limit of its own, which the timer
+    # applies to input pins, in repair and in sign-off alike.
+    match = SRAM_DEFAULT_SLEW.search(text)
+    if match is None:
+        raise SystemExit(f"setup_kit: no default_max_transition in the {SRAM} Liberty")
+    limit = match.group(1)
+    result = []
+    group = None
+    added = []
+    for line in sram_liberty(text).splitlines(keepends=True):
+        header = re.match(r"^\s*(bus|pin)\s*\(\s*(\w+)\s*\)\s*\{", line)
+        if header and header.group(2) in SRAM_SIGNAL_INPUTS:
+            group = header.group(2)
+        elif header:
+            group = None
+        if "max_transition" in line and group is not None and "default" not in line:
+            raise SystemExit(f"setup_kit: {group} of the {SRAM} Liberty already has a limit")
+        result.append(line)
+        if group is not None and re.match(r"^\s*direction\s*:\s*input\s*;", line):
+            indent = line[: len(line) - len(line.lstrip())]
+            result.append(f"{indent}max_transition : {limit} ;\n")
+            added.append(group)
+            group = None
+    if sorted(added) != sorted(SRAM_SIGNAL_INPUTS):
+        raise SystemExit(f"setup_kit: limits added to {added} of the {SRAM} Liberty, expected {list(SRAM_SIGNAL_INPUTS)}")
+    return "".join(result)
 
 
 # ----------------------------------------------------------------------------
@@ -116,6 +152,7 @@ def make_include(dont_use):
         ("KIT_SRAM", SRAM),
         ("KIT_SRAM_LEF", f"$(KIT_DIR)/sram/{SRAM}.lef"),
         ("KIT_SRAM_LIB", f"$(KIT_DIR)/sram/{SRAM}_TT_1p8V_25C.lib"),
+        ("KIT_SRAM_LIB_INPUT_LIMIT", f"$(KIT_DIR)/sram_input_limit/{SRAM}_TT_1p8V_25C.lib"),
         ("KIT_SRAM_GDS", f"$(KIT_DIR)/sram/{SRAM}.gds"),
         ("KIT_SRAM_MODEL", f"$(KIT_DIR)/sram/{SRAM}.v"),
         ("KIT_SRAM_NETLIST", f"$(KIT_DIR)/sram/{SRAM}.spice"),
@@ -201,6 +238,8 @@ def setup(folder):
     write_if_changed(sram / f"{SRAM}.lef", sram_lef(lef).encode(), written)
     liberty = (SRAM_LIBRARY / "lib" / f"{SRAM}_TT_1p8V_25C.lib").read_text()
     write_if_changed(sram / f"{SRAM}_TT_1p8V_25C.lib", sram_liberty(liberty).encode(), written)
+    write_if_changed(folder / "sram_input_limit" / f"{SRAM}_TT_1p8V_25C.lib",
+                     sram_liberty_input_limit(liberty).encode(), written)
     for kind, suffix in (("gds", "gds"), ("verilog", "v"), ("spice", "spice")):
         source = SRAM_LIBRARY / kind / f"{SRAM}.{suffix}"
         write_if_changed(sram / f"{SRAM}.{suffix}", source.read_bytes(), written)

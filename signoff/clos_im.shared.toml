@@ -1,22 +1,6 @@
 # ----------------------------------------------------------------------------
-# clos_im.shared.toml  Macro, ports and crossings of every build
+# clos_im.shared.toml  Ports and crossings of every build
 # ----------------------------------------------------------------------------
-
-# ----------------------------------------------------------------------------
-# SRAM macro
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name    = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef     = "build/kit/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-gds     = "build/kit/sram/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
-lib     = { typical = "build/kit/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
-model   = ["tb/sram_fault_pkg.sv", "tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
-netlist = ["build/kit/sram/sky130_sram_1kbyte_1rw1r_32x256_8.spice"]
-
-[[timing.macro_pin]]
-name   = ["*/addr0", "*/addr1", "*/wmask0"]
-reason = "the SRAM view limits its address and mask pins to 0.04 ns, which no cell meets; they are held to the SDC's limit of 0.5 ns"
 
 # ----------------------------------------------------------------------------
 # Port budgets the specification adds to the limits, in shift mode

@@ -2,7 +2,7 @@
 # clos_im.toml  Sign-off configuration of the input module
 # ----------------------------------------------------------------------------
 
-include = ["signoff/clos_im.limits.toml", "signoff/clos_im.75mhz.toml", "signoff/clos_im.shared.toml"]
+include = ["signoff/clos_im.limits.toml", "signoff/clos_im.75mhz.toml", "signoff/clos_im.shared.toml", "signoff/clos_im.sram.toml"]
 design  = "design.json"
 
 [files]

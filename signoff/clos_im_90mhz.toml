@@ -2,7 +2,7 @@
 # clos_im_90mhz.toml  Sign-off configuration of the 90 MHz grade (release 2.0)
 # ----------------------------------------------------------------------------
 
-include = ["signoff/clos_im_90mhz.limits.toml", "signoff/clos_im.90mhz.toml", "signoff/clos_im.shared.toml"]
+include = ["signoff/clos_im_90mhz.limits.toml", "signoff/clos_im.90mhz.toml", "signoff/clos_im.shared.toml", "signoff/clos_im.sram.toml"]
 name    = "clos_im_90mhz"
 design  = "grade/design.json"
 

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include = ["signoff/clos_im_90mhz_eco2.limits.toml", "signoff/clos_im.90mhz.toml", "signoff/clos_im.shared.toml",
-           "signoff/clos_im_90mhz_eco2.frozen.toml"]
+           "signoff/clos_im.sram.toml", "signoff/clos_im_90mhz_eco2.frozen.toml"]
 name    = "clos_im_90mhz_eco2"
 design  = "eco/eco2_design.json"
 

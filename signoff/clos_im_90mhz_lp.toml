@@ -2,7 +2,7 @@
 # clos_im_90mhz_lp.toml  Sign-off configuration of release 2.2
 # ----------------------------------------------------------------------------
 
-include = ["signoff/clos_im_90mhz_lp.limits.toml", "signoff/clos_im.90mhz.toml", "signoff/clos_im.shared.toml"]
+include = ["signoff/clos_im_90mhz_lp.limits.toml", "signoff/clos_im.90mhz.toml", "signoff/clos_im.shared.toml", "signoff/clos_im.sram_input_limit.toml"]
 name    = "clos_im_90mhz_lp"
 design  = "lp/design.json"
 

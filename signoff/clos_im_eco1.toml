@@ -2,7 +2,7 @@
 # clos_im_eco1.toml  Sign-off configuration of release 1.1 (counter stop)
 # ----------------------------------------------------------------------------
 
-include = ["signoff/clos_im.limits.toml", "signoff/clos_im.75mhz.toml", "signoff/clos_im.shared.toml", "signoff/clos_im_eco1.removed.toml"]
+include = ["signoff/clos_im.limits.toml", "signoff/clos_im.75mhz.toml", "signoff/clos_im.shared.toml", "signoff/clos_im.sram.toml", "signoff/clos_im_eco1.removed.toml"]
 name    = "clos_im_eco1"
 design  = "eco/design.json"
 

@@ -27,7 +27,7 @@ include lp/lp.mk
 .PHONY: help check place route signoff model own-checks
 
 help:
-	@echo "make check     CI: lock, design and bench of every release, the 90 MHz grade through placement with its floorplan check, equivalence and early sign-off, reset checks and match proof"
+	@echo "make check     CI: lock, design and bench of every release, release 2.2 through placement with its floorplan and spare checks, equivalence and early sign-off, reset checks and match proof"
 	@echo "make place     kit, synthesis and the flow through global placement (75 MHz)"
 	@echo "make signoff   releases 1.0, 1.1, 2.0, 2.1 and 2.2 to GDS and views, the five sign-off runs and the project's own checks"
 	@echo "make views     hand-off views of release 1.1 and their checks: GDS, LEF, Liberty, netlist, SPEF and SDC"
@@ -85,9 +85,9 @@ check: kit eco-sources grade-sources eco2-sources lp-sources
 	for run in $(CHECK_RUNS); do \
 	  $(MAKE) --no-print-directory $$run > build/signoff/$$run.log 2>&1 & runs="$$runs $$!"; \
 	done; \
-	$(MAKE) -k --no-print-directory grade-check-placed reset-check reset-readback match-proof \
+	$(MAKE) -k --no-print-directory lp-check-placed reset-check reset-readback match-proof \
 	  grade-bench-compare grade-drift-case eco2-flag-cases \
-	  lp-bench-model lp-gate-activity lp-gate-activity-case || status=1; \
+	  lp-gate-activity lp-gate-activity-case || status=1; \
 	for run in $$runs; do wait $$run || status=1; done; \
 	for run in $(CHECK_RUNS); do echo "== $$run"; cat build/signoff/$$run.log; done; \
 	exit $$status

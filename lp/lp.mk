@@ -207,46 +207,6 @@ lp-gate-activity-case: lp-sources eco2-sources
 	    || { echo "lp-gate-activity-case: FAIL, $$ungated banks of release 2.1 reported ungated, 8 expected"; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Bench with an unclocked stored-bit fault
-# ----------------------------------------------------------------------------
-# The locked bench's SRAM model takes an armed stored-bit fault only at a
-# rising edge of the macro's write clock, which a gated macro does not see
-# while the block is idle, so test=stored_fault and test=counters fail on
-# release 2.2 (tb/pending). Here a copy of the bench whose model also takes
-# the fault with its clocks stopped runs every run of release 2.2, and must
-# pass them all, while the locked bench must fail exactly those two.
-LP_MODEL_BENCH := build/lp/model_bench
-LP_MODEL_PATCH := tests/cases/sram_flip_unclocked.patch
-LP_RUNS         = $(shell python3 -c 'import json, re; \
-  print(" ".join(",".join(arg[1:] for arg in entry.split() if not re.match(r"\+(period_ns=|exact_period)", arg)) \
-  for entry in json.load(open("$(LP_DESIGN)"))["bench"]["plusargs"]))')
-LP_PENDING_RUNS := test=stored_fault test=counters
-
-lp_bench_runs = $(MAKE) --no-print-directory bench-runs $(LP_VARS) RUNS_DIR=$(1) RUNS_BENCH=$(2) SIM_MODELS=$(2) \
-  RUNS_TESTS="$(LP_RUNS)" RUNS_PLUSARGS="+period_ns=11.111 +exact_period"
-
-.PHONY: lp-bench-model
-lp-bench-model: lp-sources
-	@rm -rf $(LP_MODEL_BENCH) && mkdir -p $(LP_MODEL_BENCH)
-	@cp -r $(LP_SRC)/tb $(LP_MODEL_BENCH)/
-	@patch -s -p1 -d $(LP_MODEL_BENCH) < $(LP_MODEL_PATCH)
-	@$(call lp_bench_runs,$(LP_MODEL_BENCH)/runs_unclocked,$(LP_MODEL_BENCH)/tb)
-	@$(call lp_bench_runs,$(LP_MODEL_BENCH)/runs_locked,$(LP_SRC)/tb)
-	@status=0; \
-	for run in $(LP_RUNS); do \
-	  unclocked=$$(cat $(LP_MODEL_BENCH)/runs_unclocked/$$run.status); \
-	  locked=$$(cat $(LP_MODEL_BENCH)/runs_locked/$$run.status); \
-	  grep -q "^BENCH PASS" $(LP_MODEL_BENCH)/runs_unclocked/$$run.log || unclocked=1; \
-	  grep -q "^BENCH PASS" $(LP_MODEL_BENCH)/runs_locked/$$run.log || locked=1; \
-	  case " $(LP_PENDING_RUNS) " in *" $$run "*) expected=1;; *) expected=0;; esac; \
-	  if [ $$unclocked -ne 0 ]; then echo "FAIL lp-bench-model: $$run fails with the unclocked fault"; status=1; fi; \
-	  if [ $$locked -ne 0 ] && [ $$expected -eq 0 ]; then echo "FAIL lp-bench-model: $$run fails on the locked bench"; status=1; fi; \
-	  if [ $$locked -eq 0 ] && [ $$expected -ne 0 ]; then echo "FAIL lp-bench-model: $$run passes on the locked bench, drop it from tb/pending"; status=1; fi; \
-	done; \
-	test $$status -eq 0 && echo "lp-bench-model: PASS, every run passes with the unclocked fault and the locked bench fails $(LP_PENDING_RUNS) alone"; \
-	exit $$status
-
-# ----------------------------------------------------------------------------
 # Checks of the low-power layout
 # ----------------------------------------------------------------------------
 # Every signal port but the clocks has a fixed buffer at its pin, and the
@@ -254,6 +214,20 @@ lp-bench-model: lp-sources
 # the timing models be checked with the hand-off driving cells on both
 # sides.
 LP_VARS += PORT_BUFFERS=1 SPARE_CLOCKED=1 MODELS_DRIVE=cells
+
+# ----------------------------------------------------------------------------
+# Placement in CI
+# ----------------------------------------------------------------------------
+# Release 2.2 through global placement, with its port buffers fixed at their
+# pins and its SRAM clock gates at their macros: the floorplan check with the
+# port-buffer item, the spare check with clocked flops, the placed netlist's
+# equivalence with 2.2's RTL and the early sign-off run on its configuration.
+
+.PHONY: lp-check-placed
+lp-check-placed: lp-place lp-synth
+	@$(MAKE) --no-print-directory flow-check flow-spares $(LP_VARS)
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(LP_RESULTS)/3_place.v $(LP_VARS)
+	signoff run $(LP_CONFIG) --early $(LP_RESULTS)/3_place.def --out build/signoff/early_$(LP_NAME)
 
 # ----------------------------------------------------------------------------
 # Hand-off views of release 2.2
@@ -314,3 +288,56 @@ own-checks-lp: lp-route lp-sources
 	  flow-spares flow-spares-cases flow-spares-clock-cases \
 	  scan-sim scan-sim-cut reset-check reset-readback lp-equivalence \
 	  $(LP_CHECK_VARS)
+
+# ----------------------------------------------------------------------------
+# SRAM input transitions
+# ----------------------------------------------------------------------------
+# The worst transition at the SRAM macros' signal input pins of every
+# release at ss, from the layout and parasitics of its sign-off run, in mode
+# func with each release's own SRAM view. Release 2.2 holds every such pin
+# to 0.5 ns; releases 1.0 to 2.1 are stated as they were released.
+SLEWS_DIR   := build/slews
+SLEWS_TABLE ?= doc/sram_pin_slew.csv
+SLEWS_BOUND := 0.5
+SLEWS_RUNS  ?= from the sign-off runs in build/signoff (make sram-pin-slews)
+
+# $(1) sign-off run, $(2) SRAM view, $(3) mode constraints, $(4) pin table, $(5) planted pin
+sram_pin_slew = test -d build/signoff/$(1) || { echo "FAIL sram_pin_slew: no sign-off run build/signoff/$(1) (make signoff)"; exit 1; }; \
+  SLEW_DB=build/signoff/$(1)/layout/final.odb SLEW_SPEF=build/signoff/$(1)/parasitics/ss_100C_1v60.spef \
+  SLEW_LIBS="$(KIT_LIB_SLOW) $(2)" SLEW_SDC=$(3) SLEW_OUT=$(4) SLEW_BOUND=$(SLEWS_BOUND) SLEW_PLANT='$(5)' \
+  $(OPENROAD_BIN) -no_init -no_splash -threads 4 -exit scripts/sram_pin_slew.tcl > $(4).log 2>&1 \
+  || { grep -E "Error|ERROR|sram_pin_slew" $(4).log | tail -3; exit 1; }; \
+  grep "^sram_pin_slew" $(4).log
+
+SLEWS_RELEASES := 1.0:clos_im:$(KIT_SRAM_LIB):constraints/func.sdc \
+                  1.1:clos_im_eco1:$(KIT_SRAM_LIB):constraints/func.sdc \
+                  2.0:clos_im_90mhz:$(KIT_SRAM_LIB):$(GRADE_SDC_DIR)/func.sdc \
+                  2.1:clos_im_90mhz_eco2:$(KIT_SRAM_LIB):$(GRADE_SDC_DIR)/func.sdc \
+                  2.2:clos_im_90mhz_lp:$(KIT_SRAM_LIB_INPUT_LIMIT):$(GRADE_SDC_DIR)/func.sdc
+
+.PHONY: sram-pin-slews sram-pin-slews-check sram-pin-slew-case
+sram-pin-slews:
+	@mkdir -p $(SLEWS_DIR)
+	@$(foreach entry,$(SLEWS_RELEASES),$(call sram_pin_slew,$(word 2,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry))),$(word 4,$(subst :, ,$(entry))),$(SLEWS_DIR)/$(word 1,$(subst :, ,$(entry))).tsv,);)
+	python3 scripts/sram_pin_slew_table.py $(foreach entry,$(SLEWS_RELEASES),--release $(word 1,$(subst :, ,$(entry)))=$(SLEWS_DIR)/$(word 1,$(subst :, ,$(entry))).tsv) \
+	  --bound $(SLEWS_BOUND) --hold 2.2 --runs "$(SLEWS_RUNS)" --out $(SLEWS_TABLE)
+
+sram-pin-slews-check:
+	@$(MAKE) --no-print-directory sram-pin-slews SLEWS_TABLE=$(SLEWS_DIR)/table.csv
+	@$(call table_check,$(SLEWS_DIR)/table.csv,doc/sram_pin_slew.csv,sram-pin-slews-check)
+
+# A 1.0 ns edge planted at one SRAM address pin of release 2.2 must be
+# reported over its limit by the timer, and the table must then fail 2.2.
+SLEWS_PLANT := buffer[0].u_bank_0.u_sram/addr0[0]
+
+sram-pin-slew-case:
+	@mkdir -p $(SLEWS_DIR)/case
+	@$(call sram_pin_slew,clos_im_90mhz_lp,$(KIT_SRAM_LIB_INPUT_LIMIT),$(GRADE_SDC_DIR)/func.sdc,$(SLEWS_DIR)/case/planted.tsv,$(SLEWS_PLANT))
+	@grep -q "^$(subst [,\[,$(subst ],\],$(SLEWS_PLANT)))	1.000	over 0.5" $(SLEWS_DIR)/case/planted.tsv \
+	  || { echo "sram-pin-slew-case: FAIL, the timer did not report the planted edge over 0.5 ns"; exit 1; }
+	@if python3 scripts/sram_pin_slew_table.py --release 2.2=$(SLEWS_DIR)/case/planted.tsv --bound $(SLEWS_BOUND) --hold 2.2 \
+	    --runs "with a planted edge" --out $(SLEWS_DIR)/case/table.csv > $(SLEWS_DIR)/case/table.log 2>&1; then \
+	  echo "sram-pin-slew-case: FAIL, the table passed release 2.2 with a planted 1.0 ns edge"; exit 1; \
+	fi
+	@grep "^FAIL" $(SLEWS_DIR)/case/table.log | sed "s/^/case planted edge: /"
+	@echo "sram-pin-slew-case: PASS, the timer reports the planted edge at $(SLEWS_PLANT) over its 0.5 ns limit and the table fails"

@@ -37,13 +37,16 @@ export SPARE_FLOP_CLOCK = clk_core
 # gated macro clock leads the registers.
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts_lp.tcl
 
-# The retapped gates load the upper tree, and with the port buffers at the
-# pins the register clock's tree came out two levels deep, so both root
-# delays are chosen anew on placement estimates: a clkbuf_16 for clk_core
-# (2.343 and 0.949 ns at ss and ff, against 2.400 and 0.964 ns with a buf_4)
-# and a clkbuf_4 for clk_reg (0.917 and 0.372 ns, against 1.034 and 0.424
-# ns with a clkbuf_2).
-export CLOCK_DELAY_CELLS = clk_core sky130_fd_sc_hd__clkbuf_16 clk_reg sky130_fd_sc_hd__clkbuf_4
+# The retapped gates load the upper tree and the port buffers stand at the
+# pins, so both root delays are chosen anew by the mean arrival at the port
+# registers on placement estimates after the tree, which sign-off read
+# 0.223, 0.008, 0.037 and 0.001 ns later at ss and ff. A buf_12 at the root
+# of clk_core gives 2.336 and 0.970 ns (clkbuf_16 2.380 and 0.987, buf_16
+# 2.347 and 0.979). The register clock's tree is driven by a clkbuf_4 of its
+# own with a clkbuf_4 ahead of it, 0.959 and 0.378 ns (the clkbuf_4 alone
+# 0.750 and 0.304, clkbuf_2 0.854 and 0.346, clkbuf_1 1.267 and 0.476).
+export CLOCK_DELAY_CELLS  = clk_core sky130_fd_sc_hd__buf_12 clk_reg sky130_fd_sc_hd__clkbuf_4
+export CLOCK_TREE_DRIVERS = clk_reg sky130_fd_sc_hd__clkbuf_4
 
 # ----------------------------------------------------------------------------
 # Stage inputs that the stock rules leave out

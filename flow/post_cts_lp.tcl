@@ -58,4 +58,21 @@ foreach gate $sized {
 }
 puts "SRAM clock gates sized up: [llength $sized]"
 
+# ----------------------------------------------------------------------------
+# Tree driver
+# ----------------------------------------------------------------------------
+# With the SRAM input pins held to 0.5 ns, the register clock's tree came
+# out 0.17 ns shorter than before, and no one cell at its root both drives
+# the tree and brings the arrival into the window. CLOCK_TREE_DRIVERS names
+# a cell that drives a clock's tree, and the grade's root delay cell (below)
+# then drives only that cell.
+if {[info exists ::env(CLOCK_TREE_DRIVERS)]} {
+  foreach {clock cell} $::env(CLOCK_TREE_DRIVERS) {
+    set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
+    insert_buffer -net [$port_net getName] -buffer_cell $cell \
+      -buffer_name ${clock}_tree_driver -net_name ${clock}_tree_driver
+    puts "Clock tree driver: $cell added at the root of $clock"
+  }
+}
+
 source [file join [file dirname [info script]] post_cts_90mhz.tcl]

@@ -54,19 +54,19 @@ clos_im_90mhz_lp,bench_buffer_cells,32
 clos_im_90mhz_lp,bench_grant_latency_cycles,6
 clos_im_90mhz_lp,bench_ingress_cycles_per_cell,17
 clos_im_90mhz_lp,bench_link_cycles_per_cell,16
-clos_im_90mhz_lp,cell_area_um2,448963
+clos_im_90mhz_lp,cell_area_um2,450049
 clos_im_90mhz_lp,core_area_um2,2.78498e+06
 clos_im_90mhz_lp,die_area_um2,2.82216e+06
 clos_im_90mhz_lp,excepted_endpoints,6248
 clos_im_90mhz_lp,exceptions,12
-clos_im_90mhz_lp,hold_slack_ns,0.100855
+clos_im_90mhz_lp,hold_slack_ns,0.094177
 clos_im_90mhz_lp,max_delays_ns,61.111
 clos_im_90mhz_lp,period_ns,11.111
-clos_im_90mhz_lp,power_mw,165.988
-clos_im_90mhz_lp,setup_slack_ns,0.13199
+clos_im_90mhz_lp,power_mw,165.247
+clos_im_90mhz_lp,setup_slack_ns,0.207896
 clos_im_90mhz_lp,synth_cells,32167
 clos_im_90mhz_lp,timed_endpoints,39820
-clos_im_90mhz_lp,wire_length_um,2.66645e+06
+clos_im_90mhz_lp,wire_length_um,2.72539e+06
 clos_im_eco1,bench_buffer_cells,32
 clos_im_eco1,bench_grant_latency_cycles,6
 clos_im_eco1,bench_ingress_cycles_per_cell,17

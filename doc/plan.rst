@@ -204,6 +204,16 @@ figure that rests on it is an estimate. The memory release withdraws the
 installed PDK, copies only the 256 x 32 views, and fails if any 512 x 32 view
 reaches them.
 
+The view limits the transition at the address and mask pins to 0.04 ns,
+which no cell meets, and the set-up removes that limit. Its default limit of
+0.5 ns binds only the macro's outputs in the timer, so releases 1.0 to 2.1
+hold the macro's input pins to the design limit of 1.50 ns alone. Release
+2.2 reads a second copy of the view, in which every signal input pin
+(address, data, write mask, write enable and chip selects) carries the
+0.5 ns limit as a pin limit of its own, and repair and sign-off hold those
+pins to it (section 13.5). The clock pins are held by the clock slew
+limits.
+
 6. Clocks, resets and modes
 ===========================
 
@@ -329,7 +339,9 @@ every request entry, ``ing<p>_ready`` and every counter. The bench compares
 all outputs in every cycle. It has twelve runs, which the following table
 lists. In release 1.1 ``test=counters`` goes on into the checks of
 ``test=counter_stop``, which can also run alone, so that the sign-off bench
-keeps its twelve runs.
+keeps its twelve runs. The bench's SRAM model flips an armed stored bit
+whether the macro's clocks run or not, so a macro whose clock is stopped
+keeps the fault as the array would.
 
 ======================  ===================================================
 Run                     Purpose
@@ -1015,7 +1027,11 @@ layers:
   group within 0.020 ns;
 * the clock pin of every spare flop joins an ungated ``clk_core`` leaf
   before the tree is built, with its data input tied and its reset held
-  off.
+  off;
+* every SRAM signal input pin is held to a transition of 0.5 ns, the
+  macro view's default, by the set-up's copy of the view (section 5), so
+  that the layout repairs the address and write buses, which fan out to
+  two banks, to it.
 
 The spares are otherwise those of release 2.0 (section 11.5): about 1% of
 the placed cells, every type within 200 um of every point of the rows, out
@@ -1043,18 +1059,10 @@ A late enable loses the first access of every burst of writes or reads.
 The swapped bank holds slots 16 to 31 of its buffer, which only the
 capacity run fills among the runs that pass on release 2.2.
 
-Two runs of the bench fail on the RTL of release 2.2, ``test=stored_fault``
-with 5 errors and ``test=counters`` with 134, and the other ten pass. The
-bench's SRAM model flips a stored bit at the next rising edge of a macro's
-write clock after the bench arms the fault, and the bench arms it with the
-block idle and allows four cycles. With the gates no idle macro sees that
-edge and no bit flips (``stored word 2103e0b9 not found in any bank``).
-The stored-check failures that both runs expect then never occur. The RTL is not
-at fault, since the macro keeps its array while its clock is stopped. The
-bench is held at release 2.1's, and both runs fail until its model takes
-the fault without the write clock. Sign-off's coverage and mutant checks
-need every run to pass with no mutant on, and they stop on
-``test=stored_fault`` without a figure for release 2.2.
+The bench's SRAM model takes an armed stored-bit fault whatever its
+clocks do, so ``test=stored_fault`` and ``test=counters``, which arm it
+with the block idle and every macro clock stopped, see the flipped bit as
+on release 2.1.
 
 13.7 Builds
 -----------
@@ -1072,13 +1080,20 @@ Target                             Result
 ``make lp-gate-activity``          enabled cycles of the 16 macro clock pins
 ``make lp-gate-activity-case``     the same count on release 2.1's RTL, which
                                    must fail
-``make lp-bench-model``            every run with an SRAM model that takes the
-                                   stored-bit fault while its clocks are
-                                   stopped, beside the locked bench
 ``make lp-route``                  the layout to GDS
 ``make lp-bank-timing``            read capture, macro input hold and gate
                                    enable of every bank beside release 2.0's
 ``make lp-power``                  power by consumer beside release 2.0's
 ``make views-2.2``                 the hand-off views
 ``make own-checks-lp``             the own checks of the layout and views
+``make lp-check-placed``           the layout through placement with the
+                                   floorplan and spare checks, the placed
+                                   netlist's equivalence and the early
+                                   sign-off run (in CI)
+``make sram-pin-slews``            the worst SRAM input transition of every
+                                   release at ss from its sign-off run, with
+                                   every pin of 2.2 held to 0.5 ns
+``make sram-pin-slew-case``        a 1.0 ns edge planted at an SRAM address
+                                   pin of 2.2, which the timer must report
+                                   over its limit
 =================================  ============================================

@@ -122,7 +122,8 @@ ECO_CONFIG := signoff/clos_im_eco1.toml
 # the grade stand, and that of 2.2 once those four have ended, since three
 # runs side by side ran out of memory in their fault checks. The own checks of all five
 # releases only read the built layouts. Then the clock leaf tables of 2.0,
-# 2.1 and 2.2 and the power table of 2.2 are rebuilt from their runs. Each
+# 2.1 and 2.2, the power table of 2.2 and the SRAM input transitions of all
+# five are rebuilt from their runs, with the planted-edge case. Each
 # run's lines go to a log beside its folder and are printed at the end, and
 # every run and check runs even when one fails.
 RELEASES := clos_im clos_im_eco1 clos_im_90mhz clos_im_90mhz_eco2 clos_im_90mhz_lp
@@ -150,7 +151,8 @@ signoff: kit grade-sources eco2-sources lp-sources
 	wait $$fifth || status=1; \
 	$(MAKE) grade-clock-leaves-check grade-clock-leaves-cases > build/signoff/leaves_2.0.log 2>&1 & leaves=$$!; \
 	$(MAKE) eco2-clock-leaves-check eco2-clock-leaves-cases > build/signoff/leaves_2.1.log 2>&1 & leaves_eco2=$$!; \
-	$(MAKE) lp-clock-leaves-check lp-clock-leaves-cases lp-power-check lp-power-case || status=1; \
+	$(MAKE) -k lp-clock-leaves-check lp-clock-leaves-cases lp-power-check lp-power-case \
+	  sram-pin-slews-check sram-pin-slew-case || status=1; \
 	wait $$leaves || status=1; \
 	wait $$leaves_eco2 || status=1; \
 	cat build/signoff/leaves_2.0.log build/signoff/leaves_2.1.log; \

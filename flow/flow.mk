@@ -9,6 +9,7 @@ FLOW_WORK     ?= $(abspath build/flow)
 FLOW_VARIANT  ?= base
 FLOW_RESULTS   = $(FLOW_WORK)/results/sky130hd/clos_im/$(FLOW_VARIANT)
 FLOW_REPORTS   = $(FLOW_WORK)/reports/sky130hd/clos_im/$(FLOW_VARIANT)
+FLOW_LOGS      = $(FLOW_WORK)/logs/sky130hd/clos_im/$(FLOW_VARIANT)
 FLOW_PLACED    = $(FLOW_RESULTS)/3_place.def
 FLOW_CORES    ?= 8
 FLOW_KIT      ?= $(abspath build/kit)
@@ -64,7 +65,7 @@ flow-place: flow-inputs
 
 flow_def = test $(FLOW_RESULTS)/$(1).def -nt $(FLOW_RESULTS)/$(1).odb || \
   DEF_INPUT=$(FLOW_RESULTS)/$(1).odb DEF_OUTPUT=$(FLOW_RESULTS)/$(1).def \
-  $(PNR_EXE) -no_init -exit flow/write_def.tcl > $(FLOW_WORK)/logs/$(1)_def.log
+  $(PNR_EXE) -no_init -exit flow/write_def.tcl > $(FLOW_LOGS)/$(1)_def.log
 
 # The tree is built and timing repaired on it, in one stage.
 flow-cts: flow-place
@@ -87,13 +88,14 @@ FLOW_GDS = $(FLOW_RESULTS)/6_final.gds
 
 # The stock finish merges the GDS again on every call, so it runs only when
 # the fill stage is newer than the GDS, and checks that read the GDS can run
-# beside a sign-off run.
+# beside a sign-off run. Each variant logs into its own folder, since the
+# layouts of several releases are finished side by side.
 flow-final: flow-eco
 	@test $(FLOW_GDS) -nt $(FLOW_RESULTS)/6_1_fill.odb || $(FLOW_MAKE) finish
 	@sha256sum $(FLOW_GDS) | cmp -s - $(FLOW_GDS).pins || { \
-	  klayout -b -r flow/gds_pins.py -rd gds=$(FLOW_GDS) > $(FLOW_WORK)/logs/6_gds_pins.log \
-	    && sha256sum $(FLOW_GDS) > $(FLOW_GDS).pins; } || { cat $(FLOW_WORK)/logs/6_gds_pins.log; exit 1; }
-	@grep "^gds_pins" $(FLOW_WORK)/logs/6_gds_pins.log
+	  klayout -b -r flow/gds_pins.py -rd gds=$(FLOW_GDS) > $(FLOW_LOGS)/6_gds_pins.log \
+	    && sha256sum $(FLOW_GDS) > $(FLOW_GDS).pins; } || { cat $(FLOW_LOGS)/6_gds_pins.log; exit 1; }
+	@grep "^gds_pins" $(FLOW_LOGS)/6_gds_pins.log
 
 # Slow-corner setup and the global route estimate of the placed design, in a
 # run of their own so that the database holds no routes

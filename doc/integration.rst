@@ -293,10 +293,8 @@ Release  Commit     Run          Views        Change
 1.1      bf59c04    016          views        statistics counters stop at 0xFFFFFFFF
 2.0      fbd8d21    021          views-2.0    the 90 MHz grade (section 12)
 2.1      9592f60    024          views-2.1    framing errors after a core reset (section 13)
+2.2      35d4c3c    029          views-2.2    gated SRAM clocks (section 14)
 =======  =========  ===========  ===========  ========================================
-
-Release 2.2, with gated SRAM clocks (section 14), passes its sign-off run
-(run 028) and has no release run yet.
 
 The SRAM view's setup and hold tables end at an input transition of
 0.04 ns. Releases 1.0 to 2.1 hold the macros' input pins only to the design
@@ -704,9 +702,10 @@ Every signal port has its own buffer, fixed within 50 um of its pin before
 global placement (the farthest 7.9 um, ``reg_addr[7]``), and the net
 between pin and buffer is kept as it is. An input pin therefore carries
 only its short wire and one buffer, and the timing models agree with the
-flat layout within 0.005 ns in every port group with the hand-off driving
-cell on both sides (``make views-check-model`` in its driving-cell mode),
-where release 2.0's lumped-pin difference reached 0.034 ns of hold.
+flat layout within 0.002 ns at every input pin in both modes and corners
+with the hand-off driving cell on both sides (``make views-check-model`` in
+its driving-cell mode, run 029), where release 2.0's lumped-pin difference
+reached 0.034 ns of hold.
 
 The 36 spare flops hang on ungated ``clk_core`` leaves, with data tied low
 and reset held off, and the tree was balanced and timed with them. A
@@ -720,7 +719,7 @@ gates, stay below it.
 14.6 What release 2.2 leaves open
 ---------------------------------
 
-Release 2.2 passes its sign-off run (run 028) and has no release run yet.
+Release 2.2 is signed off (run 029, with the figures of run 028).
 Its SRAM input pins keep 0.099 ns of the 0.5 ns limit at ss. The open
 items of releases 2.0 and 2.1 (sections 12.4 and 13.6) stand, but the
 lumped-pin difference of section 8, which release 2.2's port buffers

@@ -28,3 +28,4 @@ run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 026-lp-signoff,2026-12-21,sign-off (release 2.2),0.132,0,0.101,0,0,448963,38429,sign-off of release 2.2 with record: SIGNOFF OPEN clos_im_90mhz_lp 27 passed and 21 of 21 goals (power 166.0 mW and macro power 122.3 mW against 185.8 and 143.0 mW); bench test=stored_fault and test=counters with their gate-level runs and coverage and mutants open in tb/pending since the locked bench's SRAM model takes stored-bit faults only at a write clock edge; both gate faults caught; clock leaf table worst 122.4 ps (27.6 ps headroom); own checks pass; a first try on the sdlclkp_1 layout ended in the fault check when other runs took the memory
 027-release,2026-12-21,sign-off (release of 1.0 1.1 2.0 2.1 and 2.2),0.132,0,0.101,0,0,448963,38429,release run from a clean clone of c8a839d in 165 minutes: SIGNOFF PASS clos_im 31 and clos_im_eco1 32 and clos_im_90mhz 32 and clos_im_90mhz_eco2 32 with the figures of runs 014 016 021 and 023; SIGNOFF FAIL clos_im_90mhz_lp 28 passed with 21 of 21 goals and the figures of run 026 (failed: bench and gatesim test=stored_fault and test=counters and coverage and mutants on the locked bench SRAM model); own checks of all five pass; tables and pictures rebuilt equal; CI on a clean clone with an empty home folder 14 min 41 s beside it
 028-lp-input-slew,2026-12-22,sign-off (release 2.2),0.208,0,0.094,0,0,450049,39096,release 2.2 laid out again with every SRAM signal input pin held to 0.5 ns by the kit set-up's copy of the macro view with pin limits: worst SRAM input 0.401 ns against 1.025 ns (356 of 440 pins over 0.5 ns before); root delays chosen again (buf_12 for clk_core and a clkbuf_4 tree driver behind the clkbuf_4 for clk_reg) after the first route missed three arrival goals and had 6 ct.1_b faults; SIGNOFF PASS clos_im_90mhz_lp 31 with 21 of 21 goals and the locked SRAM model (bench coverage and mutants pass; pending list empty); 165.2 mW; releases 1.0 to 2.1 miss 0.5 ns at their SRAM inputs (1.043 1.061 1.101 and 1.101 ns); CI case of a name that matches nothing fails lp-check-placed
+029-release,2026-12-22,sign-off (release of 1.0 1.1 2.0 2.1 and 2.2),0.208,0,0.094,0,0,450049,39096,release run from a clean clone of 35d4c3c in 170 minutes: SIGNOFF PASS clos_im 30 and clos_im_eco1 31 and clos_im_90mhz 31 and clos_im_90mhz_eco2 31 and clos_im_90mhz_lp 31 with record and the figures of runs 014 016 021 023 and 028 (lock not applicable there since the clone stood apart from the locked limits; signoff --only lock on a clone of the same commit beside them passes for all five); own checks of all five pass; tables and pictures rebuilt equal; SRAM input transition table rebuilt equal and its planted-edge case fails; a first try on fd426a9 stopped in release 1.0's finish on a log shared with release 2.2's; CI on a clean clone with an empty home folder 16 min 25 s

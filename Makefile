@@ -7,6 +7,16 @@ SHELL := /bin/bash
 
 SIGNOFF_CONFIG := signoff/clos_im.toml
 
+# The environment names the folder that holds sky130A (PDK_ROOT) and the flow
+# folder of OpenROAD-flow-scripts (FLOW_HOME); without them no step can find
+# its views or stages, so make stops before any target.
+ifeq ($(strip $(PDK_ROOT)),)
+$(error PDK_ROOT is not set: it must name the folder that holds sky130A)
+endif
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set: it must name the flow folder of OpenROAD-flow-scripts)
+endif
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/abstract.mk

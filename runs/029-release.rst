@@ -118,7 +118,10 @@ CI
 in 16 min 25 s (985 s), after this run. A first try that also emptied the
 rest of the environment stopped at once, since the layout tool's flow
 folder and the kit's location come from the machine's environment; CI
-keeps that environment and empties only the home folder.
+keeps that environment and empties only the home folder. The Makefile now
+stops at once, naming the variable, where ``PDK_ROOT`` or ``FLOW_HOME`` is
+unset, as ``env -u FLOW_HOME make kit`` and ``env -u PDK_ROOT make kit``
+showed (exit status 2).
 
 Unchecked
 ---------

@@ -27,7 +27,8 @@ sign-off run started once those four had ended, beside its own checks,
 and ended at 159 minutes; its last check, the design rules, ended
 25 minutes after it started. The clock leaf, power and SRAM input
 transition tables took the last 11 minutes. The commits after 35d4c3c
-change records and documents only.
+change records and documents, and add the Makefile's stop on an unset
+``PDK_ROOT`` or ``FLOW_HOME``, which changes no target.
 
 An earlier release run, of commit fd426a9, stopped after an hour: release
 1.0's finish read its pin-shape log while release 2.2's finish, beside it,
